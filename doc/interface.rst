@@ -1,0 +1,243 @@
+Kimberlite-AME interface
+========================
+
+Every data interface is valid/ready on ``clk``. A beat transfers in a cycle in
+which valid and ready are both high at the rising edge. A source must hold valid
+and its data until the beat transfers. An interface's port budget applies to all
+of its ports, so ``cand_ready`` has the 340 ps output budget of the candidate
+interface and ``result_ready`` the 340 ps input budget of the result interface.
+
+Ports
+-----
+
+======================= ===== ======= ======== ================================================
+port                    dir   width   edge     meaning
+======================= ===== ======= ======== ================================================
+clk                     in    1       south    core clock, 841.7 ps
+rst_n                   in    1       south    core reset, active low, asynchronous assertion
+ring_clk                in    1       south    register-ring clock, 10 ns
+ring_rst_n              in    1       south    ring reset, active low, asynchronous assertion
+cand_valid              in    1       north    candidate or CU header beat valid
+cand_ready              out   1       north    beat taken
+cand_data               in    160     north    candidate or CU header
+ref_fill_valid          in    1       west     reference window beat valid
+ref_fill_ready          out   1       west     beat taken
+ref_fill_data           in    128     west     one word of a reference window
+org_fill_valid          in    1       west     original beat valid
+org_fill_ready          out   1       west     beat taken
+org_fill_data           in    128     west     two rows of one subblock of the original
+result_valid            out   1       east     result beat valid
+result_ready            in    1       east     result beat taken
+result_data             out   160     east     costs of one candidate
+vector_valid            out   1       east     vector beat valid
+vector_ready            in    1       east     vector beat taken
+vector_data             out   64      east     one subblock vector of the CU's best pass
+ring_in_valid           in    1       south    ring flit valid, on ring_clk
+ring_in_data            in    32      south    ring flit
+ring_out_valid          out   1       south    ring flit valid, on ring_clk
+ring_out_data           out   32      south    ring flit
+ring_node_id            in    3       south    this node's ring address (strap)
+scan_en                 in    1       south    scan shift enable
+scan_in                 in    17      south    scan chain inputs (16 on clk, 1 on ring_clk)
+scan_out                out   17      south    scan chain outputs, tied low until scan insertion
+======================= ===== ======= ======== ================================================
+
+Candidate port
+--------------
+
+The candidate port carries two kinds of beat, told apart by bit 159. A CU
+header comes first, followed by the CU's candidates, the last of them marked.
+
+CU header (bit 159 = 1):
+
+=========== ======= ==============================================================
+bits        field   meaning
+=========== ======= ==============================================================
+1:0         log2w   CU width: 8 << log2w (8 to 64)
+3:2         log2h   CU height: 8 << log2h
+6:4         groups  window width in 12-sample groups, 1 to 7
+13:7        rows    window height in rows, 1 to 127, with groups x rows at most 512
+20:14       cu_x    CU position in the window, samples
+27:21       cu_y    CU position in the window, rows
+43:28       lambda  unsigned, 8 fractional bits
+61:44       p0x     predictor of control point 0, horizontal (1/16 sample)
+79:62       p0y     predictor of control point 0, vertical
+97:80       p1x     control point 1
+115:98      p1y
+133:116     p2x     control point 2 (used by 6-parameter candidates)
+151:134     p2y
+155:152     tag     CU tag, repeated in the first beat of each fill of this CU
+158:156     \-      zero
+159         kind    1
+=========== ======= ==============================================================
+
+Candidate (bit 159 = 0):
+
+=========== ======= ==============================================================
+bits        field   meaning
+=========== ======= ==============================================================
+17:0        v0x     control point 0, horizontal (1/16 sample)
+35:18       v0y
+53:36       v1x     control point 1
+71:54       v1y
+89:72       v2x     control point 2 (6-parameter only, else ignored)
+107:90      v2y
+108         six     1 for the 6-parameter model, 0 for 4-parameter
+109         last    last candidate of the CU
+125:110     id      candidate identifier, returned in the result
+158:126     \-      zero
+159         kind    0
+=========== ======= ==============================================================
+
+A header is taken only when a reference window is free for its fill, so at most
+two CUs are in the unit: one whose passes run and one whose window fills.
+
+Reference fill port
+-------------------
+
+A window fill is ``groups x rows`` beats in raster order (row by row, groups left
+to right).
+
+=========== ======= ================================================
+bits        field   meaning
+=========== ======= ================================================
+119:0       samples sample i of the group in bits 10 i + 9 : 10 i
+120         first   1 on the first beat of a fill
+124:121     tag     the CU's tag (read on the first beat)
+127:125     \-      zero
+=========== ======= ================================================
+
+``ref_fill_ready`` is high only while a window is armed for a fill, which
+happens when the CU's header has been taken and the window is free. A window is
+free once the last row read of its previous CU has been made. An armed window
+takes beats and drops them until a marked first beat with its CU's tag, then
+writes the fill. The port never waits for the pass in progress, because the
+pass reads the other window.
+
+Original fill port
+------------------
+
+An original fill is two beats per subblock, subblocks in raster order: first
+rows 0 and 1, then rows 2 and 3.
+
+=========== ======= ================================================
+bits        field   meaning
+=========== ======= ================================================
+16 l + 9 : 16 l      samples, lane l = 0 .. 7; lanes 0 to 3 are the upper row (x = 0 .. 3), lanes 4 to 7 the lower row
+15          first   1 on the first beat of a fill (lane 0, bit 15)
+14:11       tag     the CU's tag (lane 0, read on the first beat)
+other       \-      zero
+=========== ======= ================================================
+
+The original of a CU is taken once its header has been taken and the previous
+CU's last pass has started (or no CU is running). Each word is written behind
+the reads of that last pass, in the idle cycles of its bank. Like a window fill,
+it drops beats until a marked first beat with its CU's tag.
+
+Result port
+-----------
+
+One beat per candidate, in candidate order.
+
+=========== ========= ==============================================
+bits        field     meaning
+=========== ========= ==============================================
+15:0        id        the candidate's identifier
+42:16       cost0     cost at 1/16
+69:43       cost1     cost at 1/4
+96:70       cost2     cost at integer
+104:97      bits0     estimated bits at 1/16
+112:105     bits1     estimated bits at 1/4
+120:113     bits2     estimated bits at integer
+122:121     best      best precision (0 = 1/16, 1 = 1/4, 2 = integer)
+123         clamped   some reference read of some pass was clamped to the window
+124         new_best  the candidate is the CU's best so far
+125         last      the candidate was the last of its CU
+129:126     tag       the CU's tag
+159:130     \-        zero
+=========== ========= ==============================================
+
+Vector port
+-----------
+
+After the last result of a CU has been presented, the vectors of the CU's best
+pass are read out, one beat per subblock in raster order, the last one marked.
+
+=========== ========= ==============================================
+bits        field     meaning
+=========== ========= ==============================================
+17:0        mvx       subblock vector, horizontal (1/16 sample)
+35:18       mvy       vertical
+43:36       index     subblock index in raster order
+44          last      last beat of the CU
+48:45       tag       the CU's tag
+63:49       \-        zero
+=========== ========= ==============================================
+
+Register ring
+-------------
+
+The ring is a chain of nodes on ``ring_clk``. A node forwards every flit one
+cycle later. A request flit (response bit 0) whose destination is
+``ring_node_id`` is answered in place: the node forwards it with the response
+bit set, carrying the register's value for a read or the written value for a
+write.
+
+=========== =========== ===========================================
+bits        field       meaning
+=========== =========== ===========================================
+15:0        data        write data, or read data in a response
+22:16       \-          zero
+26:23       address     register address
+27          write       1 for a write, 0 for a read
+28          response    1 once answered
+31:29       node        destination node
+=========== =========== ===========================================
+
+Registers (16 bits each, counts 32 bits wide and wrapping):
+
+======== ============ ====== ============================================================
+address  name         access meaning
+======== ============ ====== ============================================================
+0        version      read   bits 15:8 = 0x01, bits 3:0 = COLUMNS
+1        candidates   read   results produced, bits 15:0
+2        candidates   read   bits 31:16, as latched by the last read of address 1
+3        subblocks    read   subblocks issued, bits 15:0
+4        subblocks    read   bits 31:16, latched by the last read of address 3
+5        clamped      read   results with the clamp flag, bits 15:0
+6        clamped      read   bits 31:16, latched by the last read of address 5
+7        stalls       read   stall cycles, bits 15:0
+8        stalls       read   bits 31:16, latched by the last read of address 7
+9        command      write  bit 0 = 1 clears the four counts; reads 0
+10       status       read   bit 0 = clear pending
+======== ============ ====== ============================================================
+
+A stall cycle is a core cycle in which a pass is waiting to issue its next
+subblock but cannot, because a fill, the original, a vector area or the result
+port holds it. The counts read on the ring are the last snapshot that crossed,
+at most about 100 ns old. Writes to read-only addresses and reads of addresses
+11 to 15 are answered with data 0.
+
+Conflicts and order
+-------------------
+
+================================================ ===========================================================================
+case                                             outcome
+================================================ ===========================================================================
+fill offered for a window still being read       not taken: ``ref_fill_ready`` stays low until the window is free and armed
+original offered before the last pass starts     not taken: ``org_fill_ready`` stays low
+original word k while the last pass reads k      written in a later cycle of that bank, after the read
+next CU's pass reaches subblock k not yet filled waits (a stall cycle)
+vector write against read-out of the same area   cannot happen: a pass writes only to a free area, and waits for one
+result port held low                             results queue; once the queue is full, the next candidate waits
+vector port held low                             the read-out waits; the CU after next can then wait for a free area
+ring clear in the same cycle as a count event    the clear wins and the event is lost
+ring read of a high half                         returns the value latched at the last read of the low half
+core reset, first cycle after it ends            every ready is low until the reset tree has released (at most 6 cycles);
+                                                 then candidates are dropped until a header, fills until a matching marked beat
+ring reset, first cycle after it ends            ``ring_out_valid`` follows ``ring_in_valid`` again one cycle later, with registers at defaults
+flit arriving during ring reset                  dropped (``ring_out_valid`` low)
+================================================ ===========================================================================
+
+While a domain is in reset its ports take nothing: every ``*_ready`` and
+``*_valid`` of the core is low, and the ring forwards nothing.

@@ -1,0 +1,425 @@
+Kimberlite-AME specification
+============================
+
+Kimberlite-AME (top module ``ame``) is the affine motion-vector resolution search
+unit of the encoder core. It takes affine candidates from integer motion
+estimation and costs each one at 1/16, 1/4 and integer precision. For every
+candidate it reports the cost and the estimated bits of each precision, and for
+every CU it reads out the subblock vectors of the best candidate at its best
+precision. The unit is a flat hard macro on ASAP7, closed at 1.188 GHz at the
+slow corner (SS, 0.63 V, 100 C), with about 50,000 standard cells and eight
+single-port SRAMs.
+
+The ports, beat layouts and the outcome of every conflict at the ports are in
+the interface description (``doc/interface.rst``). This document gives the
+arithmetic, the schedule, the memories, the clocks and resets, and the physical
+plan. Results are bit-exact against the reference model in ``model/``.
+
+Arithmetic
+----------
+
+All vectors are 18-bit two's complement values in 1/16 sample units. Samples are
+10-bit unsigned. ``>>`` is an arithmetic shift (rounding toward minus infinity),
+and ``wrap18(v)`` is ``v`` reduced to 18 bits and read again as a signed value.
+
+Precisions
+~~~~~~~~~~
+
+A candidate is costed in three passes, in this order:
+
+===== ========= ======== ===============
+pass  precision shift s  signalling bits
+===== ========= ======== ===============
+0     1/16      0        2
+1     1/4       2        1
+2     integer   4        2
+===== ========= ======== ===============
+
+The signalling bits are those of the affine AMVR flag and precision index in
+H.266.
+
+Rounding
+~~~~~~~~
+
+Each control-point vector component ``v`` and each predictor component is
+rounded to the pass's precision as in the H.266 rounding process for motion
+vectors, half toward zero, and wrapped to 18 bits:
+
+.. code-block:: text
+
+   round(v, 0) = v
+   round(v, s) = wrap18( ((v + (1 << (s - 1)) - (v >= 0)) >> s) << s )
+
+For example ``round(131071, 2)`` is ``131072``, which wraps to ``-131072``.
+
+MVD bit estimate
+~~~~~~~~~~~~~~~~
+
+A 4-parameter candidate has two control points and a 6-parameter candidate has
+three. For control point ``i`` and component ``c``:
+
+.. code-block:: text
+
+   e[i][c] = wrap18( round(mv[i][c], s) - round(pred[i][c], s) )
+   d[0][c] = e[0][c]
+   d[i][c] = wrap18( e[i][c] - e[0][c] )          i = 1, 2
+   u[i][c] = d[i][c] >> s
+
+The later differences are coded relative to the first, as in H.266. The bits of
+one value ``u`` are the length of its signed Exp-Golomb code:
+
+.. code-block:: text
+
+   k       = (u > 0) ? 2u - 1 : -2u
+   len(u)  = 2 * floor(log2(k + 1)) + 1
+
+The estimate of a pass is the sum of ``len`` over the components of the
+candidate's control points plus the pass's signalling bits. It is at most 224
+and is carried in 8 bits.
+
+Subblock vectors
+~~~~~~~~~~~~~~~~
+
+Subblock vectors are derived from the rounded control-point vectors ``cp`` of
+the pass, as in the H.266 derivation of the motion vector array from affine
+control-point vectors for luma, with ``W`` and ``H`` the CU width and height:
+
+.. code-block:: text
+
+   dHorX = (cp[1][0] - cp[0][0]) << (7 - log2 W)
+   dVerX = (cp[1][1] - cp[0][1]) << (7 - log2 W)
+   6-parameter:  dHorY = (cp[2][0] - cp[0][0]) << (7 - log2 H)
+                 dVerY = (cp[2][1] - cp[0][1]) << (7 - log2 H)
+   4-parameter:  dHorY = -dVerX
+                 dVerY =  dHorX
+
+The unit searches for uni-prediction, so the bandwidth fallback of H.266 is
+decided by the uni-prediction rule:
+
+.. code-block:: text
+
+   bxWXh = ((max(0, 4 * (2048 + dHorX)) - min(0, 4 * (2048 + dHorX))) >> 11) + 9
+   bxHXh = ((max(0, 4 * dVerX) - min(0, 4 * dVerX)) >> 11) + 9
+   bxWXv = ((max(0, 4 * dHorY) - min(0, 4 * dHorY)) >> 11) + 9
+   bxHXv = ((max(0, 4 * (2048 + dVerY)) - min(0, 4 * (2048 + dVerY))) >> 11) + 9
+   fallback = !(bxWXh * bxHXh <= 165 && bxWXv * bxHXv <= 165)
+
+Subblock ``(sx, sy)`` of the CU, counted in 4x4 units, has its vector at
+
+.. code-block:: text
+
+   x = fallback ? W / 2 : 4 * sx + 2
+   y = fallback ? H / 2 : 4 * sy + 2
+   m = (cp[0][c] << 7) + dHor(c) * x + dVer(c) * y       (dHorX, dHorY for c = 0; dVerX, dVerY for c = 1)
+   mv[c] = clip3(-131072, 131071, (m + 64 - (m >= 0)) >> 7)
+
+Interpolation
+~~~~~~~~~~~~~
+
+Each subblock is predicted with the H.266 6-tap affine luma filter. The filter
+coefficients ``f[p][k]`` for phase ``p`` and tap ``k`` (taps at offsets -2 to +3)
+are:
+
+===== ==== ==== ==== ==== ==== ====
+p     k=0  k=1  k=2  k=3  k=4  k=5
+===== ==== ==== ==== ==== ==== ====
+0     0    0    64   0    0    0
+1     1    -3   63   4    -2   1
+2     1    -5   62   8    -3   1
+3     2    -8   60   13   -4   1
+4     3    -10  58   17   -5   1
+5     3    -11  52   26   -8   2
+6     2    -9   47   31   -10  3
+7     3    -11  45   34   -10  3
+8     3    -11  40   40   -11  3
+9     3    -10  34   45   -11  3
+10    3    -10  31   47   -9   2
+11    2    -8   26   52   -11  3
+12    1    -5   17   58   -10  3
+13    1    -4   13   60   -8   2
+14    1    -3   8    62   -5   1
+15    1    -2   4    63   -3   1
+===== ==== ==== ==== ==== ==== ====
+
+A subblock at CU position ``(4 sx, 4 sy)`` with vector ``(mvx, mvy)`` reads a
+9x9 block of reference samples. Sample ``(i, j)``, for ``i, j = 0 .. 8``, lies at
+window position
+
+.. code-block:: text
+
+   X = cu_x + 4 sx + (mvx >> 4) - 2 + i
+   Y = cu_y + 4 sy + (mvy >> 4) - 2 + j
+   S[j][i] = window[clip3(0, R - 1, Y)][clip3(0, 12 G - 1, X)]
+
+where ``G`` is the window width in groups of 12 samples, ``R`` its height in
+rows, and ``(cu_x, cu_y)`` the CU's position inside the window. The subblock is
+clamped if any of its 81 positions lies outside the window. With
+``xf = mvx & 15`` and ``yf = mvy & 15``, and the H.266 shifts for 10-bit video
+(2, 6 and 4):
+
+.. code-block:: text
+
+   h[j][c]    = (sum over k of f[xf][k] * S[j][c + k]) >> 2          j = 0 .. 8, c = 0 .. 3
+   v[r][c]    = (sum over k of f[yf][k] * h[r + k][c]) >> 6          r = 0 .. 3
+   pred[r][c] = clip3(0, 1023, (v[r][c] + 8) >> 4)
+
+This is the separable form, which equals the H.266 cases for integer phases
+because phase 0 is the identity scaled by 64. ``h`` and ``v`` fit in 16 bits.
+
+Distortion and cost
+~~~~~~~~~~~~~~~~~~~
+
+The residual is ``D[r][c] = org[r][c] - pred[r][c]``. With the 4-point Hadamard
+matrix ``M`` (rows ``+ + + +``, ``+ - + -``, ``+ + - -``, ``+ - - +``), the
+transform is ``T = M D M^T`` and
+
+.. code-block:: text
+
+   satd(subblock) = (sum of |T[m][n]| + 1) >> 1
+   satd(pass)     = sum of satd over the CU's subblocks               (at most 25 bits)
+   cost(pass)     = satd(pass) + ((lambda * bits(pass) + 128) >> 8)   (27 bits)
+
+Lambda is unsigned with 8 fractional bits and comes from the CU header.
+
+Decisions
+~~~~~~~~~
+
+A candidate's best precision is the pass of least cost, the earlier pass on a
+tie. The CU's best is the candidate whose best cost is strictly less than that of
+every earlier candidate of the CU, so the first candidate is always a new best.
+Equivalently, the CU's best pass is the first pass in pass order that reaches the
+least cost of the CU. Its subblock vectors are read out after the CU's last
+result.
+
+Schedule
+--------
+
+A pass is one candidate at one precision. Its subblocks go in raster order, and
+each subblock needs nine reference rows of nine samples. With ``COLUMNS`` = 4,
+one row is read each cycle and each interpolation column filters one output
+column, so a subblock takes nine cycles. With ``COLUMNS`` = 3, columns 0 to 2
+filter output columns 0 to 2 during the nine row cycles, and the three share the
+horizontal work of output column 3 in three further cycles. The vertical filter,
+residual and Hadamard coefficient of output column 3 then use column 2's idle
+cycles and slice, so a subblock takes twelve cycles.
+
+Passes follow each other with no idle cycle across precision, candidate and CU
+boundaries, provided that the window and the original of the next CU are in
+place (see the interface description). The next candidate is rounded, and its
+first vectors made, while the current one runs.
+
+Latency
+~~~~~~~
+
+The latency of a candidate is counted from the cycle in which it is taken on
+the candidate port to the first cycle in which its result beat is valid, on an
+idle unit whose window and original are in place.
+
+================================== ============ ============
+item                               4 columns    3 columns
+================================== ============ ============
+acceptance to first row read       at most 8    at most 8
+row reads, 8x8 CU (4 x 3 passes)   108          144
+last row read to result beat       at most 26   at most 26
+total                              at most 142  at most 178
+limit                              150          190
+================================== ============ ============
+
+Throughput
+~~~~~~~~~~
+
+At 9 cycles a subblock and 1.188 GHz, three precisions of 16 samples each take
+9 cycles, so the unit searches 2.11 G luma samples a second. Three precisions of
+every sample of 2160p60 (498 M samples a second) need 12.7 cycles a subblock,
+which 3 columns also meet.
+
+Memories
+--------
+
+============================ ====================== ======================================================
+memory                       macro                  use
+============================ ====================== ======================================================
+reference A0, A1, B0, B1     4 x fakeram_256x128    two windows (A, B), each in two banks
+original 0, 1                2 x fakeram_256x128    the CU's original, rows 0 and 1 of each subblock in bank 0, rows 2 and 3 in bank 1
+vector 0, 1                  2 x fakeram_256x64     subblock vectors of the pass under test and of the best pass
+============================ ====================== ======================================================
+
+Reference windows
+~~~~~~~~~~~~~~~~~
+
+A window holds ``G`` groups by ``R`` rows (``G`` = 1 to 7, ``G R`` at most 512).
+Word ``n = r G + g`` holds group ``g`` of row ``r`` (samples ``12 g`` to
+``12 g + 11``) and lies in bank ``(g + r) mod 2`` at address ``n >> 1``. Words
+``2a`` and ``2a + 1`` are always in different banks, so every address of a bank
+holds one word. A nine-sample row at any offset lies within two neighbouring
+groups, which lie in different banks, so one row is read from both banks in one
+cycle.
+
+Where the nine positions of a row reach past the window, the fetch unit reads
+the nine samples starting at ``a = clip3(0, 12 G - 9, X0)`` and replicates the
+edge sample, with ``X0`` the row's first position. The window covers the CU and
+the spread that the encoder allows. A CU of width ``w`` inside ``12 G`` samples
+leaves ``12 G - w - 5`` samples for integer motion and vector spread. Typical
+shapes are 3 x 21 for an 8x8 CU with 4 samples of spread (63 words) and 7 x 73
+or 6 x 85 for a 64x64 CU.
+
+Original
+~~~~~~~~
+
+The original memory holds one CU of up to 64x64 samples. Subblock ``k`` (raster
+order in the CU) has rows 0 and 1 in bank 0 and rows 2 and 3 in bank 1, both at
+address ``k``. Each bank is read once a subblock. The next CU's original is
+written behind the reads of the current CU's last pass: address ``k`` may be
+written once the last pass has read it, or at once where ``k`` lies beyond the
+current CU.
+
+Subblock vectors
+~~~~~~~~~~~~~~~~
+
+Each vector memory is two areas of 128 words (one area per half). A CU of up to
+128 subblocks uses one area per pass, and a CU of 256 subblocks uses both areas
+of one memory. A pass writes its vectors to a free area, and when its cost makes
+it the CU's best, that area becomes the best area and the previous best area is
+freed. The best area is read out after the CU's last result, while the next CU
+runs. A short queue holds the vectors of the running pass until the previous
+pass has been compared and a free area is known. A pass whose vectors find no
+free area, because the read-out holds it, waits.
+
+Clocks and resets
+-----------------
+
+========== ========= ============ ====================================
+clock      period    uncertainty  domain
+========== ========= ============ ====================================
+clk        841.7 ps  25 ps setup, 8 ps hold    the whole search pipeline
+ring_clk   10 ns     300 ps setup, 8 ps hold   the register ring node
+========== ========= ============ ====================================
+
+The clocks are asynchronous. In scan shift both run at 10 ns. The only
+crossings are the two reset synchronizers (each in its own domain) and the two
+four-phase handshakes of the ring node. Each crossing has a bounded
+``set_max_delay`` and no hold check.
+
+Each reset is asserted asynchronously from outside and passes through a
+two-flop synchronizer in its own domain (``sync_two_flop``). Every register then
+uses the synchronized reset synchronously, through a pipelined reset tree of two
+further register stages. No flip-flop has an asynchronous reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``rst_n`` alone drops all work in flight: candidates, passes, a partly taken
+fill, queued results and a read-out in progress. Afterwards the candidate port
+drops candidates until the next CU header, and each fill port drops beats until
+a marked first beat whose CU tag matches an accepted header that waits for that
+fill. A CU whose header arrived before the reset produces no result. The ring
+keeps running, and the core half of each handshake returns to idle as described
+below.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+``ring_rst_n`` alone returns the ring registers to their defaults and leaves the
+core running. The core keeps counting.
+
+Handshakes
+~~~~~~~~~~
+
+Counts cross from the core to the ring, and the clear command from the ring to
+the core, by four-phase request and acknowledge handshakes. The sender holds its
+data stable while its request or the acknowledge is high, and each side waits
+for the other's level before it moves.
+
+The core sends a snapshot of its four counts whenever the previous handshake
+has ended. A core reset can be shorter than a ring cycle, so the ring might
+never see the request fall. The held snapshot is therefore not reset, and after
+a core reset the core keeps its request low and its data unchanged for 64 core
+cycles, more than five ring cycles, before it waits for the acknowledge to be
+low and starts again. A ring reset returns the ring's acknowledge and clear
+request to low. Because each side waits for the other's level, no transfer is
+lost or repeated.
+
+After a clear, the core zeroes its counts and marks the next snapshot as the
+first after a clear. The ring keeps its clear-pending status until a snapshot
+so marked has arrived. A count event in the same core cycle as the clear is
+lost.
+
+Scan and clock gating
+---------------------
+
+Scan is full. Flip-flops are replaced by scan flip-flops after the floorplan and
+stitched by location after the first global placement into sixteen balanced
+chains on ``clk`` and one on ``ring_clk``. No chain mixes clocks, and none ends
+on the first stage of a synchronizer. The scan ports stand in the RTL with their
+outputs tied low.
+
+Every unit gates the clocks of its pipeline registers on their enables through
+``clock_gate`` (ASAP7 ``ICGx1``), whose test enable is ``scan_en``.
+
+Timing budget
+-------------
+
+The filter trees are the critical paths. A stage has about 640 ps of logic at
+the slow corner:
+
+============================================== ========
+item                                           ps
+============================================== ========
+period                                         841.7
+setup uncertainty                              -25
+scan flip-flop clock to output                 -80
+setup time                                     -20
+5% OCV on data and clock                       -42
+skew between gated and free branches           -35
+logic                                          about 640
+============================================== ========
+
+Each filter has three pipeline stages, or four where that budget is not met,
+within the latency budget above. Flip-flops and clock buffers are LVT. SLVT is
+used for the filter and Hadamard trees and must stay at or below 28% of the
+cells.
+
+Floorplan
+---------
+
+The core is a 3:2 rectangle (longer side east-west) sized at the first
+synthesis so that cells and macros fill 52% of it. With about 6,000 um2 of cells
+and 9,830 um2 of macros the core is near 214 x 143 um.
+
+The six 256x128 memories (16.7 x 84 um) stand in a row along the south edge, in
+pairs whose pin edges face each other across a 15 um channel: the reference
+pairs at the west end, where the fills enter, and the original pair in the
+middle, under the residual logic. The two 256x64 memories are stacked at the
+east edge with their pins facing west. A gap in the row at the middle of the
+south edge takes the clock, ring and scan pins and the clock trunk. Data flows
+from west to east: fetch over the reference channels, then the column slices,
+then residual and Hadamard over the original pair, then cost compare near the
+result pins.
+
+============== ======================================
+edge           pins
+============== ======================================
+north          candidate interface
+west           reference fill, original fill
+east           result and vector interfaces
+south          clocks, resets, ring, scan
+============== ======================================
+
+Each interpolation column has a horizontal slice that holds its filter,
+residual and Hadamard registers. Within a slice each pipeline register is a
+vertical stack with its bits in order, and the stacks follow the data from west
+to east. The row Hadamard crosses the slices once, and coefficient ``k`` stays
+in slice ``k``. A placement script finds the slice registers by name and places
+them before global placement, and the floorplan check measures after routing
+and final repair that each one still sits in its slice.
+
+Power and routing
+-----------------
+
+Signals use M1 to M7. Every third M7 track is kept free for nets of the level
+above by a routing blockage on each reserved track. The grid has M1 and M2
+rails, M5 and M6 straps (M5 also over the memories, whose supply pins are on
+M4), and M8 and M9 straps. M8 straps lie over M6 straps at a common pitch, so
+their via stacks land on M7 between reserved tracks. The block's supply pins
+are the M9 straps. Static drop must stay within 3% on each rail, with 3 mW for
+each 256x128 memory and 2 mW for each 256x64 memory.

@@ -1,0 +1,89 @@
+package ame_pkg;
+
+  // size parameter: 4 planned, 3 accepted
+  localparam int COLUMNS = 4;
+  localparam int SUBBLOCK_CYCLES = (COLUMNS == 4) ? 9 : 12;
+
+  localparam int SAMPLE_BITS = 10;
+  localparam int VECTOR_BITS = 18;
+  localparam int SATD_BITS = 25;
+  localparam int COST_BITS = 27;
+  localparam int MVD_BITS = 8;
+  localparam int LAMBDA_BITS = 16;
+  localparam int TAG_BITS = 4;
+  localparam int PASS_TAG_BITS = 4;
+  localparam int VERSION = 8'h01;
+
+  // candidate port
+  localparam int CAND_KIND = 159;
+
+  // cu header fields
+  localparam int HDR_LOG2W_LSB = 0;
+  localparam int HDR_LOG2H_LSB = 2;
+  localparam int HDR_GROUPS_LSB = 4;
+  localparam int HDR_ROWS_LSB = 7;
+  localparam int HDR_CU_X_LSB = 14;
+  localparam int HDR_CU_Y_LSB = 21;
+  localparam int HDR_LAMBDA_LSB = 28;
+  localparam int HDR_PRED_LSB = 44;
+  localparam int HDR_TAG_LSB = 152;
+
+  // candidate fields
+  localparam int CAND_VECTOR_LSB = 0;
+  localparam int CAND_SIX = 108;
+  localparam int CAND_LAST = 109;
+  localparam int CAND_ID_LSB = 110;
+
+  // reference fill beat
+  localparam int REF_FIRST = 120;
+  localparam int REF_TAG_LSB = 121;
+
+  // original fill beat
+  localparam int ORG_FIRST = 15;
+  localparam int ORG_TAG_LSB = 11;
+
+  // result beat
+  localparam int RES_ID_LSB = 0;
+  localparam int RES_COST_LSB = 16;
+  localparam int RES_BITS_LSB = 97;
+  localparam int RES_BEST_LSB = 121;
+  localparam int RES_CLAMPED = 123;
+  localparam int RES_NEW_BEST = 124;
+  localparam int RES_LAST = 125;
+  localparam int RES_TAG_LSB = 126;
+
+  // vector beat
+  localparam int VEC_MVX_LSB = 0;
+  localparam int VEC_MVY_LSB = 18;
+  localparam int VEC_INDEX_LSB = 36;
+  localparam int VEC_LAST = 44;
+  localparam int VEC_TAG_LSB = 45;
+
+  // scan chains: 16 on clk, 1 on ring_clk
+  localparam int SCAN_CHAINS = 17;
+
+  // h.266 6-tap affine luma filter, taps at offsets -2 to +3
+  function automatic logic signed [6:0] filter_coefficient(input logic [3:0] phase, input int tap);
+    logic signed [6:0] table_row [0:5];
+    case (phase)
+      4'd0: table_row = '{7'sd0, 7'sd0, 7'sd64, 7'sd0, 7'sd0, 7'sd0};
+      4'd1: table_row = '{7'sd1, -7'sd3, 7'sd63, 7'sd4, -7'sd2, 7'sd1};
+      4'd2: table_row = '{7'sd1, -7'sd5, 7'sd62, 7'sd8, -7'sd3, 7'sd1};
+      4'd3: table_row = '{7'sd2, -7'sd8, 7'sd60, 7'sd13, -7'sd4, 7'sd1};
+      4'd4: table_row = '{7'sd3, -7'sd10, 7'sd58, 7'sd17, -7'sd5, 7'sd1};
+      4'd5: table_row = '{7'sd3, -7'sd11, 7'sd52, 7'sd26, -7'sd8, 7'sd2};
+      4'd6: table_row = '{7'sd2, -7'sd9, 7'sd47, 7'sd31, -7'sd10, 7'sd3};
+      4'd7: table_row = '{7'sd3, -7'sd11, 7'sd45, 7'sd34, -7'sd10, 7'sd3};
+      4'd8: table_row = '{7'sd3, -7'sd11, 7'sd40, 7'sd40, -7'sd11, 7'sd3};
+      4'd9: table_row = '{7'sd3, -7'sd10, 7'sd34, 7'sd45, -7'sd11, 7'sd3};
+      4'd10: table_row = '{7'sd3, -7'sd10, 7'sd31, 7'sd47, -7'sd9, 7'sd2};
+      4'd11: table_row = '{7'sd2, -7'sd8, 7'sd26, 7'sd52, -7'sd11, 7'sd3};
+      4'd12: table_row = '{7'sd1, -7'sd5, 7'sd17, 7'sd58, -7'sd10, 7'sd3};
+      4'd13: table_row = '{7'sd1, -7'sd4, 7'sd13, 7'sd60, -7'sd8, 7'sd2};
+      4'd14: table_row = '{7'sd1, -7'sd3, 7'sd8, 7'sd62, -7'sd5, 7'sd1};
+      default: table_row = '{7'sd1, -7'sd2, 7'sd4, 7'sd63, -7'sd3, 7'sd1};
+    endcase
+    return table_row[tap];
+  endfunction
+
+endpackage
