@@ -239,5 +239,20 @@ ring reset, first cycle after it ends            ``ring_out_valid`` follows ``ri
 flit arriving during ring reset                  dropped (``ring_out_valid`` low)
 ================================================ ===========================================================================
 
+Sustained rate
+--------------
+
+The unit keeps one subblock every ``SUBBLOCK_CYCLES`` cycles across CUs only if
+the next CU's window and original arrive in time. A CU's window is filled while
+the previous CU runs, and its header is taken only after the previous CU's last
+candidate, so the fill must fit within the passes of the previous CU's last
+candidate (``27 S`` cycles at 4 columns for a CU of ``S`` subblocks) and must be
+offered from the moment its header is taken. A 64x64 window of 511 words
+therefore cannot follow a one-candidate 8x8 CU (108 cycles) without idle
+cycles. The original of the next CU (``2 S`` beats) is written behind the last
+pass and limits nothing when it is offered as early as the port allows. An
+encoder that cannot order its CUs so must check the resulting rate against
+12.7 cycles a subblock, the rate that three precisions of 2160p60 need.
+
 While a domain is in reset its ports take nothing: every ``*_ready`` and
 ``*_valid`` of the core is low, and the ring forwards nothing.
