@@ -120,14 +120,14 @@ Original fill port
 An original fill is two beats per subblock, subblocks in raster order: first
 rows 0 and 1, then rows 2 and 3.
 
-=========== ======= ================================================
-bits        field   meaning
-=========== ======= ================================================
-16 l + 9 : 16 l      samples, lane l = 0 .. 7; lanes 0 to 3 are the upper row (x = 0 .. 3), lanes 4 to 7 the lower row
-15          first   1 on the first beat of a fill (lane 0, bit 15)
-14:11       tag     the CU's tag (lane 0, read on the first beat)
-other       \-      zero
-=========== ======= ================================================
+================= ======= ===================================================================
+bits              field   meaning
+================= ======= ===================================================================
+16 l + 9 : 16 l   samples lane l = 0 .. 7; lanes 0 to 3 the upper row (x = 0 .. 3), 4 to 7 the lower row
+15                first   1 on the first beat of a fill (lane 0)
+14:11             tag     the CU's tag (lane 0, read on the first beat)
+other             \-      zero
+================= ======= ===================================================================
 
 The original of a CU is taken once its header has been taken and the previous
 CU's last pass has started (or no CU is running). Each word is written behind

@@ -288,12 +288,12 @@ free area, because the read-out holds it, waits.
 Clocks and resets
 -----------------
 
-========== ========= ============ ====================================
-clock      period    uncertainty  domain
-========== ========= ============ ====================================
+========== ========= ========================= ============================
+clock      period    uncertainty               domain
+========== ========= ========================= ============================
 clk        841.7 ps  25 ps setup, 8 ps hold    the whole search pipeline
 ring_clk   10 ns     300 ps setup, 8 ps hold   the register ring node
-========== ========= ============ ====================================
+========== ========= ========================= ============================
 
 The clocks are asynchronous. In scan shift both run at 10 ns. The only
 crossings are the two reset synchronizers (each in its own domain) and the two

@@ -1,0 +1,96 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it.
+Each finding below was checked against the plan, and the plan was changed as
+stated. A second set of cases (S1 to S4) was worked through the plan later, and
+each was settled in the specification and given a test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A stream of one-candidate 8x8 CUs, each with a whole 72 x 85 window: 510 fill beats against 108 cycles of passes, so 42.5 cycles a subblock.
+     - high
+     - The header gives the window's width in groups and height in rows, and a fill carries only that many words (63 for an 8x8 CU with 4 samples of spread).
+     - bench run ``test=workload`` (figure ``subblock_cycles`` over the whole stream)
+   * - R2
+     - Back-to-back 8x8 CUs with a new lambda in the next header: one lambda register changed while the previous CU was still being costed.
+     - high
+     - Lambda travels in the CU header with each pass to the cost compare.
+     - bench run ``test=lambda``
+   * - R3
+     - Two lambda writes over the ring, then a ring reset alone: a toggle crossing returned to a value the core had already seen.
+     - high
+     - Lambda no longer crosses. The remaining crossings are four-phase handshakes in which each side waits for the other's level.
+     - bench runs ``test=ring_reset`` and ``test=core_reset_handshake``
+   * - R4
+     - A 64x64 CU with a zoom of 80/16 sample across its width: a 72-sample window left 3 samples of spread, and clamping was certain.
+     - medium
+     - Diagonal banking allows any width up to 7 groups. Each result has a clamp flag, and a ring count records clamped candidates.
+     - bench run ``test=edges`` (clamps at each edge and corner, checked against the model)
+   * - R5
+     - A core reset after beat 200 of a window fill: every later window stayed 201 words off, and a reset in mid read-out left the vector port with nothing to resynchronize on.
+     - medium
+     - The first beat of every fill is marked, and after a core reset fill beats are dropped until a marked beat. The last vector beat of a CU is marked.
+     - bench run ``test=core_reset``
+   * - R6
+     - mvx = 131071 rounded to 1/4 gives 131072, which is -131072 in 18 bits.
+     - low
+     - Rounded vectors and MVDs wrap to 18 bits, in the specification and the model.
+     - model unit tests, bench run ``test=edges``
+   * - R7
+     - A filter stage sized to 690 ps of logic missed by about 45 ps once scan flip-flops, OCV and gated-clock skew were counted.
+     - medium
+     - The stage budget is about 640 ps of logic, with a fourth filter stage allowed within the latency budget.
+     - placed timing at the slow corner (``runs/``), then sign-off slack in both modes
+   * - R8
+     - Small CUs: the next original could be written only after the last original read, costing 3 to 6 cycles at each CU boundary.
+     - medium
+     - The next original is written behind the reads of the last pass, word by word, in the idle cycles of each bank.
+     - bench run ``test=workload``
+   * - R9
+     - ``COLUMNS`` = 3 left output column 3's vertical filter, residual and Hadamard registers without a slice.
+     - low
+     - At 3 columns output column 3 uses column 2's idle cycles and slice.
+     - the bench and a synthesis with ``COLUMNS`` = 3
+   * - R10
+     - M6 and M8 are both horizontal, so most M8 straps had no via down to the cells.
+     - low
+     - M8 straps lie over M6 straps at a common pitch, with the via stacks landing on M7 between reserved tracks.
+     - sign-off grid and drop checks, and the floorplan check of the M7 reservation
+   * - S1
+     - After a core reset, the next marked original beat belongs to an older CU than the next header, so every later CU is costed against another CU's original.
+     - high
+     - The CU header and the first beat of each fill carry a 4-bit CU tag. After a core reset, candidates are dropped until a header, and fill beats until a marked beat whose tag matches an accepted header.
+     - bench run ``test=core_reset`` (reset with an original held at its port while the window has been taken)
+   * - S2
+     - One-candidate CUs alternating between 64x64 (511-word window) and 8x8: the large window cannot be filled during 108 cycles of passes, so the rate falls to 9.5 cycles a subblock.
+     - medium
+     - None in the design, since a window can only be filled while the previous CU runs. The interface description states that the nine-cycle rate needs each fill to fit within the previous CU's last candidate.
+     - bench run ``test=workload``, whose order obeys the rule
+   * - S3
+     - A 64x64 CU's 256-beat vector read-out holds one vector memory while the next 8x8 CU needs both, so its third pass waits over 200 cycles.
+     - medium
+     - Vector memories are allocated in areas of 128 words, so a CU of up to 128 subblocks keeps its test and best vectors in the other memory during a long read-out.
+     - bench run ``test=workload`` (a 64x64 CU followed by an 8x8 CU with three candidates)
+   * - S4
+     - A core reset shorter than a ring cycle during a count snapshot: the ring never sees the request fall and captures a mixture of old and new bits.
+     - medium
+     - The held snapshot is not reset, and after a core reset the core keeps its request low and its data unchanged for 64 core cycles, then waits for the acknowledge to be low.
+     - bench run ``test=core_reset_handshake``
+
+Found sound in the same review: the macro areas (9,832 um2) and the 214 x 143
+um outline at 52%; pins per edge against the edge lengths; the memory depths;
+the SRAM read path (218 ps with the 10% typical-only derate, about 530 ps with
+the shifter); the latency counts; a vector queue of about three entries; one
+access a cycle on every single-port memory in steady state; the H.266 shifts for
+10-bit video and the separable filter at integer phases; the width of the
+result beat; room for the bit-sliced register stacks; hold buffers in the pin
+channels; the memories' share of static drop.
