@@ -103,7 +103,7 @@ bits        field   meaning
 =========== ======= ================================================
 119:0       samples sample i of the group in bits 10 i + 9 : 10 i
 120         first   1 on the first beat of a fill
-124:121     tag     the CU's tag (read on the first beat)
+124:121     tag     the CU's tag (read on the first beat only)
 127:125     \-      zero
 =========== ======= ================================================
 

@@ -110,8 +110,9 @@ Subblock ``(sx, sy)`` of the CU, counted in 4x4 units, has its vector at
 
    x = fallback ? W / 2 : 4 * sx + 2
    y = fallback ? H / 2 : 4 * sy + 2
-   m = (cp[0][c] << 7) + dHor(c) * x + dVer(c) * y       (dHorX, dHorY for c = 0; dVerX, dVerY for c = 1)
-   mv[c] = clip3(-131072, 131071, (m + 64 - (m >= 0)) >> 7)
+   mx = (cp[0][0] << 7) + dHorX * x + dHorY * y
+   my = (cp[0][1] << 7) + dVerX * x + dVerY * y
+   mv = clip3(-131072, 131071, (m + 64 - (m >= 0)) >> 7)     for m = mx and m = my
 
 Interpolation
 ~~~~~~~~~~~~~
@@ -153,7 +154,8 @@ window position
 
 where ``G`` is the window width in groups of 12 samples, ``R`` its height in
 rows, and ``(cu_x, cu_y)`` the CU's position inside the window. The subblock is
-clamped if any of its 81 positions lies outside the window. With
+clamped if any of its 81 positions lies outside the window, by position
+alone, including positions whose filter coefficient is zero. With
 ``xf = mvx & 15`` and ``yf = mvy & 15``, and the H.266 shifts for 10-bit video
 (2, 6 and 4):
 
@@ -175,7 +177,7 @@ transform is ``T = M D M^T`` and
 
 .. code-block:: text
 
-   satd(subblock) = (sum of |T[m][n]| + 1) >> 1
+   satd(subblock) = (sum of |T[m][n]| + 1) >> 1                      (the sum is always even)
    satd(pass)     = sum of satd over the CU's subblocks               (at most 25 bits)
    cost(pass)     = satd(pass) + ((lambda * bits(pass) + 128) >> 8)   (27 bits)
 
