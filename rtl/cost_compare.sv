@@ -1,0 +1,280 @@
+module cost_compare
+  import ame_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+
+  input  logic         issue_valid,
+  input  logic [3:0]   issue_tag,
+  input  logic [7:0]   issue_bits,
+  input  logic [15:0]  issue_lambda,
+  input  logic [15:0]  issue_id,
+  input  logic         issue_cand_last,
+  input  logic         issue_cu_first,
+  input  logic [3:0]   issue_cu_tag,
+  input  logic [1:0]   issue_cu_number,
+
+  input  logic         pass_valid,
+  input  logic [24:0]  pass_satd,
+  input  logic         pass_clamped,
+  input  logic [3:0]   pass_tag,
+
+  output logic         result_valid,
+  input  logic         result_ready,
+  output logic [159:0] result_data,
+  output logic         credit_return,
+
+  output logic         pass_keep,
+  output logic         pass_drop,
+  output logic [3:0]   decided_tag,
+  output logic         readout_release,
+  output logic [1:0]   readout_cu,
+
+  output logic         count_candidate,
+  output logic         count_clamped
+);
+
+  localparam int ENTRIES = 4;
+
+  // rate term of each precision, made when the pass issues
+  logic [15:0] rate [3];
+  logic [15:0] rate_next;
+
+  assign rate_next = 16'((24'(issue_lambda) * 24'(issue_bits) + 24'd128) >> 8);
+
+  for (genvar p = 0; p < 3; p++) begin : g_rate
+    logic        rate_clk;
+    logic [15:0] held;
+
+    clock_gate u_rate_gate (
+      .clk         (clk),
+      .enable      (issue_valid && issue_tag[1:0] == 2'(p)),
+      .test_enable (scan_en),
+      .gated_clk   (rate_clk)
+    );
+
+    always_ff @(posedge rate_clk) begin
+      held <= rate_next;
+    end
+
+    assign rate[p] = held;
+  end
+
+  // pass cost
+  logic                 cost_valid;
+  logic [COST_BITS-1:0] cost;
+  logic [3:0]           cost_tag;
+  logic                 cost_clamped;
+  logic                 cost_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cost_valid <= 1'b0;
+    end else begin
+      cost_valid <= pass_valid;
+    end
+  end
+
+  clock_gate u_cost_gate (
+    .clk         (clk),
+    .enable      (pass_valid),
+    .test_enable (scan_en),
+    .gated_clk   (cost_clk)
+  );
+
+  always_ff @(posedge cost_clk) begin
+    cost <= COST_BITS'(pass_satd) + COST_BITS'(rate[pass_tag[1:0]]);
+    cost_tag <= pass_tag;
+    cost_clamped <= pass_clamped;
+  end
+
+  // result queue, one entry per candidate in flight
+  typedef struct packed {
+    logic [15:0] id;
+    logic        last;
+    logic        cu_first;
+    logic [3:0]  cu_tag;
+    logic [1:0]  cu_number;
+  } candidate_t;
+
+  typedef struct packed {
+    logic [1:0] best;
+    logic       clamped;
+    logic       new_best;
+  } outcome_t;
+
+  candidate_t           entry [ENTRIES];
+  logic [7:0]           entry_bits [ENTRIES][3];
+  logic [COST_BITS-1:0] entry_cost [ENTRIES][3];
+  outcome_t             entry_outcome [ENTRIES];
+  logic [ENTRIES-1:0]   entry_complete;
+
+  // decisions: best precision of the candidate, best pass of the cu
+  logic [1:0]           slot;
+  logic [1:0]           precision;
+  logic                 candidate_better;
+  logic                 cu_better;
+  logic [COST_BITS-1:0] candidate_cost;
+  logic [1:0]           candidate_best;
+  logic                 candidate_clamped;
+  logic                 candidate_new_best;
+  logic [COST_BITS-1:0] cu_cost;
+  logic [1:0]           final_best;
+  logic                 final_clamped;
+  logic                 final_new_best;
+  logic                 candidate_done;
+
+  assign slot = cost_tag[3:2];
+  assign precision = cost_tag[1:0];
+  assign candidate_better = precision == 2'd0 || cost < candidate_cost;
+  assign cu_better = (precision == 2'd0 && entry[slot].cu_first) || cost < cu_cost;
+  assign final_best = candidate_better ? precision : candidate_best;
+  assign final_clamped = cost_clamped || (precision != 2'd0 && candidate_clamped);
+  assign final_new_best = cu_better || (precision != 2'd0 && candidate_new_best);
+  assign candidate_done = cost_valid && precision == 2'd2;
+
+  always_ff @(posedge clk) begin
+    if (cost_valid) begin
+      candidate_best <= final_best;
+      candidate_clamped <= final_clamped;
+      candidate_new_best <= final_new_best;
+      if (candidate_better) begin
+        candidate_cost <= cost;
+      end
+      if (cu_better) begin
+        cu_cost <= cost;
+      end
+    end
+  end
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic       candidate_clk;
+    logic       decide_clk;
+    candidate_t held;
+    outcome_t   held_outcome;
+
+    clock_gate u_candidate_gate (
+      .clk         (clk),
+      .enable      (issue_valid && issue_tag == {2'(e), 2'd0}),
+      .test_enable (scan_en),
+      .gated_clk   (candidate_clk)
+    );
+
+    always_ff @(posedge candidate_clk) begin
+      held <= '{
+        id: issue_id,
+        last: issue_cand_last,
+        cu_first: issue_cu_first,
+        cu_tag: issue_cu_tag,
+        cu_number: issue_cu_number
+      };
+    end
+
+    assign entry[e] = held;
+
+    clock_gate u_decide_gate (
+      .clk         (clk),
+      .enable      (cost_valid && slot == 2'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (decide_clk)
+    );
+
+    always_ff @(posedge decide_clk) begin
+      held_outcome <= '{
+        best: final_best,
+        clamped: final_clamped,
+        new_best: final_new_best
+      };
+    end
+
+    assign entry_outcome[e] = held_outcome;
+
+    for (genvar p = 0; p < 3; p++) begin : g_pass
+      logic                 bits_clk;
+      logic                 held_cost_clk;
+      logic [7:0]           held_bits;
+      logic [COST_BITS-1:0] held_cost;
+
+      clock_gate u_bits_gate (
+        .clk         (clk),
+        .enable      (issue_valid && issue_tag == {2'(e), 2'(p)}),
+        .test_enable (scan_en),
+        .gated_clk   (bits_clk)
+      );
+
+      always_ff @(posedge bits_clk) begin
+        held_bits <= issue_bits;
+      end
+
+      clock_gate u_cost_gate (
+        .clk         (clk),
+        .enable      (cost_valid && cost_tag == {2'(e), 2'(p)}),
+        .test_enable (scan_en),
+        .gated_clk   (held_cost_clk)
+      );
+
+      always_ff @(posedge held_cost_clk) begin
+        held_cost <= cost;
+      end
+
+      assign entry_bits[e][p] = held_bits;
+      assign entry_cost[e][p] = held_cost;
+    end
+  end
+
+  // result port
+  logic [1:0] head;
+  logic       transfer;
+
+  assign result_valid = entry_complete[head];
+  assign transfer = result_valid && result_ready;
+
+  always_comb begin
+    result_data = '0;
+    result_data[RES_ID_LSB +: 16] = entry[head].id;
+    for (int p = 0; p < 3; p++) begin
+      result_data[RES_COST_LSB + COST_BITS * p +: COST_BITS] = entry_cost[head][p];
+      result_data[RES_BITS_LSB + MVD_BITS * p +: MVD_BITS] = entry_bits[head][p];
+    end
+    result_data[RES_BEST_LSB +: 2] = entry_outcome[head].best;
+    result_data[RES_CLAMPED] = entry_outcome[head].clamped;
+    result_data[RES_NEW_BEST] = entry_outcome[head].new_best;
+    result_data[RES_LAST] = entry[head].last;
+    result_data[RES_TAG_LSB +: TAG_BITS] = entry[head].cu_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_complete <= '0;
+      head <= 2'd0;
+      credit_return <= 1'b0;
+      readout_release <= 1'b0;
+      pass_keep <= 1'b0;
+      pass_drop <= 1'b0;
+      count_candidate <= 1'b0;
+      count_clamped <= 1'b0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (candidate_done && slot == 2'(e)) begin
+          entry_complete[e] <= 1'b1;
+        end else if (transfer && head == 2'(e)) begin
+          entry_complete[e] <= 1'b0;
+        end
+      end
+      head <= head + 2'(transfer);
+      credit_return <= transfer;
+      readout_release <= transfer && entry[head].last;
+      pass_keep <= cost_valid && cu_better;
+      pass_drop <= cost_valid && !cu_better;
+      count_candidate <= candidate_done;
+      count_clamped <= candidate_done && final_clamped;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    decided_tag <= cost_tag;
+    readout_cu <= entry[head].cu_number;
+  end
+
+endmodule

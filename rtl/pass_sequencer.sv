@@ -1,0 +1,594 @@
+module pass_sequencer
+  import ame_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+
+  input  logic         cand_valid,
+  output logic         cand_ready,
+  input  logic         beat_header,
+  input  logic [1:0]   header_log2w,
+  input  logic [1:0]   header_log2h,
+  input  logic [2:0]   header_groups,
+  input  logic [6:0]   header_rows,
+  input  logic [6:0]   header_cu_x,
+  input  logic [6:0]   header_cu_y,
+  input  logic [15:0]  header_lambda,
+  input  logic [107:0] header_predictors,
+  input  logic [3:0]   header_tag,
+  input  logic [107:0] cand_vectors,
+  input  logic         cand_six,
+  input  logic         cand_last,
+  input  logic [15:0]  cand_id,
+
+  output logic         estimate_valid,
+  output logic [107:0] estimate_vectors,
+  output logic         estimate_six,
+  output logic [107:0] estimate_predictors,
+  input  logic         rounded_valid,
+  // the 1/16 vectors are the candidate's own, taken a cycle before rounding so that the first pass starts at once
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [323:0] rounded,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         bits_valid,
+  input  logic [23:0]  bits,
+
+  output logic         subblock_start,
+  output logic [107:0] subblock_cp,
+  output logic         subblock_six,
+  output logic [1:0]   subblock_log2w,
+  output logic [1:0]   subblock_log2h,
+  input  logic         subblock_valid,
+  input  logic [17:0]  subblock_mvx,
+  input  logic [17:0]  subblock_mvy,
+  input  logic [7:0]   subblock_index,
+  input  logic         subblock_last,
+  output logic         subblock_next,
+
+  output logic         ref_arm,
+  output logic         ref_arm_window,
+  output logic [3:0]   ref_arm_tag,
+  output logic [9:0]   ref_arm_words,
+  output logic [2:0]   ref_arm_groups,
+  input  logic [1:0]   ref_filled,
+  output logic         org_arm,
+  output logic [3:0]   org_arm_tag,
+  output logic [8:0]   org_arm_subblocks,
+  output logic [8:0]   org_write_limit,
+  output logic [8:0]   org_current_end,
+  input  logic [8:0]   org_written,
+  input  logic         org_filled,
+
+  output logic         job_valid,
+  output logic         job_window,
+  output logic [2:0]   job_groups,
+  output logic [6:0]   job_rows,
+  output logic [14:0]  job_x,
+  output logic [14:0]  job_y,
+  output logic [3:0]   job_xfrac,
+  output logic [3:0]   job_yfrac,
+  output logic [7:0]   job_org_addr,
+  output logic         job_first,
+  output logic         job_last,
+  output logic [3:0]   job_pass,
+  output logic [17:0]  job_mvx,
+  output logic [17:0]  job_mvy,
+  input  logic [1:0]   window_busy,
+
+  output logic [7:0]   pass_bits,
+  output logic [15:0]  pass_lambda,
+  output logic [15:0]  pass_id,
+  output logic         pass_cand_last,
+  output logic         pass_cu_first,
+  output logic [3:0]   pass_cu_tag,
+  output logic [1:0]   pass_cu_number,
+  output logic [2:0]   pass_size,
+  input  logic         credit_return,
+
+  input  logic         vec_full,
+  input  logic         vec_unplaced,
+
+  output logic         count_subblock,
+  output logic         count_stall
+);
+
+  localparam int ENTRIES = 3;
+  localparam int CREDITS = 4;
+  localparam int READ_DELAY = 13;
+
+  function automatic logic [1:0] following(input logic [1:0] entry);
+    return (entry == 2'd2) ? 2'd0 : entry + 2'd1;
+  endfunction
+
+  function automatic logic [8:0] subblock_count(input logic [1:0] log2w, input logic [1:0] log2h);
+    return 9'd4 << (log2w + log2h);
+  endfunction
+
+  // candidate port
+  logic ready_q;
+  logic expect_header;
+  logic header_window;
+  logic first_pending;
+  logic beat_taken;
+  logic header_taken;
+  logic candidate_taken;
+
+  assign beat_taken = cand_valid & ready_q;
+  assign header_taken = beat_taken & beat_header & expect_header;
+  assign candidate_taken = beat_taken & ~beat_header & ~expect_header;
+  assign cand_ready = ready_q;
+
+  // cu slots, one per window
+  typedef struct packed {
+    logic [1:0]   log2w;
+    logic [1:0]   log2h;
+    logic [2:0]   groups;
+    logic [6:0]   rows;
+    logic [6:0]   x;
+    logic [6:0]   y;
+    logic [15:0]  lambda;
+    logic [107:0] predictors;
+    logic [3:0]   tag;
+    logic [1:0]   number;
+  } cu_t;
+
+  logic [1:0] cu_active;
+  logic [1:0] header_number;
+  cu_t        header;
+  cu_t        cu [2];
+
+  assign header = '{
+    log2w: header_log2w,
+    log2h: header_log2h,
+    groups: header_groups,
+    rows: header_rows,
+    x: header_cu_x,
+    y: header_cu_y,
+    lambda: header_lambda,
+    predictors: header_predictors,
+    tag: header_tag,
+    number: header_number
+  };
+
+  for (genvar w = 0; w < 2; w++) begin : g_slot
+    logic slot_clk;
+    cu_t  slot;
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (header_taken && header_window == 1'(w)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot <= header;
+    end
+
+    assign cu[w] = slot;
+  end
+
+  // candidate queue: the running candidate and two behind it
+  logic [ENTRIES-1:0] entry_valid;
+  logic [1:0] tail;
+  logic [1:0] count;
+  typedef struct packed {
+    logic [107:0] vectors;
+    logic         six;
+    logic         last;
+    logic         cu_first;
+    logic         window;
+    logic [15:0]  id;
+  } candidate_t;
+
+  typedef struct packed {
+    logic [107:0] integer_pel;
+    logic [107:0] quarter;
+  } rounded_t;
+
+  candidate_t intake;
+  candidate_t entry [ENTRIES];
+  rounded_t   entry_rounded [ENTRIES];
+  logic [23:0] entry_bits [ENTRIES];
+
+  logic [1:0] estimate_entry;
+  logic [1:0] rounded_entry;
+  logic [1:0] bits_entry_pipe [2];
+
+  assign intake = '{
+    vectors: cand_vectors,
+    six: cand_six,
+    last: cand_last,
+    cu_first: first_pending,
+    window: ~header_window,
+    id: cand_id
+  };
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic       intake_clk;
+    logic       rounded_clk;
+    logic       bits_clk;
+    candidate_t held;
+    rounded_t   held_rounded;
+    logic [23:0] held_bits;
+
+    clock_gate u_intake_gate (
+      .clk         (clk),
+      .enable      (candidate_taken && tail == 2'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (intake_clk)
+    );
+
+    always_ff @(posedge intake_clk) begin
+      held <= intake;
+    end
+
+    clock_gate u_rounded_gate (
+      .clk         (clk),
+      .enable      (rounded_valid && rounded_entry == 2'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (rounded_clk)
+    );
+
+    always_ff @(posedge rounded_clk) begin
+      held_rounded <= rounded[108 +: 216];
+    end
+
+    clock_gate u_bits_gate (
+      .clk         (clk),
+      .enable      (bits_valid && bits_entry_pipe[1] == 2'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (bits_clk)
+    );
+
+    always_ff @(posedge bits_clk) begin
+      held_bits <= bits;
+    end
+
+    assign entry[e] = held;
+    assign entry_rounded[e] = held_rounded;
+    assign entry_bits[e] = held_bits;
+  end
+
+  // rounding and bit estimate of each candidate as it is taken
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      estimate_valid <= 1'b0;
+    end else begin
+      estimate_valid <= candidate_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    estimate_entry <= tail;
+    rounded_entry <= estimate_entry;
+    bits_entry_pipe[0] <= rounded_entry;
+    bits_entry_pipe[1] <= bits_entry_pipe[0];
+  end
+
+  assign estimate_vectors = entry[estimate_entry].vectors;
+  assign estimate_six = entry[estimate_entry].six;
+  assign estimate_predictors = cu[entry[estimate_entry].window].predictors;
+
+  // pass loading
+  logic loaded;
+  logic [1:0] load_entry;
+  logic [1:0] load_pass;
+  logic [1:0] load_number;
+  logic [1:0] run_entry;
+  logic [1:0] run_pass;
+  logic [1:0] run_number;
+  logic run_first;
+  logic load_window;
+
+  assign load_window = entry[load_entry].window;
+  assign subblock_start = ~loaded & entry_valid[load_entry];
+  assign subblock_six = entry[load_entry].six;
+  assign subblock_log2w = cu[load_window].log2w;
+  assign subblock_log2h = cu[load_window].log2h;
+
+  always_comb begin
+    case (load_pass)
+      2'd0: subblock_cp = entry[load_entry].vectors;
+      2'd1: subblock_cp = entry_rounded[load_entry].quarter;
+      default: subblock_cp = entry_rounded[load_entry].integer_pel;
+    endcase
+  end
+
+  // job issue and its stalls
+  logic run_window;
+  logic run_cu_last;
+  logic ref_ok;
+  logic org_ok;
+  logic credit_ok;
+  logic vector_ok;
+  logic issue_wanted;
+  logic issue;
+  logic pass_end;
+  logic [3:0] timer;
+  logic [2:0] credits;
+  logic [1:0] ref_done;
+  logic [1:0] org_done;
+  logic org_live;
+  logic org_window;
+
+  assign run_window = entry[run_entry].window;
+  assign run_cu_last = run_pass == 2'd2 && entry[run_entry].last;
+  assign ref_ok = ref_done[run_window];
+  assign org_ok = org_done[run_window] || (org_live && org_window == run_window && org_written > {1'b0, subblock_index});
+  assign credit_ok = !(run_first && run_pass == 2'd0) || credits != 3'd0;
+  assign vector_ok = !vec_full && !(subblock_last && vec_unplaced);
+  assign issue_wanted = loaded && subblock_valid && timer == 4'd0;
+  assign issue = issue_wanted && ref_ok && org_ok && credit_ok && vector_ok;
+  assign pass_end = issue && subblock_last;
+  assign subblock_next = issue;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      loaded <= 1'b0;
+      load_entry <= 2'd0;
+      load_pass <= 2'd0;
+      load_number <= 2'd0;
+      run_first <= 1'b0;
+    end else if (subblock_start) begin
+      loaded <= 1'b1;
+      load_entry <= (load_pass == 2'd2) ? following(load_entry) : load_entry;
+      load_pass <= (load_pass == 2'd2) ? 2'd0 : load_pass + 2'd1;
+      load_number <= (load_pass == 2'd2) ? load_number + 2'd1 : load_number;
+      run_first <= 1'b1;
+    end else begin
+      loaded <= loaded && !pass_end;
+      run_first <= run_first && !issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (subblock_start) begin
+      run_entry <= load_entry;
+      run_pass <= load_pass;
+      run_number <= load_number;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      timer <= 4'd0;
+    end else if (issue) begin
+      timer <= 4'(SUBBLOCK_CYCLES - 1);
+    end else if (timer != 4'd0) begin
+      timer <= timer - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credits <= 3'(CREDITS);
+    end else begin
+      credits <= credits - 3'(issue && run_first && run_pass == 2'd0) + 3'(credit_return);
+    end
+  end
+
+  // candidate queue occupancy and the port's ready
+  logic dequeue;
+  logic [1:0] window_free;
+  logic expect_header_next;
+  logic header_window_next;
+
+  assign dequeue = pass_end && run_pass == 2'd2;
+  assign expect_header_next = header_taken ? 1'b0 : (candidate_taken && cand_last) ? 1'b1 : expect_header;
+  assign header_window_next = header_window ^ header_taken;
+
+  for (genvar w = 0; w < 2; w++) begin : g_free
+    assign window_free[w] = !cu_active[w] && !window_busy[w] && !(job_valid && job_window == 1'(w));
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready_q <= 1'b0;
+      expect_header <= 1'b1;
+      header_window <= 1'b0;
+      header_number <= 2'd0;
+      first_pending <= 1'b0;
+      entry_valid <= '0;
+      tail <= 2'd0;
+      count <= 2'd0;
+    end else begin
+      // a dequeue in this cycle is seen one cycle later, which keeps the ready path short
+      ready_q <= expect_header_next ? window_free[header_window_next] : (count + 2'(candidate_taken)) < 2'(ENTRIES);
+      expect_header <= expect_header_next;
+      header_window <= header_window_next;
+      header_number <= header_number + 2'(header_taken);
+      first_pending <= header_taken || (first_pending && !candidate_taken);
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (candidate_taken && tail == 2'(e)) begin
+          entry_valid[e] <= 1'b1;
+        end else if (dequeue && run_entry == 2'(e)) begin
+          entry_valid[e] <= 1'b0;
+        end
+      end
+      tail <= candidate_taken ? following(tail) : tail;
+      count <= count + 2'(candidate_taken) - 2'(dequeue);
+    end
+  end
+
+  // window and original fills
+  logic [1:0] org_pending;
+  logic org_allowed;
+  logic org_arm_now;
+  logic org_arm_window;
+  logic org_arm_q;
+  logic org_arm_slot;
+  logic ref_arm_q;
+  logic ref_arm_slot;
+  logic last_pass_start;
+
+  assign org_arm_now = org_allowed && org_pending != 2'b00;
+  assign org_arm_window = !org_pending[0];
+  assign last_pass_start = issue && run_first && run_cu_last;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cu_active <= 2'b00;
+      ref_done <= 2'b00;
+      org_done <= 2'b00;
+      org_pending <= 2'b00;
+      org_allowed <= 1'b1;
+      org_live <= 1'b0;
+      ref_arm_q <= 1'b0;
+      org_arm_q <= 1'b0;
+    end else begin
+      for (int w = 0; w < 2; w++) begin
+        if (header_taken && header_window == 1'(w)) begin
+          cu_active[w] <= 1'b1;
+          ref_done[w] <= 1'b0;
+          org_done[w] <= 1'b0;
+          org_pending[w] <= 1'b1;
+        end else begin
+          if (pass_end && run_cu_last && run_window == 1'(w)) begin
+            cu_active[w] <= 1'b0;
+          end
+          if (ref_filled[w]) begin
+            ref_done[w] <= 1'b1;
+          end
+          if (org_filled && org_live && org_window == 1'(w)) begin
+            org_done[w] <= 1'b1;
+          end
+          if (org_arm_now && org_arm_window == 1'(w)) begin
+            org_pending[w] <= 1'b0;
+          end
+        end
+      end
+      org_allowed <= last_pass_start || (org_allowed && !org_arm_now);
+      // the store clears its written count on the arm, so the count is trusted from the cycle after
+      org_live <= org_arm_q || (org_live && !org_filled);
+      ref_arm_q <= header_taken;
+      org_arm_q <= org_arm_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_taken) begin
+      ref_arm_slot <= header_window;
+    end
+    if (org_arm_now) begin
+      org_arm_slot <= org_arm_window;
+    end
+    if (org_arm_q) begin
+      org_window <= org_arm_slot;
+    end
+  end
+
+  assign ref_arm = ref_arm_q;
+  assign ref_arm_window = ref_arm_slot;
+  assign ref_arm_tag = cu[ref_arm_slot].tag;
+  assign ref_arm_words = 10'(cu[ref_arm_slot].groups * cu[ref_arm_slot].rows);
+  assign ref_arm_groups = cu[ref_arm_slot].groups;
+  assign org_arm = org_arm_q;
+  assign org_arm_tag = cu[org_arm_slot].tag;
+  assign org_arm_subblocks = subblock_count(cu[org_arm_slot].log2w, cu[org_arm_slot].log2h);
+
+  // reads of the last pass, counted 13 cycles late so that each read is made
+  logic [READ_DELAY-1:0] read_delay;
+  logic reader_active;
+  logic [8:0] reader_count;
+  logic [8:0] reader_end;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_delay <= '0;
+      reader_active <= 1'b0;
+      reader_count <= 9'd0;
+    end else begin
+      read_delay <= {read_delay[READ_DELAY-2:0], issue && run_cu_last};
+      if (last_pass_start) begin
+        reader_active <= 1'b1;
+        reader_count <= 9'd0;
+      end else if (read_delay[READ_DELAY-1] && reader_active) begin
+        reader_active <= reader_count + 9'd1 != reader_end;
+        reader_count <= reader_count + 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (last_pass_start) begin
+      reader_end <= subblock_count(cu[run_window].log2w, cu[run_window].log2h);
+    end
+  end
+
+  assign org_write_limit = reader_active ? reader_count : 9'd256;
+  assign org_current_end = reader_active ? reader_end : 9'd256;
+
+  // job registers
+  logic [1:0] run_log2w;
+  logic [7:0] column_mask;
+  logic [3:0] column;
+  logic [3:0] row;
+  logic [14:0] position_x;
+  logic [14:0] position_y;
+
+  assign run_log2w = cu[run_window].log2w;
+  assign column_mask = (8'd2 << run_log2w) - 8'd1;
+  assign column = 4'(subblock_index & column_mask);
+  assign row = 4'(subblock_index >> (run_log2w + 2'd1));
+  assign position_x = {8'd0, cu[run_window].x} + {9'd0, column, 2'b00} + {subblock_mvx[17], subblock_mvx[17:4]} - 15'd2;
+  assign position_y = {8'd0, cu[run_window].y} + {9'd0, row, 2'b00} + {subblock_mvy[17], subblock_mvy[17:4]} - 15'd2;
+
+  logic job_clk;
+  logic pass_clk;
+
+  clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    job_window <= run_window;
+    job_groups <= cu[run_window].groups;
+    job_rows <= cu[run_window].rows;
+    job_x <= position_x;
+    job_y <= position_y;
+    job_xfrac <= subblock_mvx[3:0];
+    job_yfrac <= subblock_mvy[3:0];
+    job_org_addr <= subblock_index;
+    job_first <= run_first;
+    job_last <= subblock_last;
+    job_pass <= {run_number, run_pass};
+    job_mvx <= subblock_mvx;
+    job_mvy <= subblock_mvy;
+  end
+
+  clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (issue && run_first),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    pass_bits <= entry_bits[run_entry][8 * run_pass +: 8];
+    pass_lambda <= cu[run_window].lambda;
+    pass_id <= entry[run_entry].id;
+    pass_cand_last <= entry[run_entry].last;
+    pass_cu_first <= entry[run_entry].cu_first;
+    pass_cu_tag <= cu[run_window].tag;
+    pass_cu_number <= cu[run_window].number;
+    pass_size <= 3'(cu[run_window].log2w) + 3'(cu[run_window].log2h);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      job_valid <= 1'b0;
+      count_stall <= 1'b0;
+    end else begin
+      job_valid <= issue;
+      count_stall <= issue_wanted && !issue;
+    end
+  end
+
+  assign count_subblock = job_valid;
+
+endmodule

@@ -1,0 +1,410 @@
+module vector_store
+  import ame_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+
+  input  logic        vec_valid,
+  input  logic        vec_first,
+  input  logic [7:0]  vec_index,
+  input  logic [17:0] vec_mvx,
+  input  logic [17:0] vec_mvy,
+  input  logic [3:0]  vec_tag,
+  input  logic [1:0]  vec_cu,
+  input  logic [3:0]  vec_cu_tag,
+  input  logic [2:0]  vec_size,
+  output logic        vec_full,
+  output logic        vec_unplaced,
+
+  input  logic        pass_keep,
+  input  logic        pass_drop,
+  input  logic [3:0]  decided_tag,
+  input  logic        readout_release,
+  input  logic [1:0]  readout_cu,
+
+  output logic        vector_valid,
+  input  logic        vector_ready,
+  output logic [63:0] vector_data
+);
+
+  localparam int ENTRIES = 8;
+  localparam int AREAS = 4;
+  localparam int OUTPUT_DEPTH = 3;
+  localparam logic [2:0] WHOLE_MEMORY = 3'd6;
+
+  typedef enum logic [1:0] {
+    AREA_FREE,
+    AREA_PENDING,
+    AREA_BEST,
+    AREA_READ
+  } area_state_t;
+
+  // vector queue
+  logic [2:0]  head;
+  logic [2:0]  tail;
+  logic [3:0]  count;
+  logic [3:0]  unplaced_count;
+  typedef struct packed {
+    logic [7:0]  index;
+    logic [17:0] mvx;
+    logic [17:0] mvy;
+    logic        first;
+    logic [3:0]  tag;
+    logic [1:0]  cu;
+    logic [3:0]  cu_tag;
+    logic [2:0]  size;
+  } vector_t;
+
+  typedef struct packed {
+    logic [3:0] tag;
+    logic [1:0] cu;
+    logic [3:0] cu_tag;
+    logic [2:0] size;
+  } area_t;
+
+  vector_t incoming_vector;
+  vector_t entry [ENTRIES];
+  vector_t head_entry;
+
+  assign incoming_vector = '{
+    index: vec_index,
+    mvx: vec_mvx,
+    mvy: vec_mvy,
+    first: vec_first,
+    tag: vec_tag,
+    cu: vec_cu,
+    cu_tag: vec_cu_tag,
+    size: vec_size
+  };
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic    entry_clk;
+    vector_t held;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (vec_valid && tail == 3'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      held <= incoming_vector;
+    end
+
+    assign entry[e] = held;
+  end
+
+  assign head_entry = entry[head];
+
+  // area allocation for the pass at the head of the queue
+  area_state_t area_state [AREAS];
+  area_t       area [AREAS];
+
+  logic        head_valid;
+  logic        head_big;
+  logic        placed;
+  logic        place_wanted;
+  logic        place;
+  logic [1:0]  place_area;
+  logic [AREAS-1:0] area_free;
+  logic [AREAS-1:0] area_taken;
+  logic        write;
+  logic [1:0]  write_area;
+  logic        write_big;
+  logic [7:0]  write_address;
+
+  assign head_valid = count != 4'd0;
+  assign head_big = head_entry.size == WHOLE_MEMORY;
+  assign place_wanted = head_valid && head_entry.first && !placed;
+
+  for (genvar a = 0; a < AREAS; a++) begin : g_free
+    assign area_free[a] = area_state[a] == AREA_FREE;
+  end
+
+  // a small pass takes a free half next to a busy one first, to keep whole memories for large cus
+  always_comb begin
+    place = 1'b0;
+    place_area = 2'd0;
+    if (head_big) begin
+      for (int m = 1; m >= 0; m--) begin
+        if (area_free[2 * m] && area_free[2 * m + 1]) begin
+          place = 1'b1;
+          place_area = 2'(2 * m);
+        end
+      end
+    end else begin
+      for (int a = AREAS - 1; a >= 0; a--) begin
+        if (area_free[a]) begin
+          place = 1'b1;
+          place_area = 2'(a);
+        end
+      end
+      for (int a = AREAS - 1; a >= 0; a--) begin
+        if (area_free[a] && !area_free[a ^ 1]) begin
+          place_area = 2'(a);
+        end
+      end
+    end
+    place = place && place_wanted;
+  end
+
+  for (genvar a = 0; a < AREAS; a++) begin : g_taken
+    assign area_taken[a] = place && (place_area == 2'(a) || (head_big && place_area[1] == 1'(a / 2)));
+  end
+
+  assign write = head_valid && (!head_entry.first || placed);
+  assign write_address = write_big ? head_entry.index : {write_area[0], head_entry.index[6:0]};
+
+  always_ff @(posedge clk) begin
+    if (place) begin
+      write_area <= place_area;
+      write_big <= head_big;
+    end
+  end
+
+  for (genvar a = 0; a < AREAS; a++) begin : g_area
+    logic  area_clk;
+    area_t held;
+
+    clock_gate u_area_gate (
+      .clk         (clk),
+      .enable      (area_taken[a]),
+      .test_enable (scan_en),
+      .gated_clk   (area_clk)
+    );
+
+    always_ff @(posedge area_clk) begin
+      held <= '{
+        tag: head_entry.tag,
+        cu: head_entry.cu,
+        cu_tag: head_entry.cu_tag,
+        size: head_entry.size
+      };
+    end
+
+    assign area[a] = held;
+  end
+
+  // queue occupancy
+  logic [3:0] count_next;
+
+  assign count_next = count + 4'(vec_valid) - 4'(write);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head <= 3'd0;
+      tail <= 3'd0;
+      count <= 4'd0;
+      unplaced_count <= 4'd0;
+      placed <= 1'b0;
+      vec_full <= 1'b0;
+    end else begin
+      head <= head + 3'(write);
+      tail <= tail + 3'(vec_valid);
+      count <= count_next;
+      unplaced_count <= unplaced_count + 4'(vec_valid && vec_first) - 4'(place);
+      placed <= place || (placed && !(write && head_entry.first));
+      // one entry stays spare for the job already in flight
+      vec_full <= count_next >= 4'(ENTRIES - 1);
+    end
+  end
+
+  assign vec_unplaced = unplaced_count != 4'd0;
+
+  // read-out order: one cu after the other, each once its last result is out
+  logic [AREAS-1:0] release_cu;
+  logic [1:0]       read_cu;
+  logic             reading;
+  logic [1:0]       read_area;
+  logic             read_big;
+  logic [7:0]       read_index;
+  logic [7:0]       read_end;
+  logic [3:0]       read_tag;
+  logic             read_found;
+  logic [1:0]       read_found_area;
+  logic             read_start;
+  logic             read_issue;
+  logic             read_done;
+  logic [7:0]       read_address;
+  logic             inflight;
+  logic             inflight_memory;
+  logic [7:0]       inflight_index;
+  logic             inflight_last;
+  logic [3:0]       inflight_tag;
+  logic [1:0]       output_count;
+
+  always_comb begin
+    read_found = 1'b0;
+    read_found_area = 2'd0;
+    for (int a = AREAS - 1; a >= 0; a--) begin
+      if (area_state[a] == AREA_BEST && area[a].cu == read_cu) begin
+        read_found = 1'b1;
+        read_found_area = 2'(a);
+      end
+    end
+  end
+
+  assign read_start = !reading && release_cu[read_cu] && read_found;
+  assign read_issue = reading && (3'(output_count) + 3'(inflight)) < 3'(OUTPUT_DEPTH) && !(write && write_area[1] == read_area[1]);
+  assign read_done = read_issue && read_index == read_end;
+  assign read_address = read_big ? read_index : {read_area[0], read_index[6:0]};
+
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_start),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_area <= read_found_area;
+    read_big <= area[read_found_area].size == WHOLE_MEMORY;
+    read_end <= 8'((9'd4 << area[read_found_area].size) - 9'd1);
+    read_tag <= area[read_found_area].cu_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_cu <= '0;
+      read_cu <= 2'd0;
+      reading <= 1'b0;
+      read_index <= 8'd0;
+    end else begin
+      for (int c = 0; c < AREAS; c++) begin
+        if (readout_release && readout_cu == 2'(c)) begin
+          release_cu[c] <= 1'b1;
+        end else if (read_start && read_cu == 2'(c)) begin
+          release_cu[c] <= 1'b0;
+        end
+      end
+      read_cu <= read_cu + 2'(read_start);
+      reading <= read_start || (reading && !read_done);
+      read_index <= read_start ? 8'd0 : read_index + 8'(read_issue);
+    end
+  end
+
+  // area states
+  logic [AREAS-1:0] decided;
+  logic [1:0]       decided_cu;
+
+  always_comb begin
+    decided_cu = 2'd0;
+    for (int a = 0; a < AREAS; a++) begin
+      decided[a] = area_state[a] == AREA_PENDING && area[a].tag == decided_tag;
+      if (decided[a]) begin
+        decided_cu = area[a].cu;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < AREAS; a++) begin
+      if (reset) begin
+        area_state[a] <= AREA_FREE;
+      end else if (area_taken[a]) begin
+        area_state[a] <= AREA_PENDING;
+      end else if (decided[a] && pass_keep) begin
+        area_state[a] <= AREA_BEST;
+      end else if (decided[a] && pass_drop) begin
+        area_state[a] <= AREA_FREE;
+      end else if (pass_keep && decided != '0 && area_state[a] == AREA_BEST && area[a].cu == decided_cu) begin
+        area_state[a] <= AREA_FREE;
+      end else if (read_start && area_state[a] == AREA_BEST && area[a].cu == read_cu) begin
+        area_state[a] <= AREA_READ;
+      end else if (read_done && area_state[a] == AREA_READ) begin
+        area_state[a] <= AREA_FREE;
+      end
+    end
+  end
+
+  // memories: a write wins over a read-out read
+  logic [63:0] read_data [2];
+
+  for (genvar m = 0; m < 2; m++) begin : g_memory
+    logic write_here;
+    logic read_here;
+
+    assign write_here = write && write_area[1] == 1'(m);
+    assign read_here = read_issue && read_area[1] == 1'(m);
+
+    sram_256x64 u_memory (
+      .clk        (clk),
+      .enable     (write_here || read_here),
+      .write      (write_here),
+      .address    (write_here ? write_address : read_address),
+      .write_data ({28'd0, head_entry.mvy, head_entry.mvx}),
+      .read_data  (read_data[m])
+    );
+  end
+
+  // read data and its beat fields, one cycle behind the read
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      inflight <= 1'b0;
+    end else begin
+      inflight <= read_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      inflight_memory <= read_area[1];
+      inflight_index <= read_index;
+      inflight_last <= read_done;
+      inflight_tag <= read_tag;
+    end
+  end
+
+  // output queue, its first entry drives the port
+  logic [48:0] output_entry [OUTPUT_DEPTH];
+  logic [48:0] incoming;
+  logic        pop;
+  logic [1:0]  position;
+
+  assign incoming = {inflight_tag, inflight_last, inflight_index, read_data[inflight_memory][35:0]};
+  assign vector_valid = output_count != 2'd0;
+  assign pop = vector_valid && vector_ready;
+  assign position = output_count - 2'(pop);
+
+  for (genvar i = 0; i < OUTPUT_DEPTH; i++) begin : g_output
+    logic        output_clk;
+    logic        take_incoming;
+    logic [48:0] held;
+
+    assign take_incoming = inflight && position == 2'(i);
+
+    clock_gate u_output_gate (
+      .clk         (clk),
+      .enable      (pop || take_incoming),
+      .test_enable (scan_en),
+      .gated_clk   (output_clk)
+    );
+
+    if (i == OUTPUT_DEPTH - 1) begin : g_last
+      always_ff @(posedge output_clk) begin
+        held <= incoming;
+      end
+    end else begin : g_inner
+      always_ff @(posedge output_clk) begin
+        held <= take_incoming ? incoming : output_entry[i + 1];
+      end
+    end
+
+    assign output_entry[i] = held;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      output_count <= 2'd0;
+    end else begin
+      output_count <= output_count + 2'(inflight) - 2'(pop);
+    end
+  end
+
+  assign vector_data = {15'd0, output_entry[0]};
+
+endmodule
