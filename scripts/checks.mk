@@ -1,0 +1,23 @@
+CHECKS := build/checks
+PLACED_DEF ?= build/ame/placed.def
+SIGNOFF_CONFIG := signoff/ame.toml
+
+.PHONY: check-floorplan slvt early bench mutants
+
+check-floorplan:
+	scripts/check_floorplan $(PLACED_DEF)
+
+slvt:
+	scripts/slvt_share $(PLACED_DEF)
+
+early:
+	mkdir -p $(CHECKS)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CHECKS)/signoff-early
+
+bench:
+	mkdir -p $(CHECKS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CHECKS)/signoff-bench
+
+mutants:
+	mkdir -p $(CHECKS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CHECKS)/signoff-mutants
