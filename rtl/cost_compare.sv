@@ -38,10 +38,54 @@ module cost_compare
   localparam int ENTRIES = 4;
 
   // rate term of each precision, made when the pass issues
+  logic        factor_valid;
+  logic [1:0]  factor_precision;
+  logic [15:0] factor_lambda;
+  logic [7:0]  factor_bits;
+  logic        factor_clk;
+  logic        product_valid;
+  logic [1:0]  product_precision;
+  logic [19:0] product_low;
+  logic [19:0] product_high;
+  logic        product_clk;
   logic [15:0] rate [3];
-  logic [15:0] rate_next;
 
-  assign rate_next = 16'((24'(issue_lambda) * 24'(issue_bits) + 24'd128) >> 8);
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      factor_valid <= 1'b0;
+      product_valid <= 1'b0;
+    end else begin
+      factor_valid <= issue_valid;
+      product_valid <= factor_valid;
+    end
+  end
+
+  clock_gate u_factor_gate (
+    .clk         (clk),
+    .enable      (issue_valid),
+    .test_enable (scan_en),
+    .gated_clk   (factor_clk)
+  );
+
+  always_ff @(posedge factor_clk) begin
+    factor_lambda <= issue_lambda;
+    factor_bits <= issue_bits;
+    factor_precision <= issue_tag[1:0];
+  end
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (factor_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  // the product is split by nibble of the bits, so that each half fits a stage
+  always_ff @(posedge product_clk) begin
+    product_low <= 20'(factor_lambda) * 20'(factor_bits[3:0]);
+    product_high <= 20'(factor_lambda) * 20'(factor_bits[7:4]);
+    product_precision <= factor_precision;
+  end
 
   for (genvar p = 0; p < 3; p++) begin : g_rate
     logic        rate_clk;
@@ -49,16 +93,44 @@ module cost_compare
 
     clock_gate u_rate_gate (
       .clk         (clk),
-      .enable      (issue_valid && issue_tag[1:0] == 2'(p)),
+      .enable      (product_valid && product_precision == 2'(p)),
       .test_enable (scan_en),
       .gated_clk   (rate_clk)
     );
 
     always_ff @(posedge rate_clk) begin
-      held <= rate_next;
+      held <= 16'((24'(product_low) + {product_high, 4'd0} + 24'd128) >> 8);
     end
 
     assign rate[p] = held;
+  end
+
+  // pass results, registered where they enter
+  logic        satd_valid;
+  logic [24:0] satd;
+  logic [3:0]  satd_tag;
+  logic        satd_clamped;
+  logic        satd_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      satd_valid <= 1'b0;
+    end else begin
+      satd_valid <= pass_valid;
+    end
+  end
+
+  clock_gate u_satd_gate (
+    .clk         (clk),
+    .enable      (pass_valid),
+    .test_enable (scan_en),
+    .gated_clk   (satd_clk)
+  );
+
+  always_ff @(posedge satd_clk) begin
+    satd <= pass_satd;
+    satd_tag <= pass_tag;
+    satd_clamped <= pass_clamped;
   end
 
   // pass cost
@@ -72,21 +144,21 @@ module cost_compare
     if (reset) begin
       cost_valid <= 1'b0;
     end else begin
-      cost_valid <= pass_valid;
+      cost_valid <= satd_valid;
     end
   end
 
   clock_gate u_cost_gate (
     .clk         (clk),
-    .enable      (pass_valid),
+    .enable      (satd_valid),
     .test_enable (scan_en),
     .gated_clk   (cost_clk)
   );
 
   always_ff @(posedge cost_clk) begin
-    cost <= COST_BITS'(pass_satd) + COST_BITS'(rate[pass_tag[1:0]]);
-    cost_tag <= pass_tag;
-    cost_clamped <= pass_clamped;
+    cost <= COST_BITS'(satd) + COST_BITS'(rate[satd_tag[1:0]]);
+    cost_tag <= satd_tag;
+    cost_clamped <= satd_clamped;
   end
 
   // result queue, one entry per candidate in flight

@@ -269,16 +269,14 @@ module pass_sequencer
 
   assign estimate_vectors = entry[estimate_entry].vectors;
   assign estimate_six = entry[estimate_entry].six;
-  assign estimate_predictors = cu[entry[estimate_entry].window].predictors;
+  // the next header cannot be taken before this cycle ends, so the intake window still holds
+  assign estimate_predictors = cu[~header_window].predictors;
 
   // pass loading
   logic loaded;
   logic [1:0] load_entry;
   logic [1:0] load_pass;
   logic [1:0] load_number;
-  logic [1:0] run_entry;
-  logic [1:0] run_pass;
-  logic [1:0] run_number;
   logic run_first;
   logic load_window;
 
@@ -296,9 +294,63 @@ module pass_sequencer
     endcase
   end
 
+  // pass constants, held from the start of a pass until the next one starts
+  typedef struct packed {
+    logic [1:0]  entry;
+    logic [1:0]  pass;
+    logic [1:0]  number;
+    logic        window;
+    logic        cu_last;
+    logic [1:0]  log2w;
+    logic [2:0]  groups;
+    logic [6:0]  rows;
+    logic [7:0]  base_x;
+    logic [8:0]  subblocks;
+    logic [15:0] lambda;
+    logic [15:0] id;
+    logic        cand_last;
+    logic        cu_first;
+    logic [3:0]  cu_tag;
+    logic [1:0]  cu_number;
+    logic [2:0]  size;
+  } run_t;
+
+  run_t run;
+  run_t run_next;
+  logic run_clk;
+
+  assign run_next = '{
+    entry: load_entry,
+    pass: load_pass,
+    number: load_number,
+    window: load_window,
+    cu_last: load_pass == 2'd2 && entry[load_entry].last,
+    log2w: cu[load_window].log2w,
+    groups: cu[load_window].groups,
+    rows: cu[load_window].rows,
+    base_x: {1'b0, cu[load_window].x} - 8'd2,
+    subblocks: subblock_count(cu[load_window].log2w, cu[load_window].log2h),
+    lambda: cu[load_window].lambda,
+    id: entry[load_entry].id,
+    cand_last: entry[load_entry].last,
+    cu_first: entry[load_entry].cu_first,
+    cu_tag: cu[load_window].tag,
+    cu_number: cu[load_window].number,
+    size: 3'(cu[load_window].log2w) + 3'(cu[load_window].log2h)
+  };
+
+  clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (subblock_start),
+    .test_enable (scan_en),
+    .gated_clk   (run_clk)
+  );
+
+  always_ff @(posedge run_clk) begin
+    run <= run_next;
+  end
+
   // job issue and its stalls
-  logic run_window;
-  logic run_cu_last;
   logic ref_ok;
   logic org_ok;
   logic credit_ok;
@@ -312,12 +364,11 @@ module pass_sequencer
   logic [1:0] org_done;
   logic org_live;
   logic org_window;
+  logic org_partial;
 
-  assign run_window = entry[run_entry].window;
-  assign run_cu_last = run_pass == 2'd2 && entry[run_entry].last;
-  assign ref_ok = ref_done[run_window];
-  assign org_ok = org_done[run_window] || (org_live && org_window == run_window && org_written > {1'b0, subblock_index});
-  assign credit_ok = !(run_first && run_pass == 2'd0) || credits != 3'd0;
+  assign ref_ok = ref_done[run.window];
+  assign org_ok = org_done[run.window] || org_partial;
+  assign credit_ok = !(run_first && run.pass == 2'd0) || credits != 3'd0;
   assign vector_ok = !vec_full && !(subblock_last && vec_unplaced);
   assign issue_wanted = loaded && subblock_valid && timer == 4'd0;
   assign issue = issue_wanted && ref_ok && org_ok && credit_ok && vector_ok;
@@ -343,11 +394,12 @@ module pass_sequencer
     end
   end
 
+  // a fill in progress is compared a cycle ahead, which the job interval hides
   always_ff @(posedge clk) begin
-    if (subblock_start) begin
-      run_entry <= load_entry;
-      run_pass <= load_pass;
-      run_number <= load_number;
+    if (reset) begin
+      org_partial <= 1'b0;
+    end else begin
+      org_partial <= org_live && org_window == run.window && subblock_valid && !issue && org_written > {1'b0, subblock_index};
     end
   end
 
@@ -365,7 +417,7 @@ module pass_sequencer
     if (reset) begin
       credits <= 3'(CREDITS);
     end else begin
-      credits <= credits - 3'(issue && run_first && run_pass == 2'd0) + 3'(credit_return);
+      credits <= credits - 3'(issue && run_first && run.pass == 2'd0) + 3'(credit_return);
     end
   end
 
@@ -375,7 +427,7 @@ module pass_sequencer
   logic expect_header_next;
   logic header_window_next;
 
-  assign dequeue = pass_end && run_pass == 2'd2;
+  assign dequeue = pass_end && run.pass == 2'd2;
   assign expect_header_next = header_taken ? 1'b0 : (candidate_taken && cand_last) ? 1'b1 : expect_header;
   assign header_window_next = header_window ^ header_taken;
 
@@ -403,7 +455,7 @@ module pass_sequencer
       for (int e = 0; e < ENTRIES; e++) begin
         if (candidate_taken && tail == 2'(e)) begin
           entry_valid[e] <= 1'b1;
-        end else if (dequeue && run_entry == 2'(e)) begin
+        end else if (dequeue && run.entry == 2'(e)) begin
           entry_valid[e] <= 1'b0;
         end
       end
@@ -419,13 +471,21 @@ module pass_sequencer
   logic org_arm_window;
   logic org_arm_q;
   logic org_arm_slot;
+  logic [1:0] ref_pending;
+  logic ref_filling;
+  logic ref_arm_now;
+  logic ref_arm_next_window;
+  logic ref_arm_select;
   logic ref_arm_q;
-  logic ref_arm_slot;
   logic last_pass_start;
+  logic job_reader;
 
   assign org_arm_now = org_allowed && org_pending != 2'b00;
   assign org_arm_window = !org_pending[0];
-  assign last_pass_start = issue && run_first && run_cu_last;
+  // one window fill is armed at a time, because both share the fill port and arrive in cu order
+  assign ref_arm_now = !ref_filling && ref_pending != 2'b00;
+  assign ref_arm_next_window = !ref_pending[0];
+  assign last_pass_start = job_valid && job_first && job_reader;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -433,6 +493,9 @@ module pass_sequencer
       ref_done <= 2'b00;
       org_done <= 2'b00;
       org_pending <= 2'b00;
+      ref_pending <= 2'b00;
+      ref_filling <= 1'b0;
+      ref_arm_select <= 1'b0;
       org_allowed <= 1'b1;
       org_live <= 1'b0;
       ref_arm_q <= 1'b0;
@@ -444,8 +507,9 @@ module pass_sequencer
           ref_done[w] <= 1'b0;
           org_done[w] <= 1'b0;
           org_pending[w] <= 1'b1;
+          ref_pending[w] <= 1'b1;
         end else begin
-          if (pass_end && run_cu_last && run_window == 1'(w)) begin
+          if (pass_end && run.cu_last && run.window == 1'(w)) begin
             cu_active[w] <= 1'b0;
           end
           if (ref_filled[w]) begin
@@ -457,22 +521,34 @@ module pass_sequencer
           if (org_arm_now && org_arm_window == 1'(w)) begin
             org_pending[w] <= 1'b0;
           end
+          if (ref_arm_now && ref_arm_next_window == 1'(w)) begin
+            ref_pending[w] <= 1'b0;
+          end
         end
       end
       org_allowed <= last_pass_start || (org_allowed && !org_arm_now);
       // the store clears its written count on the arm, so the count is trusted from the cycle after
       org_live <= org_arm_q || (org_live && !org_filled);
-      ref_arm_q <= header_taken;
+      ref_filling <= ref_arm_now || (ref_filling && ref_filled == 2'b00);
+      ref_arm_select <= ref_arm_now;
+      ref_arm_q <= ref_arm_select;
       org_arm_q <= org_arm_now;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (header_taken) begin
-      ref_arm_slot <= header_window;
+    if (ref_arm_now) begin
+      ref_arm_window <= ref_arm_next_window;
+    end
+    if (ref_arm_select) begin
+      ref_arm_tag <= cu[ref_arm_window].tag;
+      ref_arm_words <= 10'(cu[ref_arm_window].groups * cu[ref_arm_window].rows);
+      ref_arm_groups <= cu[ref_arm_window].groups;
     end
     if (org_arm_now) begin
       org_arm_slot <= org_arm_window;
+      org_arm_tag <= cu[org_arm_window].tag;
+      org_arm_subblocks <= subblock_count(cu[org_arm_window].log2w, cu[org_arm_window].log2h);
     end
     if (org_arm_q) begin
       org_window <= org_arm_slot;
@@ -480,13 +556,7 @@ module pass_sequencer
   end
 
   assign ref_arm = ref_arm_q;
-  assign ref_arm_window = ref_arm_slot;
-  assign ref_arm_tag = cu[ref_arm_slot].tag;
-  assign ref_arm_words = 10'(cu[ref_arm_slot].groups * cu[ref_arm_slot].rows);
-  assign ref_arm_groups = cu[ref_arm_slot].groups;
   assign org_arm = org_arm_q;
-  assign org_arm_tag = cu[org_arm_slot].tag;
-  assign org_arm_subblocks = subblock_count(cu[org_arm_slot].log2w, cu[org_arm_slot].log2h);
 
   // reads of the last pass, counted 13 cycles late so that each read is made
   logic [READ_DELAY-1:0] read_delay;
@@ -500,7 +570,7 @@ module pass_sequencer
       reader_active <= 1'b0;
       reader_count <= 9'd0;
     end else begin
-      read_delay <= {read_delay[READ_DELAY-2:0], issue && run_cu_last};
+      read_delay <= {read_delay[READ_DELAY-2:0], job_valid && job_reader};
       if (last_pass_start) begin
         reader_active <= 1'b1;
         reader_count <= 9'd0;
@@ -513,7 +583,7 @@ module pass_sequencer
 
   always_ff @(posedge clk) begin
     if (last_pass_start) begin
-      reader_end <= subblock_count(cu[run_window].log2w, cu[run_window].log2h);
+      reader_end <= run.subblocks;
     end
   end
 
@@ -521,22 +591,33 @@ module pass_sequencer
   assign org_current_end = reader_active ? reader_end : 9'd256;
 
   // job registers
-  logic [1:0] run_log2w;
-  logic [7:0] column_mask;
-  logic [3:0] column;
-  logic [3:0] row;
+  logic [3:0] columns_left;
+  logic [8:0] origin_x;
+  logic [8:0] origin_y;
   logic [14:0] position_x;
   logic [14:0] position_y;
 
-  assign run_log2w = cu[run_window].log2w;
-  assign column_mask = (8'd2 << run_log2w) - 8'd1;
-  assign column = 4'(subblock_index & column_mask);
-  assign row = 4'(subblock_index >> (run_log2w + 2'd1));
-  assign position_x = {8'd0, cu[run_window].x} + {9'd0, column, 2'b00} + {subblock_mvx[17], subblock_mvx[17:4]} - 15'd2;
-  assign position_y = {8'd0, cu[run_window].y} + {9'd0, row, 2'b00} + {subblock_mvy[17], subblock_mvy[17:4]} - 15'd2;
+  // subblock origin in the window less the two filter taps, stepped in raster order like the vectors
+  always_ff @(posedge clk) begin
+    if (subblock_start) begin
+      columns_left <= 4'((5'd2 << run_next.log2w) - 5'd1);
+      origin_x <= {run_next.base_x[7], run_next.base_x};
+      origin_y <= {2'd0, cu[load_window].y} - 9'd2;
+    end else if (issue && columns_left == 4'd0) begin
+      columns_left <= 4'((5'd2 << run.log2w) - 5'd1);
+      origin_x <= {run.base_x[7], run.base_x};
+      origin_y <= origin_y + 9'd4;
+    end else if (issue) begin
+      columns_left <= columns_left - 4'd1;
+      origin_x <= origin_x + 9'd4;
+    end
+  end
+
+  assign position_x = {{6{origin_x[8]}}, origin_x} + {subblock_mvx[17], subblock_mvx[17:4]};
+  assign position_y = {{6{origin_y[8]}}, origin_y} + {subblock_mvy[17], subblock_mvy[17:4]};
 
   logic job_clk;
-  logic pass_clk;
+  logic bits_clk;
 
   clock_gate u_job_gate (
     .clk         (clk),
@@ -546,38 +627,41 @@ module pass_sequencer
   );
 
   always_ff @(posedge job_clk) begin
-    job_window <= run_window;
-    job_groups <= cu[run_window].groups;
-    job_rows <= cu[run_window].rows;
+    job_window <= run.window;
+    job_groups <= run.groups;
+    job_rows <= run.rows;
     job_x <= position_x;
     job_y <= position_y;
     job_xfrac <= subblock_mvx[3:0];
     job_yfrac <= subblock_mvy[3:0];
     job_org_addr <= subblock_index;
     job_first <= run_first;
+    job_reader <= run.cu_last;
     job_last <= subblock_last;
-    job_pass <= {run_number, run_pass};
+    job_pass <= {run.number, run.pass};
     job_mvx <= subblock_mvx;
     job_mvy <= subblock_mvy;
   end
 
-  clock_gate u_pass_gate (
+  // the bits are ready three cycles after intake, later than a pass of an idle unit starts
+  clock_gate u_bits_gate (
     .clk         (clk),
     .enable      (issue && run_first),
     .test_enable (scan_en),
-    .gated_clk   (pass_clk)
+    .gated_clk   (bits_clk)
   );
 
-  always_ff @(posedge pass_clk) begin
-    pass_bits <= entry_bits[run_entry][8 * run_pass +: 8];
-    pass_lambda <= cu[run_window].lambda;
-    pass_id <= entry[run_entry].id;
-    pass_cand_last <= entry[run_entry].last;
-    pass_cu_first <= entry[run_entry].cu_first;
-    pass_cu_tag <= cu[run_window].tag;
-    pass_cu_number <= cu[run_window].number;
-    pass_size <= 3'(cu[run_window].log2w) + 3'(cu[run_window].log2h);
+  always_ff @(posedge bits_clk) begin
+    pass_bits <= entry_bits[run.entry][8 * run.pass +: 8];
   end
+
+  assign pass_lambda = run.lambda;
+  assign pass_id = run.id;
+  assign pass_cand_last = run.cand_last;
+  assign pass_cu_first = run.cu_first;
+  assign pass_cu_tag = run.cu_tag;
+  assign pass_cu_number = run.cu_number;
+  assign pass_size = run.size;
 
   always_ff @(posedge clk) begin
     if (reset) begin

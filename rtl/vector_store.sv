@@ -41,8 +41,6 @@ module vector_store
   } area_state_t;
 
   // vector queue
-  logic [2:0]  head;
-  logic [2:0]  tail;
   logic [3:0]  count;
   logic [3:0]  unplaced_count;
   typedef struct packed {
@@ -78,25 +76,40 @@ module vector_store
     size: vec_size
   };
 
+  // entries move toward entry 0 as the head is written, so the head needs no select
+  logic      write;
+  logic [3:0] slot;
+
+  assign slot = count - 4'(write);
+
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic    entry_clk;
+    logic    take_incoming;
     vector_t held;
+
+    assign take_incoming = vec_valid && slot == 4'(e);
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (vec_valid && tail == 3'(e)),
+      .enable      (write || take_incoming),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      held <= incoming_vector;
+    if (e == ENTRIES - 1) begin : g_last
+      always_ff @(posedge entry_clk) begin
+        held <= incoming_vector;
+      end
+    end else begin : g_inner
+      always_ff @(posedge entry_clk) begin
+        held <= take_incoming ? incoming_vector : entry[e + 1];
+      end
     end
 
     assign entry[e] = held;
   end
 
-  assign head_entry = entry[head];
+  assign head_entry = entry[0];
 
   // area allocation for the pass at the head of the queue
   area_state_t area_state [AREAS];
@@ -110,7 +123,6 @@ module vector_store
   logic [1:0]  place_area;
   logic [AREAS-1:0] area_free;
   logic [AREAS-1:0] area_taken;
-  logic        write;
   logic [1:0]  write_area;
   logic        write_big;
   logic [7:0]  write_address;
@@ -194,15 +206,11 @@ module vector_store
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      head <= 3'd0;
-      tail <= 3'd0;
       count <= 4'd0;
       unplaced_count <= 4'd0;
       placed <= 1'b0;
       vec_full <= 1'b0;
     end else begin
-      head <= head + 3'(write);
-      tail <= tail + 3'(vec_valid);
       count <= count_next;
       unplaced_count <= unplaced_count + 4'(vec_valid && vec_first) - 4'(place);
       placed <= place || (placed && !(write && head_entry.first));
