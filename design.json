@@ -13,6 +13,7 @@
     "rtl/interpolation_column.sv",
     "rtl/residual_hadamard.sv",
     "rtl/original_store.sv",
+    "rtl/search_datapath.sv",
     "rtl/cost_compare.sv",
     "rtl/vector_store.sv",
     "rtl/ring_node.sv",
