@@ -1,0 +1,57 @@
+# synthesis, place and route, equivalence: the tools behind the make targets
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := /usr/local/bin/laypnr
+EQUIV_TOOL := eqcheck
+
+# the stock flow runs every layout step in the place and route tool
+ORFS_TOOL_VARIABLES = OPENROAD_EXE=$(PNR_TOOL)
+
+# synthesis: LVT first, so that flops and clock buffers are LVT
+SYNTH_VT := L R SL
+define synthesize
+	mkdir -p $(SYNTH_DIR)/reports
+	rm -rf $(SYNTH_DIR)/stages
+	DESIGN_NAME=$(DESIGN_NAME) NUM_CORES=$(NUM_CORES) TECH_LEF="$(TECH_LEF)" \
+	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
+	SYNTH_SOURCES="$(abspath $(RTL_SOURCES))" SYNTH_SDC="$(abspath $(SDC))" \
+	SYNTH_STAGES=$(abspath $(SYNTH_DIR))/stages SYNTH_REPORTS=$(abspath $(SYNTH_DIR))/reports \
+	SYNTH_NETLIST=$(abspath $(SYNTH_DIR))/$(DESIGN_NAME).v \
+	$(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -A12 "report_results\|^Cells" $(SYNTH_DIR)/synth.log | head -40 || true
+endef
+
+# layout scripts run in the place and route tool, pictures in openroad
+define pnr
+	$(PNR_TOOL) -exit -no_splash -threads $(NUM_CORES)
+endef
+
+# equivalence of the placed netlist with the rtl; scan is held off and its outputs are not compared.
+# The checker refuses paths through symbolic links and inputs in its own folder.
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+define equivalence
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_TOOL) ref --top $(DESIGN_NAME) $(foreach library,$(SYNTH_LIBERTY),--lib $(library)) \
+	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL_SOURCES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail $(EQUIV_DIR)/ref.log; exit 1; }
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	EQUIV_ODB=$(EXPORTS)/placed.odb EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v $(pnr) flow/scripts/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN_NAME)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBERTY)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk, ring_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(NUM_CORES)"; \
+	  echo "budget_wall_s: 3000"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: equiv.log"; } > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+endef
