@@ -1,0 +1,53 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+
+export DESIGN_NAME = ame
+export PLATFORM = asap7
+
+# synthesis
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/ame/synth.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# corners: slow for setup, fast for hold, each with the memories
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+# 3:2 core in which cells and memories fill 52% at the first synthesis (make core-size)
+export CORE_WIDTH ?= 213.984
+export CORE_HEIGHT ?= 143.1
+export CORE_MARGIN_X = 2.16
+export CORE_MARGIN_Y = 2.16
+export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y)" | bc)
+export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN_Y)" | bc)
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/floorplan_finish.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pins.tcl
+export FLOW_SCRIPTS = $(FLOW_DIR)/scripts
+
+# bit slices of the interpolation columns
+export SLICE_COLUMNS = $(shell sed -n "s/.*localparam int COLUMNS = \([0-9]*\);.*/\1/p" $(PROJECT_DIR)/rtl/ame_pkg.sv)
+export SLICE_PATTERNS = u_datapath.u_column[%d].
+export SLICE_FILE = $(PROJECT_DIR)/build/ame/slices.csv
+
+# routing: signals on M1 to M7, M8 and M9 for power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SCAN_CHAINS_CLK = 16
+export SCAN_CHAINS_RING_CLK = 1
+export SCAN_CHAIN_FILE = $(PROJECT_DIR)/build/ame/scan_chains.csv

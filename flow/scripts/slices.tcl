@@ -1,0 +1,181 @@
+# bit slices: the registers of each interpolation column go into a horizontal band,
+# one vertical stack per register with its bits in order, stacks ordered by pipeline stage
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set columns $::env(SLICE_COLUMNS)
+
+proc register_bit { name } {
+  set name [string map {\\ {}} $name]
+  regsub {\$.*$} $name {} name
+  if { [regexp {^(.*)\[([0-9]+)\]$} $name -> base bit] } {
+    return [list $base $bit]
+  }
+  return [list $name 0]
+}
+
+# band area: above the memory row, from the west edge to the east side of the 256x128 memories
+set memory_top [$core yMin]
+set memory_east [$core xMin]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] == "BLOCK" && [[$inst getMaster] getName] == "fakeram_256x128" } {
+    set box [$inst getBBox]
+    set memory_top [expr max($memory_top, [$box yMax])]
+    set memory_east [expr max($memory_east, [$box xMax])]
+  }
+}
+set row_orient [dict create]
+foreach row [$block getRows] {
+  dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# the lowest fifth above the memories stays for the fetch and select logic
+set rows_per_band [expr int(0.8 * ([$core yMax] - $memory_top) / $row_height / $columns)]
+set band_top [expr [$core yMax] - ([$core yMax] - [$core yMin]) % $row_height]
+
+# taps and other fixed cells that the stacks must avoid
+set obstacles {}
+foreach inst [$block getInsts] {
+  if { [$inst isFixed] && [[$inst getMaster] getType] != "BLOCK" } {
+    lappend obstacles [$inst getBBox]
+  }
+}
+
+proc column_is_free { x width y_low y_high obstacles } {
+  foreach box $obstacles {
+    if { [$box xMin] < $x + $width && [$box xMax] > $x && [$box yMin] < $y_high && [$box yMax] > $y_low } {
+      return [$box xMax]
+    }
+  }
+  return -1
+}
+
+set slice_file [open $::env(SLICE_FILE) w]
+puts $slice_file "column,x_min_um,y_min_um,x_max_um,y_max_um,registers"
+
+for { set column 0 } { $column < $columns } { incr column } {
+  set prefixes {}
+  foreach pattern $::env(SLICE_PATTERNS) {
+    lappend prefixes [format $pattern $column]
+  }
+
+  # registers of this column, by name and bit
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isSequential] } {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    foreach prefix $prefixes {
+      if { [string equal -length [string length $prefix] $prefix $name] } {
+        lassign [register_bit $name] base bit
+        dict lappend groups $base [list $bit $inst]
+        break
+      }
+    }
+  }
+  if { [dict size $groups] == 0 } {
+    error "no slice registers found for column $column ($prefixes)"
+  }
+
+  # pipeline stage of each register: its distance from the column's inputs
+  set owner [dict create]
+  dict for {base bits} $groups {
+    foreach entry $bits {
+      dict set owner [string map {\\ {}} [[lindex $entry 1] getName]] $base
+    }
+  }
+  set predecessors [dict create]
+  dict for {base bits} $groups {
+    set pins {}
+    foreach entry $bits {
+      lappend pins [get_pins -quiet [get_full_name [get_cells [[lindex $entry 1] getName]]]/D]
+    }
+    set sources {}
+    foreach source_cell [get_fanin -to $pins -startpoints_only -only_cells] {
+      set cell [string map {\\ {}} [get_full_name $source_cell]]
+      if { [dict exists $owner $cell] && [dict get $owner $cell] != $base } {
+        lappend sources [dict get $owner $cell]
+      }
+    }
+    dict set predecessors $base [lsort -unique $sources]
+  }
+  set stage [dict create]
+  dict for {base sources} $predecessors {
+    if { [llength $sources] == 0 } {
+      dict set stage $base 0
+    }
+  }
+  set changed 1
+  while { $changed } {
+    set changed 0
+    dict for {base sources} $predecessors {
+      if { [dict exists $stage $base] } {
+        continue
+      }
+      foreach source $sources {
+        if { [dict exists $stage $source] } {
+          dict set stage $base [expr [dict get $stage $source] + 1]
+          set changed 1
+          break
+        }
+      }
+    }
+  }
+  dict for {base sources} $predecessors {
+    if { ![dict exists $stage $base] } {
+      dict set stage $base 0
+    }
+  }
+  set stages [expr 1 + [tcl::mathfunc::max {*}[dict values $stage]]]
+
+  # band of this column, column 0 at the top
+  set y_high [expr $band_top - $column * $rows_per_band * $row_height]
+  set y_low [expr $y_high - $rows_per_band * $row_height]
+  set x_west [$core xMin]
+  set x_east $memory_east
+  set stage_width [expr ($x_east - $x_west) / $stages]
+
+  set placed 0
+  for { set s 0 } { $s < $stages } { incr s } {
+    set x [expr $x_west + $s * $stage_width + $site_width]
+    set x [expr [$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width]
+    foreach base [lsort -dictionary [dict keys $groups]] {
+      if { [dict get $stage $base] != $s } {
+        continue
+      }
+      set bits [lsort -integer -index 0 [dict get $groups $base]]
+      set width 0
+      foreach entry $bits {
+        set width [expr max($width, [[[lindex $entry 1] getMaster] getWidth])]
+      }
+      set count [llength $bits]
+      set index 0
+      while { $index < $count } {
+        set height [expr min($count - $index, $rows_per_band)]
+        while { [set next [column_is_free $x $width $y_low [expr $y_low + $height * $row_height] $obstacles]] >= 0 } {
+          set x [expr [$core xMin] + (($next - [$core xMin] + $site_width - 1) / $site_width) * $site_width]
+        }
+        for { set row 0 } { $row < $height } { incr row } {
+          set inst [lindex $bits $index 1]
+          set y [expr $y_low + $row * $row_height]
+          $inst setOrient [dict get $row_orient $y]
+          $inst setLocation $x $y
+          $inst setPlacementStatus FIRM
+          incr index
+          incr placed
+        }
+        set x [expr $x + $width + 2 * $site_width]
+      }
+      if { $x > $x_east } {
+        error "slice $column overflows its band at stage $s"
+      }
+    }
+  }
+  puts "slice $column: $placed registers in [dict size $groups] stacks over $stages stages"
+  puts $slice_file [format "%d,%.3f,%.3f,%.3f,%.3f,%d" $column [expr double($x_west) / $units] [expr double($y_low) / $units] \
+    [expr double($x_east) / $units] [expr double($y_high) / $units] $placed]
+}
+close $slice_file
