@@ -21,12 +21,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
 # 3:2 core in which cells and memories fill 52% at the first synthesis (make core-size)
-export CORE_WIDTH ?= 213.984
-export CORE_HEIGHT ?= 143.1
+export CORE_WIDTH ?= 210.546
+export CORE_HEIGHT ?= 140.4
 export CORE_MARGIN_X = 2.16
 export CORE_MARGIN_Y = 2.16
 export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y)" | bc)
 export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN_Y)" | bc)
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan_start.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08

@@ -139,8 +139,9 @@ for { set column 0 } { $column < $columns } { incr column } {
   set stage_width [expr ($x_east - $x_west) / $stages]
 
   set placed 0
+  set x $x_west
   for { set s 0 } { $s < $stages } { incr s } {
-    set x [expr $x_west + $s * $stage_width + $site_width]
+    set x [expr max($x, $x_west + $s * $stage_width + $site_width)]
     set x [expr [$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width]
     foreach base [lsort -dictionary [dict keys $groups]] {
       if { [dict get $stage $base] != $s } {
