@@ -102,7 +102,7 @@ module pass_sequencer
   endfunction
 
   function automatic logic [8:0] subblock_count(input logic [1:0] log2w, input logic [1:0] log2h);
-    return 9'd4 << (log2w + log2h);
+    return 9'd4 << (3'(log2w) + 3'(log2h));
   endfunction
 
   // candidate port
