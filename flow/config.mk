@@ -37,9 +37,13 @@ export POST_PDN_TCL = $(FLOW_DIR)/scripts/floorplan_finish.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pins.tcl
 export FLOW_SCRIPTS = $(FLOW_DIR)/scripts
 
-# bit slices of the interpolation columns
+# bit slices: each interpolation column with its residual and hadamard coefficient registers
 export SLICE_COLUMNS = $(shell sed -n "s/.*localparam int COLUMNS = \([0-9]*\);.*/\1/p" $(PROJECT_DIR)/rtl/ame_pkg.sv)
-export SLICE_PATTERNS = u_datapath.u_column[%d].
+export SLICE_PATTERNS = u_datapath.u_column[%d]. \
+                        u_datapath.u_residual.original[%d] \
+                        u_datapath.u_residual.difference[%d] \
+                        u_datapath.u_residual.coefficient[%d]. \
+                        u_datapath.u_residual.coefficient_magnitude[%d]
 export SLICE_FILE = $(PROJECT_DIR)/build/ame/slices.csv
 
 # routing: signals on M1 to M7, M8 and M9 for power only

@@ -131,49 +131,74 @@ for { set column 0 } { $column < $columns } { incr column } {
   }
   set stages [expr 1 + [tcl::mathfunc::max {*}[dict values $stage]]]
 
-  # band of this column, column 0 at the top
-  set y_high [expr $band_top - $column * $rows_per_band * $row_height]
-  set y_low [expr $y_high - $rows_per_band * $row_height]
-  set x_west [$core xMin]
-  set x_east $memory_east
-  set stage_width [expr ($x_east - $x_west) / $stages]
-
-  set placed 0
-  set x $x_west
+  # pack each stage into columns of stacks; a short register shares a column with the next one
+  set layout {}
+  set total_width 0
   for { set s 0 } { $s < $stages } { incr s } {
-    set x [expr max($x, $x_west + $s * $stage_width + $site_width)]
-    set x [expr [$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width]
+    set columns_of_stage {}
+    set current {}
+    set used 0
+    set current_width 0
     foreach base [lsort -dictionary [dict keys $groups]] {
       if { [dict get $stage $base] != $s } {
         continue
       }
-      set bits [lsort -integer -index 0 [dict get $groups $base]]
-      set width 0
-      foreach entry $bits {
-        set width [expr max($width, [[[lindex $entry 1] getMaster] getWidth])]
-      }
-      set count [llength $bits]
-      set index 0
-      while { $index < $count } {
-        set height [expr min($count - $index, $rows_per_band)]
-        while { [set next [column_is_free $x $width $y_low [expr $y_low + $height * $row_height] $obstacles]] >= 0 } {
-          set x [expr [$core xMin] + (($next - [$core xMin] + $site_width - 1) / $site_width) * $site_width]
+      set insts [lmap entry [lsort -integer -index 0 [dict get $groups $base]] {lindex $entry 1}]
+      while { [llength $insts] > 0 } {
+        if { $used > 0 && $used + [llength $insts] > $rows_per_band } {
+          lappend columns_of_stage [list $current_width $current]
+          set current {}
+          set used 0
+          set current_width 0
         }
-        for { set row 0 } { $row < $height } { incr row } {
-          set inst [lindex $bits $index 1]
-          set y [expr $y_low + $row * $row_height]
-          $inst setOrient [dict get $row_orient $y]
-          $inst setLocation $x $y
-          $inst setPlacementStatus FIRM
-          incr index
-          incr placed
+        set part [lrange $insts 0 [expr $rows_per_band - $used - 1]]
+        set insts [lrange $insts [llength $part] end]
+        lappend current {*}$part
+        incr used [llength $part]
+        foreach inst $part {
+          set current_width [expr max($current_width, [[$inst getMaster] getWidth])]
         }
-        set x [expr $x + $width + 2 * $site_width]
-      }
-      if { $x > $x_east } {
-        error "slice $column overflows its band at stage $s"
       }
     }
+    if { $used > 0 } {
+      lappend columns_of_stage [list $current_width $current]
+    }
+    foreach column_of_stage $columns_of_stage {
+      set total_width [expr $total_width + [lindex $column_of_stage 0] + 2 * $site_width]
+    }
+    lappend layout $columns_of_stage
+  }
+
+  # band of this column, column 0 at the top; the stages share the spare width evenly
+  set y_high [expr $band_top - $column * $rows_per_band * $row_height]
+  set y_low [expr $y_high - $rows_per_band * $row_height]
+  set x_west [$core xMin]
+  set x_east $memory_east
+  set spare [expr max(0, ($x_east - $x_west - $total_width) / $stages)]
+
+  set placed 0
+  set x [expr $x_west + $spare / 2]
+  foreach columns_of_stage $layout {
+    foreach column_of_stage $columns_of_stage {
+      lassign $column_of_stage width insts
+      set x [expr [$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width]
+      while { [set next [column_is_free $x $width $y_low [expr $y_low + [llength $insts] * $row_height] $obstacles]] >= 0 } {
+        set x [expr [$core xMin] + (($next - [$core xMin] + $site_width - 1) / $site_width) * $site_width]
+      }
+      set y $y_low
+      foreach inst $insts {
+        $inst setOrient [dict get $row_orient $y]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        set y [expr $y + $row_height]
+        incr placed
+      }
+      set x [expr $x + $width + 2 * $site_width]
+    }
+    set x [expr $x + $spare]
+  }
+  if { $x - $spare > $x_east } {
+    error "slice $column overflows its band"
   }
   puts "slice $column: $placed registers in [dict size $groups] stacks over $stages stages"
   puts $slice_file [format "%d,%.3f,%.3f,%.3f,%.3f,%d" $column [expr double($x_west) / $units] [expr double($y_low) / $units] \
