@@ -309,42 +309,16 @@ module ame_tb;
 
   // case loading
 
-  task automatic read_case_file(input string name, output bit present);
-    int handle;
-    handle = $fopen({"tests/cases/", case_name, "/", name}, "r");
-    present = (handle != 0);
-    if (present) begin
-      $fclose(handle);
-    end else begin
-      fail({"missing case file tests/cases/", case_name, "/", name});
-    end
-  endtask
-
+  // every line of a case has reserved zero bits, so a line left at all ones was never read
   task automatic load_case();
     string folder;
-    bit present;
-    bit all_present;
     folder = {"tests/cases/", case_name, "/"};
-    all_present = 1'b1;
-    read_case_file("count.hex", present);
-    all_present = all_present & present;
-    read_case_file("cand.hex", present);
-    all_present = all_present & present;
-    read_case_file("ref.hex", present);
-    all_present = all_present & present;
-    read_case_file("org.hex", present);
-    all_present = all_present & present;
-    read_case_file("result.hex", present);
-    all_present = all_present & present;
-    read_case_file("vector.hex", present);
-    all_present = all_present & present;
-    if (!all_present) begin
-      $display("BENCH FAIL case %s cannot be read", case_name);
+    count_lines[4] = '1;
+    $readmemh({folder, "count.hex"}, count_lines);
+    if (count_lines[4] == 32'hffffffff) begin
+      $display("BENCH FAIL case %s: %scount.hex missing or short", case_name, folder);
       $finish;
     end
-
-    count_lines[0] = 32'hffffffff;
-    $readmemh({folder, "count.hex"}, count_lines);
     cand_total = int'(count_lines[0]);
     ref_total = int'(count_lines[1]);
     org_total = int'(count_lines[2]);
@@ -354,11 +328,21 @@ module ame_tb;
       $display("BENCH FAIL case %s: counts %0d %0d %0d %0d %0d out of range", case_name, cand_total, ref_total, org_total, result_total, vector_total);
       $finish;
     end
+
+    cand_beats[cand_total - 1] = '1;
+    ref_beats[ref_total - 1] = '1;
+    org_beats[org_total - 1] = '1;
+    result_beats[result_total - 1] = '1;
+    vector_beats[vector_total - 1] = '1;
     $readmemh({folder, "cand.hex"}, cand_beats, 0, cand_total - 1);
     $readmemh({folder, "ref.hex"}, ref_beats, 0, ref_total - 1);
     $readmemh({folder, "org.hex"}, org_beats, 0, org_total - 1);
     $readmemh({folder, "result.hex"}, result_beats, 0, result_total - 1);
     $readmemh({folder, "vector.hex"}, vector_beats, 0, vector_total - 1);
+    if (&cand_beats[cand_total - 1] || &ref_beats[ref_total - 1] || &org_beats[org_total - 1] || &result_beats[result_total - 1] || &vector_beats[vector_total - 1]) begin
+      $display("BENCH FAIL case %s: a file of %s is missing or shorter than count.hex says", case_name, folder);
+      $finish;
+    end
   endtask
 
   task automatic index_case();
