@@ -18,7 +18,7 @@ define synthesize
 	SYNTH_STAGES=$(abspath $(SYNTH_DIR))/stages SYNTH_REPORTS=$(abspath $(SYNTH_DIR))/reports \
 	SYNTH_NETLIST=$(abspath $(SYNTH_DIR))/$(DESIGN_NAME).v \
 	$(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -A12 "report_results\|^Cells" $(SYNTH_DIR)/synth.log | head -40 || true
+	grep "FLOW-04[012]\|^cells\|^registers\|^area\|^worst" $(SYNTH_DIR)/synth.log
 endef
 
 # layout scripts run in the place and route tool, pictures in openroad
@@ -28,6 +28,8 @@ endef
 
 # equivalence of the placed netlist with the rtl; scan is held off and its outputs are not compared.
 # The checker refuses paths through symbolic links and inputs in its own folder.
+# Reads past the end of three-entry arrays leave x in the reference (UTIL-014), so an x there
+# may stand for any value; with golden_x free the proof had not ended after twelve minutes.
 EQUIV_DIR = $(realpath $(BUILD))/equiv
 define equivalence
 	rm -rf $(EQUIV_DIR)
@@ -43,7 +45,7 @@ define equivalence
 	  echo "verilog_design2_top: '$(DESIGN_NAME)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBERTY)))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [clk, ring_clk]"; \
 	  echo "control_rule: off"; \
