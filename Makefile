@@ -6,8 +6,6 @@ EXPORTS := build/ame
 STAMPS := $(BUILD)/stamps
 SYNTH_DIR := $(BUILD)/synth
 ORFS_RESULTS := $(BUILD)/results/asap7/$(DESIGN_NAME)/base
-ORFS_LOGS := $(BUILD)/logs/asap7/$(DESIGN_NAME)/base
-ORFS_REPORTS := $(BUILD)/reports/asap7/$(DESIGN_NAME)/base
 
 RTL_SOURCES ?= rtl/ame_pkg.sv $(filter-out rtl/ame_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC ?= constraints/func.sdc
@@ -101,7 +99,7 @@ PICTURE_LEFS = $(TECH_LEF) $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7
 picture: $(EXPORTS)/placed.png
 $(EXPORTS)/placed.png: $(EXPORTS)/placed.def
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=800 PICTURE_FILE=$@ \
-	openroad -exit -no_splash flow/scripts/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail $(BUILD)/picture.log; exit 1; }
+	openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail $(BUILD)/picture.log; exit 1; }
 
 # figures for CORE_WIDTH and CORE_HEIGHT in flow/config.mk, taken at the first synthesis
 core-size: $(EXPORTS)/synth.v
