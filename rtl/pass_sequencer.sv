@@ -363,7 +363,7 @@ module pass_sequencer
   logic [1:0] ref_done;
   logic [1:0] org_done;
   logic org_live;
-  logic org_window;
+  logic org_arm_slot;
   logic org_partial;
 
   assign ref_ok = ref_done[run.window];
@@ -399,7 +399,7 @@ module pass_sequencer
     if (reset) begin
       org_partial <= 1'b0;
     end else begin
-      org_partial <= org_live && org_window == run.window && subblock_valid && !issue && org_written > {1'b0, subblock_index};
+      org_partial <= org_live && org_arm_slot == run.window && subblock_valid && !issue && org_written > {1'b0, subblock_index};
     end
   end
 
@@ -470,7 +470,6 @@ module pass_sequencer
   logic org_arm_now;
   logic org_arm_window;
   logic org_arm_q;
-  logic org_arm_slot;
   logic [1:0] ref_pending;
   logic ref_filling;
   logic ref_arm_now;
@@ -515,7 +514,7 @@ module pass_sequencer
           if (ref_filled[w]) begin
             ref_done[w] <= 1'b1;
           end
-          if (org_filled && org_live && org_window == 1'(w)) begin
+          if (org_filled && org_live && org_arm_slot == 1'(w)) begin
             org_done[w] <= 1'b1;
           end
           if (org_arm_now && org_arm_window == 1'(w)) begin
@@ -549,9 +548,6 @@ module pass_sequencer
       org_arm_slot <= org_arm_window;
       org_arm_tag <= cu[org_arm_window].tag;
       org_arm_subblocks <= subblock_count(cu[org_arm_window].log2w, cu[org_arm_window].log2h);
-    end
-    if (org_arm_q) begin
-      org_window <= org_arm_slot;
     end
   end
 
