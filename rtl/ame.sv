@@ -45,6 +45,7 @@ module ame
   logic       core_sync;
   logic [1:0] core_reset_stage;
   logic       reset;
+  logic       port_reset;
   logic       ring_sync;
   logic [1:0] ring_reset_stage;
   logic       ring_reset;
@@ -55,9 +56,11 @@ module ame
     .q   (core_sync)
   );
 
+  // the ports take their own copy of the last stage, which keeps the loaded reset net off the port paths
   always_ff @(posedge clk) begin
     core_reset_stage[0] <= !core_sync;
     core_reset_stage[1] <= core_reset_stage[0];
+    port_reset <= core_reset_stage[0];
   end
 
   assign reset = core_reset_stage[1];
@@ -421,10 +424,10 @@ module ame
   );
 
   // nothing is offered or taken while the core is in reset
-  assign cand_ready = sequencer_ready && !reset;
-  assign ref_fill_ready = datapath_ref_ready && !reset;
-  assign org_fill_ready = datapath_org_ready && !reset;
-  assign result_valid = compare_result_valid && !reset;
-  assign vector_valid = store_vector_valid && !reset;
+  assign cand_ready = sequencer_ready && !port_reset;
+  assign ref_fill_ready = datapath_ref_ready && !port_reset;
+  assign org_fill_ready = datapath_org_ready && !port_reset;
+  assign result_valid = compare_result_valid && !port_reset;
+  assign vector_valid = store_vector_valid && !port_reset;
 
 endmodule

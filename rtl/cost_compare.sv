@@ -6,7 +6,7 @@ module cost_compare
   input  logic         scan_en,
 
   input  logic         issue_valid,
-  input  logic [3:0]   issue_tag,
+  input  logic [PASS_TAG_BITS-1:0] issue_tag,
   input  logic [7:0]   issue_bits,
   input  logic [15:0]  issue_lambda,
   input  logic [15:0]  issue_id,
@@ -18,7 +18,7 @@ module cost_compare
   input  logic         pass_valid,
   input  logic [24:0]  pass_satd,
   input  logic         pass_clamped,
-  input  logic [3:0]   pass_tag,
+  input  logic [PASS_TAG_BITS-1:0] pass_tag,
 
   output logic         result_valid,
   input  logic         result_ready,
@@ -27,7 +27,7 @@ module cost_compare
 
   output logic         pass_keep,
   output logic         pass_drop,
-  output logic [3:0]   decided_tag,
+  output logic [PASS_TAG_BITS-1:0] decided_tag,
   output logic         readout_release,
   output logic [1:0]   readout_cu,
 
@@ -108,7 +108,7 @@ module cost_compare
   // pass results, registered where they enter
   logic        satd_valid;
   logic [24:0] satd;
-  logic [3:0]  satd_tag;
+  logic [PASS_TAG_BITS-1:0] satd_tag;
   logic        satd_clamped;
   logic        satd_clk;
 
@@ -136,7 +136,7 @@ module cost_compare
   // pass cost
   logic                 cost_valid;
   logic [COST_BITS-1:0] cost;
-  logic [3:0]           cost_tag;
+  logic [PASS_TAG_BITS-1:0] cost_tag;
   logic                 cost_clamped;
   logic                 cost_clk;
 

@@ -71,7 +71,7 @@ module pass_sequencer
   output logic [7:0]   job_org_addr,
   output logic         job_first,
   output logic         job_last,
-  output logic [3:0]   job_pass,
+  output logic [PASS_TAG_BITS-1:0] job_pass,
   output logic [17:0]  job_mvx,
   output logic [17:0]  job_mvy,
   input  logic [1:0]   window_busy,

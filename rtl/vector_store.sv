@@ -10,7 +10,7 @@ module vector_store
   input  logic [7:0]  vec_index,
   input  logic [17:0] vec_mvx,
   input  logic [17:0] vec_mvy,
-  input  logic [3:0]  vec_tag,
+  input  logic [PASS_TAG_BITS-1:0] vec_tag,
   input  logic [1:0]  vec_cu,
   input  logic [3:0]  vec_cu_tag,
   input  logic [2:0]  vec_size,
@@ -19,7 +19,7 @@ module vector_store
 
   input  logic        pass_keep,
   input  logic        pass_drop,
-  input  logic [3:0]  decided_tag,
+  input  logic [PASS_TAG_BITS-1:0] decided_tag,
   input  logic        readout_release,
   input  logic [1:0]  readout_cu,
 
@@ -48,14 +48,14 @@ module vector_store
     logic [17:0] mvx;
     logic [17:0] mvy;
     logic        first;
-    logic [3:0]  tag;
+    logic [PASS_TAG_BITS-1:0] tag;
     logic [1:0]  cu;
     logic [3:0]  cu_tag;
     logic [2:0]  size;
   } vector_t;
 
   typedef struct packed {
-    logic [3:0] tag;
+    logic [PASS_TAG_BITS-1:0] tag;
     logic [1:0] cu;
     logic [3:0] cu_tag;
     logic [2:0] size;
@@ -367,39 +367,45 @@ module vector_store
     end
   end
 
-  // output queue, its first entry drives the port
-  logic [48:0] output_entry [OUTPUT_DEPTH];
-  logic [48:0] incoming;
-  logic        pop;
-  logic [1:0]  position;
+  // output queue; the port reads it through a pointer, so that its ready only moves pointers
+  typedef struct packed {
+    logic [TAG_BITS-1:0]    tag;
+    logic                   last;
+    logic [7:0]             index;
+    logic [VECTOR_BITS-1:0] mvy;
+    logic [VECTOR_BITS-1:0] mvx;
+  } beat_t;
 
-  assign incoming = {inflight_tag, inflight_last, inflight_index, read_data[inflight_memory][35:0]};
+  beat_t output_entry [OUTPUT_DEPTH];
+  beat_t incoming;
+  beat_t head_beat;
+  logic        pop;
+  logic [1:0]  output_write;
+  logic [1:0]  output_read;
+
+  assign incoming = '{
+    tag: inflight_tag,
+    last: inflight_last,
+    index: inflight_index,
+    mvy: read_data[inflight_memory][2 * VECTOR_BITS - 1:VECTOR_BITS],
+    mvx: read_data[inflight_memory][VECTOR_BITS - 1:0]
+  };
   assign vector_valid = output_count != 2'd0;
   assign pop = vector_valid && vector_ready;
-  assign position = output_count - 2'(pop);
 
   for (genvar i = 0; i < OUTPUT_DEPTH; i++) begin : g_output
     logic        output_clk;
-    logic        take_incoming;
-    logic [48:0] held;
-
-    assign take_incoming = inflight && position == 2'(i);
+    beat_t       held;
 
     clock_gate u_output_gate (
       .clk         (clk),
-      .enable      (pop || take_incoming),
+      .enable      (inflight && output_write == 2'(i)),
       .test_enable (scan_en),
       .gated_clk   (output_clk)
     );
 
-    if (i == OUTPUT_DEPTH - 1) begin : g_last
-      always_ff @(posedge output_clk) begin
-        held <= incoming;
-      end
-    end else begin : g_inner
-      always_ff @(posedge output_clk) begin
-        held <= take_incoming ? incoming : output_entry[i + 1];
-      end
+    always_ff @(posedge output_clk) begin
+      held <= incoming;
     end
 
     assign output_entry[i] = held;
@@ -408,11 +414,24 @@ module vector_store
   always_ff @(posedge clk) begin
     if (reset) begin
       output_count <= 2'd0;
+      output_write <= 2'd0;
+      output_read <= 2'd0;
     end else begin
       output_count <= output_count + 2'(inflight) - 2'(pop);
+      output_write <= (!inflight) ? output_write : (output_write == 2'(OUTPUT_DEPTH - 1)) ? 2'd0 : output_write + 2'd1;
+      output_read <= (!pop) ? output_read : (output_read == 2'(OUTPUT_DEPTH - 1)) ? 2'd0 : output_read + 2'd1;
     end
   end
 
-  assign vector_data = {15'd0, output_entry[0]};
+  assign head_beat = output_entry[output_read];
+
+  always_comb begin
+    vector_data = '0;
+    vector_data[VEC_MVX_LSB +: VECTOR_BITS] = head_beat.mvx;
+    vector_data[VEC_MVY_LSB +: VECTOR_BITS] = head_beat.mvy;
+    vector_data[VEC_INDEX_LSB +: 8] = head_beat.index;
+    vector_data[VEC_LAST] = head_beat.last;
+    vector_data[VEC_TAG_LSB +: TAG_BITS] = head_beat.tag;
+  end
 
 endmodule
