@@ -77,3 +77,19 @@ set_false_path -hold -from [get_ports rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency 841.7 -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
+
+# register ring handshakes
+# Each request and acknowledge reaches only the first stage of a synchronizer
+# in the other domain, and the held snapshot is copied only while the
+# synchronized request is high, two ring cycles or more after the snapshot
+# last changed. These paths are bounded by the functional core period and
+# have no hold check.
+# core to ring
+set ring_capture [get_cells {u_ring.snapshot_request_sync.capture_stage* u_ring.clear_acknowledge_sync.capture_stage* u_ring.copy* u_ring.clear_done*}]
+set_max_delay -ignore_clock_latency 841.7 -from [get_clocks clk] -to $ring_capture
+set_false_path -hold -from [get_clocks clk] -to $ring_capture
+
+# ring to core
+set core_capture [get_cells {u_ring.snapshot_acknowledge_sync.capture_stage* u_ring.clear_request_sync.capture_stage*}]
+set_max_delay -ignore_clock_latency 841.7 -from [get_clocks ring_clk] -to $core_capture
+set_false_path -hold -from [get_clocks ring_clk] -to $core_capture
