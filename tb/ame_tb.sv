@@ -648,20 +648,29 @@ module ame_tb;
   end
 
   // output readies
+  // draws and levels are kept in variables, never read back from a nonblocking update, so that both simulators make the same sequence
   initial begin : output_readies
+    logic [31:0] result_roll;
+    logic [31:0] vector_roll;
+    logic result_level;
+    logic vector_level;
     forever begin
       @(posedge clk);
       #(drive_delay_ns);
       if (ready_stretches) begin
         if (result_stretch == 0) begin
-          result_ready <= !result_ready;
-          result_stretch = result_ready ? 100 + int'(draw(RANDOM_RESULT) % 600) : 1 + int'(draw(RANDOM_RESULT) % 250);
+          result_roll = draw(RANDOM_RESULT);
+          result_level = !result_ready;
+          result_ready <= result_level;
+          result_stretch = result_level ? 1 + int'(result_roll % 250) : 100 + int'(result_roll % 600);
         end else begin
           result_stretch = result_stretch - 1;
         end
         if (vector_stretch == 0) begin
-          vector_ready <= !vector_ready;
-          vector_stretch = vector_ready ? 100 + int'(draw(RANDOM_VECTOR) % 500) : 1 + int'(draw(RANDOM_VECTOR) % 200);
+          vector_roll = draw(RANDOM_VECTOR);
+          vector_level = !vector_ready;
+          vector_ready <= vector_level;
+          vector_stretch = vector_level ? 1 + int'(vector_roll % 200) : 100 + int'(vector_roll % 500);
         end else begin
           vector_stretch = vector_stretch - 1;
         end
@@ -706,6 +715,35 @@ module ame_tb;
     $display("cycle %0d: core reset over, cu %0d (tag %0d) is the first header taken", cycle, u, cu_tag[u % cus]);
   endtask
 
+  function automatic string result_difference(input logic [159:0] got, input logic [159:0] expected);
+    string text;
+    text = "";
+    if (got[RES_ID_LSB +: 16] !== expected[RES_ID_LSB +: 16]) begin
+      text = {text, $sformatf(" id %h/%h", got[RES_ID_LSB +: 16], expected[RES_ID_LSB +: 16])};
+    end
+    for (int pass = 0; pass < 3; pass++) begin
+      if (got[RES_COST_LSB + COST_BITS * pass +: COST_BITS] !== expected[RES_COST_LSB + COST_BITS * pass +: COST_BITS]) begin
+        text = {text, $sformatf(" cost%0d %0d/%0d", pass, got[RES_COST_LSB + COST_BITS * pass +: COST_BITS], expected[RES_COST_LSB + COST_BITS * pass +: COST_BITS])};
+      end
+      if (got[RES_BITS_LSB + MVD_BITS * pass +: MVD_BITS] !== expected[RES_BITS_LSB + MVD_BITS * pass +: MVD_BITS]) begin
+        text = {text, $sformatf(" bits%0d %0d/%0d", pass, got[RES_BITS_LSB + MVD_BITS * pass +: MVD_BITS], expected[RES_BITS_LSB + MVD_BITS * pass +: MVD_BITS])};
+      end
+    end
+    if (got[RES_BEST_LSB +: 2] !== expected[RES_BEST_LSB +: 2]) begin
+      text = {text, $sformatf(" best %0d/%0d", got[RES_BEST_LSB +: 2], expected[RES_BEST_LSB +: 2])};
+    end
+    if (got[RES_CLAMPED] !== expected[RES_CLAMPED]) begin
+      text = {text, $sformatf(" clamped %b/%b", got[RES_CLAMPED], expected[RES_CLAMPED])};
+    end
+    if (got[RES_NEW_BEST] !== expected[RES_NEW_BEST]) begin
+      text = {text, $sformatf(" new_best %b/%b", got[RES_NEW_BEST], expected[RES_NEW_BEST])};
+    end
+    if (got[RES_LAST] !== expected[RES_LAST] || got[RES_TAG_LSB +: TAG_BITS] !== expected[RES_TAG_LSB +: TAG_BITS] || got[159:130] !== expected[159:130]) begin
+      text = {text, $sformatf(" last, tag and zero bits %h/%h", got[159:125], expected[159:125])};
+    end
+    return text;
+  endfunction
+
   task automatic check_result();
     logic [159:0] expected;
     if (result_next >= result_end) begin
@@ -714,7 +752,7 @@ module ame_tb;
     end
     expected = result_beats[result_next % result_total];
     if (result_data !== expected) begin
-      fail($sformatf("result %0d of cu %0d: got %h expected %h", result_next, cu_of_result(result_next), result_data, expected));
+      fail($sformatf("result %0d of cu %0d: got %h expected %h, fields got/expected:%s", result_next, cu_of_result(result_next), result_data, expected, result_difference(result_data, expected)));
     end
     if (first_result_cycle < 0) begin
       first_result_cycle = cycle;
