@@ -48,15 +48,21 @@ module cost_compare
   logic [19:0] product_low;
   logic [19:0] product_high;
   logic        product_clk;
+  logic        sum_valid;
+  logic [1:0]  sum_precision;
+  logic [16:0] sum;
+  logic        sum_clk;
   logic [15:0] rate [3];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       factor_valid <= 1'b0;
       product_valid <= 1'b0;
+      sum_valid <= 1'b0;
     end else begin
       factor_valid <= issue_valid;
       product_valid <= factor_valid;
+      sum_valid <= product_valid;
     end
   end
 
@@ -87,19 +93,32 @@ module cost_compare
     product_precision <= factor_precision;
   end
 
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum <= 17'((24'(product_low) + {product_high, 4'd0}) >> 7);
+    sum_precision <= product_precision;
+  end
+
   for (genvar p = 0; p < 3; p++) begin : g_rate
     logic        rate_clk;
     logic [15:0] held;
 
     clock_gate u_rate_gate (
       .clk         (clk),
-      .enable      (product_valid && product_precision == 2'(p)),
+      .enable      (sum_valid && sum_precision == 2'(p)),
       .test_enable (scan_en),
       .gated_clk   (rate_clk)
     );
 
     always_ff @(posedge rate_clk) begin
-      held <= 16'((24'(product_low) + {product_high, 4'd0} + 24'd128) >> 8);
+      // adding 128 before the shift by 8 carries in exactly when bit 7 of the product is set
+      held <= sum[16:1] + 16'(sum[0]);
     end
 
     assign rate[p] = held;
@@ -161,6 +180,40 @@ module cost_compare
     cost_clamped <= satd_clamped;
   end
 
+  // comparisons, a stage ahead of the decisions that use them
+  logic                     ranked_valid;
+  logic [COST_BITS-1:0]     ranked_cost;
+  logic [PASS_TAG_BITS-1:0] ranked_tag;
+  logic                     ranked_clamped;
+  logic                     below_candidate;
+  logic                     below_cu;
+  logic                     ranked_clk;
+  logic [COST_BITS-1:0]     candidate_cost;
+  logic [COST_BITS-1:0]     cu_cost;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ranked_valid <= 1'b0;
+    end else begin
+      ranked_valid <= cost_valid;
+    end
+  end
+
+  clock_gate u_ranked_gate (
+    .clk         (clk),
+    .enable      (cost_valid),
+    .test_enable (scan_en),
+    .gated_clk   (ranked_clk)
+  );
+
+  always_ff @(posedge ranked_clk) begin
+    ranked_cost <= cost;
+    ranked_tag <= cost_tag;
+    ranked_clamped <= cost_clamped;
+    below_candidate <= cost < candidate_cost;
+    below_cu <= cost < cu_cost;
+  end
+
   // result queue, one entry per candidate in flight
   typedef struct packed {
     logic [15:0] id;
@@ -187,35 +240,33 @@ module cost_compare
   logic [1:0]           precision;
   logic                 candidate_better;
   logic                 cu_better;
-  logic [COST_BITS-1:0] candidate_cost;
   logic [1:0]           candidate_best;
   logic                 candidate_clamped;
   logic                 candidate_new_best;
-  logic [COST_BITS-1:0] cu_cost;
   logic [1:0]           final_best;
   logic                 final_clamped;
   logic                 final_new_best;
   logic                 candidate_done;
 
-  assign slot = cost_tag[3:2];
-  assign precision = cost_tag[1:0];
-  assign candidate_better = precision == 2'd0 || cost < candidate_cost;
-  assign cu_better = (precision == 2'd0 && entry[slot].cu_first) || cost < cu_cost;
+  assign slot = ranked_tag[3:2];
+  assign precision = ranked_tag[1:0];
+  assign candidate_better = precision == 2'd0 || below_candidate;
+  assign cu_better = (precision == 2'd0 && entry[slot].cu_first) || below_cu;
   assign final_best = candidate_better ? precision : candidate_best;
-  assign final_clamped = cost_clamped || (precision != 2'd0 && candidate_clamped);
+  assign final_clamped = ranked_clamped || (precision != 2'd0 && candidate_clamped);
   assign final_new_best = cu_better || (precision != 2'd0 && candidate_new_best);
-  assign candidate_done = cost_valid && precision == 2'd2;
+  assign candidate_done = ranked_valid && precision == 2'd2;
 
   always_ff @(posedge clk) begin
-    if (cost_valid) begin
+    if (ranked_valid) begin
       candidate_best <= final_best;
       candidate_clamped <= final_clamped;
       candidate_new_best <= final_new_best;
       if (candidate_better) begin
-        candidate_cost <= cost;
+        candidate_cost <= ranked_cost;
       end
       if (cu_better) begin
-        cu_cost <= cost;
+        cu_cost <= ranked_cost;
       end
     end
   end
@@ -247,7 +298,7 @@ module cost_compare
 
     clock_gate u_decide_gate (
       .clk         (clk),
-      .enable      (cost_valid && slot == 2'(e)),
+      .enable      (ranked_valid && slot == 2'(e)),
       .test_enable (scan_en),
       .gated_clk   (decide_clk)
     );
@@ -281,13 +332,13 @@ module cost_compare
 
       clock_gate u_cost_gate (
         .clk         (clk),
-        .enable      (cost_valid && cost_tag == {2'(e), 2'(p)}),
+        .enable      (ranked_valid && ranked_tag == {2'(e), 2'(p)}),
         .test_enable (scan_en),
         .gated_clk   (held_cost_clk)
       );
 
       always_ff @(posedge held_cost_clk) begin
-        held_cost <= cost;
+        held_cost <= ranked_cost;
       end
 
       assign entry_bits[e][p] = held_bits;
@@ -337,15 +388,15 @@ module cost_compare
       head <= head + 2'(transfer);
       credit_return <= transfer;
       readout_release <= transfer && entry[head].last;
-      pass_keep <= cost_valid && cu_better;
-      pass_drop <= cost_valid && !cu_better;
+      pass_keep <= ranked_valid && cu_better;
+      pass_drop <= ranked_valid && !cu_better;
       count_candidate <= candidate_done;
       count_clamped <= candidate_done && final_clamped;
     end
   end
 
   always_ff @(posedge clk) begin
-    decided_tag <= cost_tag;
+    decided_tag <= ranked_tag;
     readout_cu <= entry[head].cu_number;
   end
 

@@ -125,12 +125,14 @@ module pass_sequencer
     logic [1:0]   log2h;
     logic [2:0]   groups;
     logic [6:0]   rows;
-    logic [6:0]   x;
     logic [6:0]   y;
     logic [15:0]  lambda;
     logic [107:0] predictors;
     logic [3:0]   tag;
     logic [1:0]   number;
+    logic [7:0]   base_x;
+    logic [8:0]   subblocks;
+    logic [2:0]   size;
   } cu_t;
 
   logic [1:0] cu_active;
@@ -143,12 +145,14 @@ module pass_sequencer
     log2h: header_log2h,
     groups: header_groups,
     rows: header_rows,
-    x: header_cu_x,
     y: header_cu_y,
     lambda: header_lambda,
     predictors: header_predictors,
     tag: header_tag,
-    number: header_number
+    number: header_number,
+    base_x: {1'b0, header_cu_x} - 8'd2,
+    subblocks: subblock_count(header_log2w, header_log2h),
+    size: 3'(header_log2w) + 3'(header_log2h)
   };
 
   for (genvar w = 0; w < 2; w++) begin : g_slot
@@ -267,8 +271,21 @@ module pass_sequencer
     bits_entry_pipe[1] <= bits_entry_pipe[0];
   end
 
-  assign estimate_vectors = entry[estimate_entry].vectors;
-  assign estimate_six = entry[estimate_entry].six;
+  // the estimator gets its own copy of the candidate, so that no entry select lies before its first stage
+  logic estimate_clk;
+
+  clock_gate u_estimate_gate (
+    .clk         (clk),
+    .enable      (candidate_taken),
+    .test_enable (scan_en),
+    .gated_clk   (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk) begin
+    estimate_vectors <= cand_vectors;
+    estimate_six <= cand_six;
+  end
+
   // the next header cannot be taken before this cycle ends, so the intake window still holds
   assign estimate_predictors = cu[~header_window].predictors;
 
@@ -328,15 +345,15 @@ module pass_sequencer
     log2w: cu[load_window].log2w,
     groups: cu[load_window].groups,
     rows: cu[load_window].rows,
-    base_x: {1'b0, cu[load_window].x} - 8'd2,
-    subblocks: subblock_count(cu[load_window].log2w, cu[load_window].log2h),
+    base_x: cu[load_window].base_x,
+    subblocks: cu[load_window].subblocks,
     lambda: cu[load_window].lambda,
     id: entry[load_entry].id,
     cand_last: entry[load_entry].last,
     cu_first: entry[load_entry].cu_first,
     cu_tag: cu[load_window].tag,
     cu_number: cu[load_window].number,
-    size: 3'(cu[load_window].log2w) + 3'(cu[load_window].log2h)
+    size: cu[load_window].size
   };
 
   clock_gate u_run_gate (
@@ -475,6 +492,7 @@ module pass_sequencer
   logic ref_arm_now;
   logic ref_arm_next_window;
   logic ref_arm_select;
+  logic [6:0] ref_arm_rows;
   logic ref_arm_q;
   logic last_pass_start;
   logic job_reader;
@@ -538,16 +556,17 @@ module pass_sequencer
   always_ff @(posedge clk) begin
     if (ref_arm_now) begin
       ref_arm_window <= ref_arm_next_window;
+      ref_arm_tag <= cu[ref_arm_next_window].tag;
+      ref_arm_groups <= cu[ref_arm_next_window].groups;
+      ref_arm_rows <= cu[ref_arm_next_window].rows;
     end
     if (ref_arm_select) begin
-      ref_arm_tag <= cu[ref_arm_window].tag;
-      ref_arm_words <= 10'(cu[ref_arm_window].groups * cu[ref_arm_window].rows);
-      ref_arm_groups <= cu[ref_arm_window].groups;
+      ref_arm_words <= 10'(ref_arm_groups * ref_arm_rows);
     end
     if (org_arm_now) begin
       org_arm_slot <= org_arm_window;
       org_arm_tag <= cu[org_arm_window].tag;
-      org_arm_subblocks <= subblock_count(cu[org_arm_window].log2w, cu[org_arm_window].log2h);
+      org_arm_subblocks <= cu[org_arm_window].subblocks;
     end
   end
 
@@ -583,8 +602,16 @@ module pass_sequencer
     end
   end
 
-  assign org_write_limit = reader_active ? reader_count : 9'd256;
-  assign org_current_end = reader_active ? reader_end : 9'd256;
+  // registered for the store, which is armed no sooner than two cycles after a reader starts
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      org_write_limit <= 9'd256;
+      org_current_end <= 9'd256;
+    end else begin
+      org_write_limit <= reader_active ? reader_count : 9'd256;
+      org_current_end <= reader_active ? reader_end : 9'd256;
+    end
+  end
 
   // job registers
   logic [3:0] columns_left;

@@ -77,17 +77,15 @@ module vector_store
   };
 
   // entries move toward entry 0 as the head is written, so the head needs no select
-  logic      write;
-  logic [3:0] slot;
-
-  assign slot = count - 4'(write);
+  logic               write;
+  logic [ENTRIES:0]   tail_at;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic    entry_clk;
     logic    take_incoming;
     vector_t held;
 
-    assign take_incoming = vec_valid && slot == 4'(e);
+    assign take_incoming = vec_valid && (write ? tail_at[e + 1] : tail_at[e]);
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -207,11 +205,18 @@ module vector_store
   always_ff @(posedge clk) begin
     if (reset) begin
       count <= 4'd0;
+      tail_at <= (ENTRIES + 1)'(1);
       unplaced_count <= 4'd0;
       placed <= 1'b0;
       vec_full <= 1'b0;
     end else begin
       count <= count_next;
+      // the fill level, one-hot, so that the entry loads need no compare
+      if (vec_valid && !write) begin
+        tail_at <= tail_at << 1;
+      end else if (write && !vec_valid) begin
+        tail_at <= tail_at >> 1;
+      end
       unplaced_count <= unplaced_count + 4'(vec_valid && vec_first) - 4'(place);
       placed <= place || (placed && !(write && head_entry.first));
       // one entry stays spare for the job already in flight
