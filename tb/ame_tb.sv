@@ -17,7 +17,7 @@ module ame_tb;
   localparam int QUIET_AFTER_RELEASE = 3;
   localparam int RING_RELEASE_CYCLES = 6;
 
-  // long enough that the stall count passes 65,536 whatever the result queue holds
+  // long enough that the stall count passes 65,536 once the result queue is full
   localparam int STALL_HOLD_CYCLES = 76000;
   localparam int STALL_FLOOR = 65536;
 
@@ -1371,13 +1371,12 @@ module ame_tb;
     int first;
     bit status_answered;
     bit clear_answered;
-    logic [15:0] value;
     first = ring_answers;
     ring_send(ring_request(ring_node_id, 1'b0, REG_STATUS, 16'd0));
     ring_send(ring_request(ring_node_id, 1'b1, REG_COMMAND, 16'h0001));
     ring_send(ring_request(ring_node_id, 1'b0, REG_STATUS, 16'd0));
     ring_stop();
-    wait_ring_cycles(1);
+    wait_ring_cycles(RING_RELEASE_CYCLES);
     clear_answered = 1'b0;
     status_answered = 1'b0;
     for (int i = first; i < ring_answers; i++) begin
@@ -1391,7 +1390,6 @@ module ame_tb;
       status_answered = status_answered | !ring_answer_request[i % 256][27];
     end
     $display("ring cycle %0d: after the ring reset the first read was %0sanswered and the clear %0sanswered", ring_cycle, status_answered ? "" : "not ", clear_answered ? "" : "not ");
-    ring_read(REG_STATUS, value);
     if (!clear_answered) begin
       clear_counts();
     end else begin
