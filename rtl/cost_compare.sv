@@ -37,72 +37,47 @@ module cost_compare
 
   localparam int ENTRIES = 4;
 
-  // rate term of each precision, made when the pass issues
-  logic        factor_valid;
-  logic [1:0]  factor_precision;
-  logic [15:0] factor_lambda;
-  logic [7:0]  factor_bits;
-  logic        factor_clk;
-  logic        product_valid;
+  // rate term of each precision, a shift-and-add product over the eight bits after the pass issues
+  logic        product_busy;
+  logic [3:0]  product_steps;
   logic [1:0]  product_precision;
-  logic [19:0] product_low;
-  logic [19:0] product_high;
+  logic [23:0] product;
+  logic [23:0] multiplicand;
+  logic [7:0]  multiplier;
+  logic        product_done;
   logic        product_clk;
-  logic        sum_valid;
-  logic [1:0]  sum_precision;
-  logic [16:0] sum;
-  logic        sum_clk;
   logic [15:0] rate [3];
+
+  assign product_done = product_busy && product_steps == 4'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      factor_valid <= 1'b0;
-      product_valid <= 1'b0;
-      sum_valid <= 1'b0;
+      product_busy <= 1'b0;
     end else begin
-      factor_valid <= issue_valid;
-      product_valid <= factor_valid;
-      sum_valid <= product_valid;
+      product_busy <= issue_valid || (product_busy && !product_done);
     end
-  end
-
-  clock_gate u_factor_gate (
-    .clk         (clk),
-    .enable      (issue_valid),
-    .test_enable (scan_en),
-    .gated_clk   (factor_clk)
-  );
-
-  always_ff @(posedge factor_clk) begin
-    factor_lambda <= issue_lambda;
-    factor_bits <= issue_bits;
-    factor_precision <= issue_tag[1:0];
   end
 
   clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (factor_valid),
+    .enable      (issue_valid || product_busy),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
 
-  // the product is split by nibble of the bits, so that each half fits a stage
   always_ff @(posedge product_clk) begin
-    product_low <= 20'(factor_lambda) * 20'(factor_bits[3:0]);
-    product_high <= 20'(factor_lambda) * 20'(factor_bits[7:4]);
-    product_precision <= factor_precision;
-  end
-
-  clock_gate u_sum_gate (
-    .clk         (clk),
-    .enable      (product_valid),
-    .test_enable (scan_en),
-    .gated_clk   (sum_clk)
-  );
-
-  always_ff @(posedge sum_clk) begin
-    sum <= 17'((24'(product_low) + {product_high, 4'd0}) >> 7);
-    sum_precision <= product_precision;
+    if (issue_valid) begin
+      product <= 24'd0;
+      multiplicand <= 24'(issue_lambda);
+      multiplier <= issue_bits;
+      product_steps <= 4'd8;
+      product_precision <= issue_tag[1:0];
+    end else begin
+      product <= multiplier[0] ? product + multiplicand : product;
+      multiplicand <= multiplicand << 1;
+      multiplier <= multiplier >> 1;
+      product_steps <= product_steps - 4'd1;
+    end
   end
 
   for (genvar p = 0; p < 3; p++) begin : g_rate
@@ -111,14 +86,14 @@ module cost_compare
 
     clock_gate u_rate_gate (
       .clk         (clk),
-      .enable      (sum_valid && sum_precision == 2'(p)),
+      .enable      (product_done && product_precision == 2'(p)),
       .test_enable (scan_en),
       .gated_clk   (rate_clk)
     );
 
+    // adding 128 before the shift by 8 carries in exactly when bit 7 is set
     always_ff @(posedge rate_clk) begin
-      // adding 128 before the shift by 8 carries in exactly when bit 7 of the product is set
-      held <= sum[16:1] + 16'(sum[0]);
+      held <= product[23:8] + 16'(product[7]);
     end
 
     assign rate[p] = held;
@@ -127,6 +102,7 @@ module cost_compare
   // pass results, registered where they enter
   logic        satd_valid;
   logic [24:0] satd;
+  logic [15:0] satd_rate;
   logic [PASS_TAG_BITS-1:0] satd_tag;
   logic        satd_clamped;
   logic        satd_clk;
@@ -148,6 +124,7 @@ module cost_compare
 
   always_ff @(posedge satd_clk) begin
     satd <= pass_satd;
+    satd_rate <= rate[pass_tag[1:0]];
     satd_tag <= pass_tag;
     satd_clamped <= pass_clamped;
   end
@@ -175,7 +152,7 @@ module cost_compare
   );
 
   always_ff @(posedge cost_clk) begin
-    cost <= COST_BITS'(satd) + COST_BITS'(rate[satd_tag[1:0]]);
+    cost <= COST_BITS'(satd) + COST_BITS'(satd_rate);
     cost_tag <= satd_tag;
     cost_clamped <= satd_clamped;
   end

@@ -127,7 +127,6 @@ module pass_sequencer
     logic [6:0]   rows;
     logic [6:0]   y;
     logic [15:0]  lambda;
-    logic [107:0] predictors;
     logic [3:0]   tag;
     logic [1:0]   number;
     logic [7:0]   base_x;
@@ -147,7 +146,6 @@ module pass_sequencer
     rows: header_rows,
     y: header_cu_y,
     lambda: header_lambda,
-    predictors: header_predictors,
     tag: header_tag,
     number: header_number,
     base_x: {1'b0, header_cu_x} - 8'd2,
@@ -286,8 +284,19 @@ module pass_sequencer
     estimate_six <= cand_six;
   end
 
-  // the next header cannot be taken before this cycle ends, so the intake window still holds
-  assign estimate_predictors = cu[~header_window].predictors;
+  // candidates follow their header, so one copy of the predictors serves the estimator
+  logic predictors_clk;
+
+  clock_gate u_predictors_gate (
+    .clk         (clk),
+    .enable      (header_taken),
+    .test_enable (scan_en),
+    .gated_clk   (predictors_clk)
+  );
+
+  always_ff @(posedge predictors_clk) begin
+    estimate_predictors <= header_predictors;
+  end
 
   // pass loading
   logic loaded;

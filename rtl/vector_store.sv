@@ -58,7 +58,8 @@ module vector_store
     logic [PASS_TAG_BITS-1:0] tag;
     logic [1:0] cu;
     logic [3:0] cu_tag;
-    logic [2:0] size;
+    logic       big;
+    logic [7:0] last_index;
   } area_t;
 
   vector_t incoming_vector;
@@ -190,7 +191,8 @@ module vector_store
         tag: head_entry.tag,
         cu: head_entry.cu,
         cu_tag: head_entry.cu_tag,
-        size: head_entry.size
+        big: head_big,
+        last_index: 8'((9'd4 << head_entry.size) - 9'd1)
       };
     end
 
@@ -275,8 +277,8 @@ module vector_store
 
   always_ff @(posedge read_clk) begin
     read_area <= read_found_area;
-    read_big <= area[read_found_area].size == WHOLE_MEMORY;
-    read_end <= 8'((9'd4 << area[read_found_area].size) - 9'd1);
+    read_big <= area[read_found_area].big;
+    read_end <= area[read_found_area].last_index;
     read_tag <= area[read_found_area].cu_tag;
   end
 
