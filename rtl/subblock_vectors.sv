@@ -81,12 +81,13 @@ module subblock_vectors (
     height_log <= log2h;
   end
 
-  // affine deltas at half scale
+  // affine deltas at half scale, from the control points right of and below
+  // the first
   logic               delta_clock;
-  logic signed [18:0] horizontal_x;
-  logic signed [18:0] horizontal_y;
-  logic signed [18:0] vertical_x;
-  logic signed [18:0] vertical_y;
+  logic signed [18:0] right_x;
+  logic signed [18:0] right_y;
+  logic signed [18:0] below_x;
+  logic signed [18:0] below_y;
   logic signed [21:0] dhor_x;
   logic signed [21:0] dver_x;
   logic signed [21:0] dhor_y;
@@ -97,10 +98,10 @@ module subblock_vectors (
   logic [1:0]         delta_height_log;
 
   always_comb begin
-    horizontal_x = 19'(point[2]) - 19'(point[0]);
-    horizontal_y = 19'(point[3]) - 19'(point[1]);
-    vertical_x = 19'(point[4]) - 19'(point[0]);
-    vertical_y = 19'(point[5]) - 19'(point[1]);
+    right_x = 19'(point[2]) - 19'(point[0]);
+    right_y = 19'(point[3]) - 19'(point[1]);
+    below_x = 19'(point[4]) - 19'(point[0]);
+    below_y = 19'(point[5]) - 19'(point[1]);
   end
 
   clock_gate delta_gate (
@@ -112,14 +113,14 @@ module subblock_vectors (
 
   // the 4-parameter dHorY is written as cp0y - cp1y to avoid a negation
   always_ff @(posedge delta_clock) begin
-    dhor_x <= 22'(horizontal_x) <<< (2'd3 - width_log);
-    dver_x <= 22'(horizontal_y) <<< (2'd3 - width_log);
+    dhor_x <= 22'(right_x) <<< (2'd3 - width_log);
+    dver_x <= 22'(right_y) <<< (2'd3 - width_log);
     if (model_six) begin
-      dhor_y <= 22'(vertical_x) <<< (2'd3 - height_log);
-      dver_y <= 22'(vertical_y) <<< (2'd3 - height_log);
+      dhor_y <= 22'(below_x) <<< (2'd3 - height_log);
+      dver_y <= 22'(below_y) <<< (2'd3 - height_log);
     end else begin
       dhor_y <= (22'(point[1]) - 22'(point[3])) <<< (2'd3 - width_log);
-      dver_y <= 22'(horizontal_x) <<< (2'd3 - width_log);
+      dver_y <= 22'(right_x) <<< (2'd3 - width_log);
     end
     origin_x <= point[0];
     origin_y <= point[1];
@@ -169,13 +170,14 @@ module subblock_vectors (
   logic [3:0]         column;
   logic [7:0]         subblock;
   logic               row_end;
+  logic               final_subblock;
 
   always_comb begin
     fallback_next = !(bandwidth_ok(band_horizontal_width, band_horizontal_height)
                       && bandwidth_ok(band_vertical_width, band_vertical_height));
     row_end = 5'(column) == (5'd2 << delta_width_log) - 5'd1;
-    last = 10'(subblock) == (10'd4 << (3'(delta_width_log) + 3'(delta_height_log))) - 10'd1;
-    advance = vector_valid && next && !last;
+    final_subblock = 10'(subblock) == (10'd4 << (3'(delta_width_log) + 3'(delta_height_log))) - 10'd1;
+    advance = vector_valid && next && !final_subblock;
   end
 
   clock_gate walk_gate (
@@ -211,6 +213,7 @@ module subblock_vectors (
   end
 
   assign index = subblock;
+  assign last = vector_valid && final_subblock;
 
   // vector output
   logic output_clock;
