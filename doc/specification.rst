@@ -338,7 +338,10 @@ never see the request fall. The held snapshot is therefore not reset, and after
 a core reset the core keeps its request low and its data unchanged for 64 core
 cycles, more than five ring cycles, before it waits for the acknowledge to be
 low and starts again. A ring reset returns the ring's acknowledge and clear
-request to low. Because each side waits for the other's level, no transfer is
+request to low, and the ring then waits three ring cycles, until its
+synchronized copy of the core's request is current, before it takes a snapshot
+or raises a clear. A clear is raised only between snapshots, and the core sends
+no snapshot while its clear acknowledge is high. Because each side waits for the other's level, no transfer is
 lost or repeated.
 
 After a clear, the core zeroes its counts and marks the next snapshot as the
