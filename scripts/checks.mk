@@ -1,6 +1,7 @@
 CHECKS := build/checks
 PLACED_DEF ?= build/ame/placed.def
 SIGNOFF_CONFIG := signoff/ame.toml
+SIGNOFF_JOBS ?= 2
 
 .PHONY: check-floorplan slvt early bench mutants
 
@@ -12,12 +13,12 @@ slvt:
 
 early:
 	mkdir -p $(CHECKS)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CHECKS)/signoff-early
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CHECKS)/signoff-early
 
 bench:
 	mkdir -p $(CHECKS)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CHECKS)/signoff-bench
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CHECKS)/signoff-bench
 
 mutants:
 	mkdir -p $(CHECKS)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CHECKS)/signoff-mutants
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CHECKS)/signoff-mutants
