@@ -212,7 +212,7 @@ module cost_compare
   outcome_t             entry_outcome [ENTRIES];
   logic [ENTRIES-1:0]   entry_complete;
 
-  // decisions: best precision of the candidate, best pass of the cu
+  // best precision of the candidate and best pass of the cu
   logic [1:0]           slot;
   logic [1:0]           precision;
   logic                 candidate_better;
@@ -323,25 +323,52 @@ module cost_compare
     end
   end
 
-  // result port
-  logic [1:0] head;
-  logic       transfer;
+  // result port, driven from its own register
+  logic [1:0]   head;
+  logic [1:0]   source;
+  logic         transfer;
+  logic         beat_valid;
+  logic         beat_load;
+  logic         beat_clk;
+  logic [159:0] beat_next;
 
-  assign result_valid = entry_complete[head];
-  assign transfer = result_valid && result_ready;
+  // the register refills from the head, or from the entry after it as the head leaves, so the ready only enables the load
+  assign transfer = beat_valid && result_ready;
+  assign source = beat_valid ? head + 2'd1 : head;
+  assign beat_load = (!beat_valid || result_ready) && entry_complete[source];
+  assign result_valid = beat_valid;
 
   always_comb begin
-    result_data = '0;
-    result_data[RES_ID_LSB +: 16] = entry[head].id;
+    beat_next = '0;
+    beat_next[RES_ID_LSB +: 16] = entry[source].id;
     for (int p = 0; p < 3; p++) begin
-      result_data[RES_COST_LSB + COST_BITS * p +: COST_BITS] = entry_cost[head][p];
-      result_data[RES_BITS_LSB + MVD_BITS * p +: MVD_BITS] = entry_bits[head][p];
+      beat_next[RES_COST_LSB + COST_BITS * p +: COST_BITS] = entry_cost[source][p];
+      beat_next[RES_BITS_LSB + MVD_BITS * p +: MVD_BITS] = entry_bits[source][p];
     end
-    result_data[RES_BEST_LSB +: 2] = entry_outcome[head].best;
-    result_data[RES_CLAMPED] = entry_outcome[head].clamped;
-    result_data[RES_NEW_BEST] = entry_outcome[head].new_best;
-    result_data[RES_LAST] = entry[head].last;
-    result_data[RES_TAG_LSB +: TAG_BITS] = entry[head].cu_tag;
+    beat_next[RES_BEST_LSB +: 2] = entry_outcome[source].best;
+    beat_next[RES_CLAMPED] = entry_outcome[source].clamped;
+    beat_next[RES_NEW_BEST] = entry_outcome[source].new_best;
+    beat_next[RES_LAST] = entry[source].last;
+    beat_next[RES_TAG_LSB +: TAG_BITS] = entry[source].cu_tag;
+  end
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_load),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    result_data <= beat_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_valid <= 1'b0;
+    end else if (!beat_valid || result_ready) begin
+      beat_valid <= entry_complete[source];
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -171,7 +171,7 @@ module pass_sequencer
     assign cu[w] = slot;
   end
 
-  // candidate queue: the running candidate and two behind it
+  // candidate queue of the running candidate and two more
   logic [ENTRIES-1:0] entry_valid;
   logic [1:0] tail;
   logic [1:0] count;

@@ -228,7 +228,7 @@ module vector_store
 
   assign vec_unplaced = unplaced_count != 4'd0;
 
-  // read-out order: one cu after the other, each once its last result is out
+  // read-out of one cu after the other, each once its last result is out
   logic [AREAS-1:0] release_cu;
   logic [1:0]       read_cu;
   logic             reading;
@@ -336,7 +336,7 @@ module vector_store
     end
   end
 
-  // memories: a write wins over a read-out read
+  // memories, where a write wins over a read-out read
   logic [63:0] read_data [2];
 
   for (genvar m = 0; m < 2; m++) begin : g_memory
@@ -374,7 +374,7 @@ module vector_store
     end
   end
 
-  // output queue; the port reads it through a pointer, so that its ready only moves pointers
+  // output register and a two-beat queue behind it, so that the port is driven from a register
   typedef struct packed {
     logic [TAG_BITS-1:0]    tag;
     logic                   last;
@@ -383,12 +383,16 @@ module vector_store
     logic [VECTOR_BITS-1:0] mvx;
   } beat_t;
 
-  beat_t output_entry [OUTPUT_DEPTH];
-  beat_t incoming;
-  beat_t head_beat;
-  logic        pop;
-  logic [1:0]  output_write;
-  logic [1:0]  output_read;
+  beat_t      incoming;
+  beat_t      beat;
+  beat_t      waiting [2];
+  logic       beat_valid;
+  logic [1:0] waiting_count;
+  logic       refill;
+  logic       from_queue;
+  logic       push;
+  logic [1:0] push_slot;
+  logic       beat_clk;
 
   assign incoming = '{
     tag: inflight_tag,
@@ -397,48 +401,71 @@ module vector_store
     mvy: read_data[inflight_memory][2 * VECTOR_BITS - 1:VECTOR_BITS],
     mvx: read_data[inflight_memory][VECTOR_BITS - 1:0]
   };
-  assign vector_valid = output_count != 2'd0;
-  assign pop = vector_valid && vector_ready;
 
-  for (genvar i = 0; i < OUTPUT_DEPTH; i++) begin : g_output
-    logic        output_clk;
-    beat_t       held;
+  assign vector_valid = beat_valid;
+  assign refill = !beat_valid || vector_ready;
+  assign from_queue = refill && waiting_count != 2'd0;
+  assign push = inflight && !(refill && waiting_count == 2'd0);
+  assign push_slot = waiting_count - 2'(from_queue);
+  assign output_count = 2'(beat_valid) + waiting_count;
 
-    clock_gate u_output_gate (
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (refill && (waiting_count != 2'd0 || inflight)),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat <= from_queue ? waiting[0] : incoming;
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_waiting
+    logic  waiting_clk;
+    logic  take_incoming;
+    beat_t held;
+
+    assign take_incoming = push && push_slot == 2'(i);
+
+    clock_gate u_waiting_gate (
       .clk         (clk),
-      .enable      (inflight && output_write == 2'(i)),
+      .enable      (from_queue || take_incoming),
       .test_enable (scan_en),
-      .gated_clk   (output_clk)
+      .gated_clk   (waiting_clk)
     );
 
-    always_ff @(posedge output_clk) begin
-      held <= incoming;
+    if (i == 1) begin : g_back
+      always_ff @(posedge waiting_clk) begin
+        held <= incoming;
+      end
+    end else begin : g_front
+      always_ff @(posedge waiting_clk) begin
+        held <= take_incoming ? incoming : waiting[1];
+      end
     end
 
-    assign output_entry[i] = held;
+    assign waiting[i] = held;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      output_count <= 2'd0;
-      output_write <= 2'd0;
-      output_read <= 2'd0;
+      beat_valid <= 1'b0;
+      waiting_count <= 2'd0;
     end else begin
-      output_count <= output_count + 2'(inflight) - 2'(pop);
-      output_write <= (!inflight) ? output_write : (output_write == 2'(OUTPUT_DEPTH - 1)) ? 2'd0 : output_write + 2'd1;
-      output_read <= (!pop) ? output_read : (output_read == 2'(OUTPUT_DEPTH - 1)) ? 2'd0 : output_read + 2'd1;
+      if (refill) begin
+        beat_valid <= waiting_count != 2'd0 || inflight;
+      end
+      waiting_count <= waiting_count - 2'(from_queue) + 2'(push);
     end
   end
 
-  assign head_beat = output_entry[output_read];
-
   always_comb begin
     vector_data = '0;
-    vector_data[VEC_MVX_LSB +: VECTOR_BITS] = head_beat.mvx;
-    vector_data[VEC_MVY_LSB +: VECTOR_BITS] = head_beat.mvy;
-    vector_data[VEC_INDEX_LSB +: 8] = head_beat.index;
-    vector_data[VEC_LAST] = head_beat.last;
-    vector_data[VEC_TAG_LSB +: TAG_BITS] = head_beat.tag;
+    vector_data[VEC_MVX_LSB +: VECTOR_BITS] = beat.mvx;
+    vector_data[VEC_MVY_LSB +: VECTOR_BITS] = beat.mvy;
+    vector_data[VEC_INDEX_LSB +: 8] = beat.index;
+    vector_data[VEC_LAST] = beat.last;
+    vector_data[VEC_TAG_LSB +: TAG_BITS] = beat.tag;
   end
 
 endmodule
