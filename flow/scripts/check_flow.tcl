@@ -20,10 +20,10 @@ foreach line [split $sdc_messages "\n"] {
 # unconstrained endpoints
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
-set endpoints [string trim [sta::redirect_string_end]]
-if { $endpoints != "" } {
-  puts $endpoints
-  lappend failures "unconstrained endpoints"
+set endpoints [sta::redirect_string_end]
+puts -nonewline $endpoints
+if { [regexp {([0-9]+) unconstrained endpoints} $endpoints -> count] } {
+  lappend failures "$count unconstrained endpoints"
 }
 
 # memories: inside the core, fixed, on the manufacturing grid, apart from each other
