@@ -60,10 +60,12 @@ foreach {left right} $reference {
   set x [expr $x + 2 * $memory_width + $channel + $back_gap]
 }
 
-# the original pair mirrors the reference pairs about the middle, which leaves the pin gap centred
+# the original pair mirrors the reference pairs about the middle, which centres the pin gap,
+# unless that leaves less than the clock, reset, ring and scan pins need
 set gap_west [expr $x - $back_gap]
 set middle [expr ([$core xMin] + [$core xMax]) / 2]
-set x [snap [expr 2 * $middle - $gap_west] $x0 $site_width]
+set pin_gap [expr round(20.0 * $units)]
+set x [snap [expr max(2 * $middle - $gap_west, $gap_west + $pin_gap)] $x0 $site_width]
 place_memory [lindex $original 0] $x $y0 MY
 place_memory [lindex $original 1] [expr $x + $memory_width + $channel] $y0 R0
 

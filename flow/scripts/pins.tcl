@@ -4,15 +4,20 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
-set wide {}
+set reference_east [$die xMin]
+set original_west [$die xMax]
 set vector_top [$die yMin]
 set memory_top [$die yMin]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   switch [[$inst getMaster] getName] {
     fakeram_256x128 {
-      lappend wide [list [$box xMin] [$box xMax]]
       set memory_top [expr max($memory_top, [$box yMax])]
+      if { [string match *original* [$inst getName]] } {
+        set original_west [expr min($original_west, [$box xMin])]
+      } else {
+        set reference_east [expr max($reference_east, [$box xMax])]
+      }
     }
     fakeram_256x64 {
       set vector_top [expr max($vector_top, [$box yMax])]
@@ -20,15 +25,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the south gap is the widest space between neighbouring 256x128 memories
-set gap {0 0}
-set previous_east {}
-foreach span [lsort -integer -index 0 $wide] {
-  if { $previous_east != {} && [lindex $span 0] - $previous_east > [lindex $gap 1] - [lindex $gap 0] } {
-    set gap [list $previous_east [lindex $span 0]]
-  }
-  set previous_east [lindex $span 1]
-}
+# the south gap lies between the reference pairs and the original pair
+set gap [list $reference_east $original_west]
 
 proc microns { value } {
   return [format %.3f [expr double($value) / [[ord::get_db_block] getDbUnitsPerMicron]]]
