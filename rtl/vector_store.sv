@@ -30,7 +30,8 @@ module vector_store
 
   localparam int ENTRIES = 8;
   localparam int AREAS = 4;
-  localparam int OUTPUT_DEPTH = 3;
+  localparam int WAITING = 3;
+  localparam int OUTPUT_DEPTH = WAITING + 1;
   localparam logic [2:0] WHOLE_MEMORY = 3'd6;
 
   typedef enum logic [1:0] {
@@ -248,7 +249,7 @@ module vector_store
   logic [7:0]       inflight_index;
   logic             inflight_last;
   logic [3:0]       inflight_tag;
-  logic [1:0]       output_count;
+  logic [2:0]       output_count;
 
   always_comb begin
     read_found = 1'b0;
@@ -262,7 +263,7 @@ module vector_store
   end
 
   assign read_start = !reading && release_cu[read_cu] && read_found;
-  assign read_issue = reading && (3'(output_count) + 3'(inflight)) < 3'(OUTPUT_DEPTH) && !(write && write_area[1] == read_area[1]);
+  assign read_issue = reading && (output_count + 3'(inflight)) < 3'(OUTPUT_DEPTH) && !(write && write_area[1] == read_area[1]);
   assign read_done = read_issue && read_index == read_end;
   assign read_address = read_big ? read_index : {read_area[0], read_index[6:0]};
 
@@ -374,7 +375,7 @@ module vector_store
     end
   end
 
-  // output register and a two-beat queue behind it, so that the port is driven from a register
+  // every beat passes a three-beat queue before the output register, so the port ready only enables that register
   typedef struct packed {
     logic [TAG_BITS-1:0]    tag;
     logic                   last;
@@ -385,13 +386,12 @@ module vector_store
 
   beat_t      incoming;
   beat_t      beat;
-  beat_t      waiting [2];
+  beat_t      waiting [WAITING];
   logic       beat_valid;
   logic [1:0] waiting_count;
+  logic [1:0] waiting_write;
+  logic [1:0] waiting_read;
   logic       refill;
-  logic       from_queue;
-  logic       push;
-  logic [1:0] push_slot;
   logic       beat_clk;
 
   assign incoming = '{
@@ -403,59 +403,51 @@ module vector_store
   };
 
   assign vector_valid = beat_valid;
-  assign refill = !beat_valid || vector_ready;
-  assign from_queue = refill && waiting_count != 2'd0;
-  assign push = inflight && !(refill && waiting_count == 2'd0);
-  assign push_slot = waiting_count - 2'(from_queue);
-  assign output_count = 2'(beat_valid) + waiting_count;
+  assign refill = (!beat_valid || vector_ready) && waiting_count != 2'd0;
+  assign output_count = 3'(beat_valid) + 3'(waiting_count);
+
+  for (genvar i = 0; i < WAITING; i++) begin : g_waiting
+    logic  waiting_clk;
+    beat_t held;
+
+    clock_gate u_waiting_gate (
+      .clk         (clk),
+      .enable      (inflight && waiting_write == 2'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (waiting_clk)
+    );
+
+    always_ff @(posedge waiting_clk) begin
+      held <= incoming;
+    end
+
+    assign waiting[i] = held;
+  end
 
   clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (refill && (waiting_count != 2'd0 || inflight)),
+    .enable      (refill),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
 
   always_ff @(posedge beat_clk) begin
-    beat <= from_queue ? waiting[0] : incoming;
-  end
-
-  for (genvar i = 0; i < 2; i++) begin : g_waiting
-    logic  waiting_clk;
-    logic  take_incoming;
-    beat_t held;
-
-    assign take_incoming = push && push_slot == 2'(i);
-
-    clock_gate u_waiting_gate (
-      .clk         (clk),
-      .enable      (from_queue || take_incoming),
-      .test_enable (scan_en),
-      .gated_clk   (waiting_clk)
-    );
-
-    if (i == 1) begin : g_back
-      always_ff @(posedge waiting_clk) begin
-        held <= incoming;
-      end
-    end else begin : g_front
-      always_ff @(posedge waiting_clk) begin
-        held <= take_incoming ? incoming : waiting[1];
-      end
-    end
-
-    assign waiting[i] = held;
+    beat <= waiting[waiting_read];
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       beat_valid <= 1'b0;
       waiting_count <= 2'd0;
+      waiting_write <= 2'd0;
+      waiting_read <= 2'd0;
     end else begin
-      if (refill) begin
-        beat_valid <= waiting_count != 2'd0 || inflight;
+      if (!beat_valid || vector_ready) begin
+        beat_valid <= waiting_count != 2'd0;
       end
-      waiting_count <= waiting_count - 2'(from_queue) + 2'(push);
+      waiting_count <= waiting_count + 2'(inflight) - 2'(refill);
+      waiting_write <= !inflight ? waiting_write : (waiting_write == 2'(WAITING - 1)) ? 2'd0 : waiting_write + 2'd1;
+      waiting_read <= !refill ? waiting_read : (waiting_read == 2'(WAITING - 1)) ? 2'd0 : waiting_read + 2'd1;
     end
   end
 
