@@ -29,3 +29,7 @@ puts "scan swap: $swapped flops replaced, $remaining plain flops left"
 if { $remaining > 0 } {
   error "flops without a scan twin remain"
 }
+
+# exceptions that named the replaced flops went with them, so the constraints are read again
+# (the flow's copy of the project's file, as synthesis left it)
+read_sdc $::env(RESULTS_DIR)/1_synth.sdc
