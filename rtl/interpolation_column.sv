@@ -1,0 +1,285 @@
+module interpolation_column
+  import ame_pkg::*;
+#(
+  parameter bit EXTRA = 1'b0
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic scan_en,
+
+  input  logic load_horizontal,
+  input  logic load_vertical,
+  input  logic [3:0] phase_x,
+  input  logic [3:0] phase_y,
+
+  input  logic sample_valid,
+  input  logic sample_shared,
+  input  logic [3:0] sample_index,
+  input  logic [SAMPLE_BITS-1:0] samples [6],
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic signed [15:0] shared_sum [3],
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic signed [15:0] horizontal_result,
+
+  output logic result_valid,
+  output logic result_extra,
+  output logic [1:0] result_row,
+  output logic signed [15:0] result_value
+);
+
+  localparam int TAPS = 6;
+
+  // coefficients of the subblock
+  logic clk_horizontal_load;
+  logic clk_vertical_load;
+  logic signed [6:0] horizontal_coefficient [TAPS];
+  logic signed [6:0] vertical_coefficient [TAPS];
+
+  clock_gate u_gate_horizontal_load (
+    .clk(clk),
+    .enable(load_horizontal),
+    .test_enable(scan_en),
+    .gated_clk(clk_horizontal_load)
+  );
+
+  clock_gate u_gate_vertical_load (
+    .clk(clk),
+    .enable(load_vertical),
+    .test_enable(scan_en),
+    .gated_clk(clk_vertical_load)
+  );
+
+  always_ff @(posedge clk_horizontal_load) begin
+    for (int k = 0; k < TAPS; k++)
+      horizontal_coefficient[k] <= filter_coefficient(phase_x, k);
+  end
+
+  always_ff @(posedge clk_vertical_load) begin
+    for (int k = 0; k < TAPS; k++)
+      vertical_coefficient[k] <= filter_coefficient(phase_y, k);
+  end
+
+  // horizontal products
+  logic clk_horizontal_product;
+  logic product_valid;
+  logic product_shared;
+  logic [3:0] product_index;
+  logic signed [16:0] horizontal_product [TAPS];
+
+  clock_gate u_gate_horizontal_product (
+    .clk(clk),
+    .enable(sample_valid),
+    .test_enable(scan_en),
+    .gated_clk(clk_horizontal_product)
+  );
+
+  always_ff @(posedge clk_horizontal_product) begin
+    product_shared <= sample_shared;
+    product_index <= sample_index;
+    for (int k = 0; k < TAPS; k++)
+      horizontal_product[k] <= 17'(horizontal_coefficient[k] * $signed({1'b0, samples[k]}));
+  end
+
+  // horizontal sum
+  logic clk_horizontal_sum;
+  logic sum_valid;
+  logic sum_shared;
+  logic [3:0] sum_index;
+  logic signed [17:0] horizontal_total;
+  logic signed [15:0] horizontal_sum;
+
+  always_comb begin
+    horizontal_total = 18'sd0;
+    for (int k = 0; k < TAPS; k++)
+      horizontal_total = horizontal_total + 18'(horizontal_product[k]);
+  end
+
+  clock_gate u_gate_horizontal_sum (
+    .clk(clk),
+    .enable(product_valid),
+    .test_enable(scan_en),
+    .gated_clk(clk_horizontal_sum)
+  );
+
+  always_ff @(posedge clk_horizontal_sum) begin
+    sum_shared <= product_shared;
+    sum_index <= product_index;
+    horizontal_sum <= horizontal_total[17:2];
+  end
+
+  assign horizontal_result = horizontal_sum;
+
+  // vertical window of the own column
+  logic clk_vertical_tap;
+  logic own_sum;
+  logic signed [15:0] vertical_tap [TAPS];
+
+  assign own_sum = sum_valid && !sum_shared;
+
+  clock_gate u_gate_vertical_tap (
+    .clk(clk),
+    .enable(own_sum),
+    .test_enable(scan_en),
+    .gated_clk(clk_vertical_tap)
+  );
+
+  always_ff @(posedge clk_vertical_tap) begin
+    for (int k = 0; k < TAPS - 1; k++)
+      vertical_tap[k] <= vertical_tap[k + 1];
+    vertical_tap[TAPS - 1] <= horizontal_sum;
+  end
+
+  // window ready for one output row
+  logic window_valid;
+  logic window_extra;
+  logic [1:0] window_row;
+  logic window_next;
+  logic window_next_extra;
+  logic [1:0] window_next_row;
+  logic signed [15:0] window_tap [TAPS];
+
+  if (EXTRA) begin : extra
+    // output column 3 arrives three rows a cycle from the three columns and drains one row a cycle
+    logic clk_extra_tap;
+    logic [1:0] drain_left;
+    logic batch_sum;
+    logic signed [15:0] extra_tap [TAPS];
+    logic signed [15:0] extra_spare [2];
+
+    assign batch_sum = sum_valid && sum_shared;
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        drain_left <= 2'd0;
+      else if (batch_sum && (sum_index == 4'd2))
+        drain_left <= 2'd2;
+      else if (drain_left != 2'd0)
+        drain_left <= drain_left - 2'd1;
+    end
+
+    clock_gate u_gate_extra_tap (
+      .clk(clk),
+      .enable(batch_sum || (drain_left != 2'd0)),
+      .test_enable(scan_en),
+      .gated_clk(clk_extra_tap)
+    );
+
+    always_ff @(posedge clk_extra_tap) begin
+      if (batch_sum && (sum_index != 4'd2)) begin
+        for (int k = 0; k < 3; k++) begin
+          extra_tap[k] <= extra_tap[k + 3];
+          extra_tap[k + 3] <= shared_sum[k];
+        end
+      end else begin
+        for (int k = 0; k < TAPS - 1; k++)
+          extra_tap[k] <= extra_tap[k + 1];
+        if (batch_sum) begin
+          extra_tap[TAPS - 1] <= shared_sum[0];
+          extra_spare[0] <= shared_sum[1];
+          extra_spare[1] <= shared_sum[2];
+        end else begin
+          extra_tap[TAPS - 1] <= extra_spare[0];
+          extra_spare[0] <= extra_spare[1];
+        end
+      end
+    end
+
+    // the next subblock's first own rows can meet the drain, and they never fill a window
+    always_comb begin
+      if (own_sum && (sum_index >= 4'd5)) begin
+        window_next = 1'b1;
+        window_next_extra = 1'b0;
+        window_next_row = 2'(sum_index - 4'd5);
+      end else if (batch_sum) begin
+        window_next = sum_index != 4'd0;
+        window_next_extra = 1'b1;
+        window_next_row = 2'(sum_index - 4'd1);
+      end else begin
+        window_next = drain_left != 2'd0;
+        window_next_extra = 1'b1;
+        window_next_row = 2'd0 - drain_left;
+      end
+    end
+
+    always_comb begin
+      for (int k = 0; k < TAPS; k++)
+        window_tap[k] = window_extra ? extra_tap[k] : vertical_tap[k];
+    end
+  end else begin : own
+    assign window_next = own_sum && (sum_index >= 4'd5);
+    assign window_next_extra = 1'b0;
+    assign window_next_row = 2'(sum_index - 4'd5);
+    assign window_tap = vertical_tap;
+  end
+
+  always_ff @(posedge clk) begin
+    window_extra <= window_next_extra;
+    window_row <= window_next_row;
+  end
+
+  // vertical products
+  logic clk_vertical_product;
+  logic vertical_valid;
+  logic vertical_extra;
+  logic [1:0] vertical_row;
+  logic signed [22:0] vertical_product [TAPS];
+
+  clock_gate u_gate_vertical_product (
+    .clk(clk),
+    .enable(window_valid),
+    .test_enable(scan_en),
+    .gated_clk(clk_vertical_product)
+  );
+
+  always_ff @(posedge clk_vertical_product) begin
+    vertical_extra <= window_extra;
+    vertical_row <= window_row;
+    for (int k = 0; k < TAPS; k++)
+      vertical_product[k] <= 23'(vertical_coefficient[k] * window_tap[k]);
+  end
+
+  // vertical sum
+  logic clk_vertical_sum;
+  logic signed [23:0] vertical_total;
+  logic signed [15:0] vertical_sum;
+
+  always_comb begin
+    vertical_total = 24'sd0;
+    for (int k = 0; k < TAPS; k++)
+      vertical_total = vertical_total + 24'(vertical_product[k]);
+  end
+
+  clock_gate u_gate_vertical_sum (
+    .clk(clk),
+    .enable(vertical_valid),
+    .test_enable(scan_en),
+    .gated_clk(clk_vertical_sum)
+  );
+
+  always_ff @(posedge clk_vertical_sum) begin
+    result_extra <= vertical_extra;
+    result_row <= vertical_row;
+    vertical_sum <= vertical_total[21:6];
+  end
+
+  assign result_value = vertical_sum;
+
+  // stage valid bits
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      product_valid <= 1'b0;
+      sum_valid <= 1'b0;
+      window_valid <= 1'b0;
+      vertical_valid <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      product_valid <= sample_valid;
+      sum_valid <= product_valid;
+      window_valid <= window_next;
+      vertical_valid <= window_valid;
+      result_valid <= vertical_valid;
+    end
+  end
+
+endmodule
