@@ -233,9 +233,10 @@ result port held low                             results queue; once the queue i
 vector port held low                             the read-out waits; the CU after next can then wait for a free area
 ring clear in the same cycle as a count event    the clear wins and the event is lost
 ring read of a high half                         returns the value latched at the last read of the low half
-core reset, first cycle after it ends            every ready is low until the reset tree has released (at most 6 cycles);
-                                                 then candidates are dropped until a header, fills until a matching marked beat
-ring reset, first cycle after it ends            ``ring_out_valid`` follows ``ring_in_valid`` again one cycle later, with registers at defaults
+core reset, first cycle after it ends            the reset ends at the fourth rising edge of ``clk`` after ``rst_n`` rises; a beat can
+                                                 transfer from the fifth edge on; candidates are dropped until a header, fills until a matching marked beat
+ring reset, first cycle after it ends            the reset ends at the fourth rising edge of ``ring_clk`` after ``ring_rst_n`` rises; the flit
+                                                 present at the fifth edge is the first one taken, answered with registers at their defaults
 flit arriving during ring reset                  dropped (``ring_out_valid`` low)
 ================================================ ===========================================================================
 
