@@ -110,11 +110,11 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # last changed. These paths are bounded by the functional core period and
 # have no hold check.
 # core to ring
-set ring_capture [get_cells {u_ring.snapshot_request_sync.capture_stage* u_ring.clear_acknowledge_sync.capture_stage* u_ring.copy* u_ring.clear_done*}]
+set ring_capture [get_pins {u_ring.snapshot_request_sync.capture_stage*/D u_ring.clear_acknowledge_sync.capture_stage*/D u_ring.copy*/D u_ring.clear_done*/D}]
 set_max_delay -ignore_clock_latency 841.7 -from [get_clocks clk] -to $ring_capture
 set_false_path -hold -from [get_clocks clk] -to $ring_capture
 
 # ring to core
-set core_capture [get_cells {u_ring.snapshot_acknowledge_sync.capture_stage* u_ring.clear_request_sync.capture_stage*}]
+set core_capture [get_pins {u_ring.snapshot_acknowledge_sync.capture_stage*/D u_ring.clear_request_sync.capture_stage*/D}]
 set_max_delay -ignore_clock_latency 841.7 -from [get_clocks ring_clk] -to $core_capture
 set_false_path -hold -from [get_clocks ring_clk] -to $core_capture
