@@ -42,9 +42,12 @@ module reference_fetch
 
   // job decode
   logic [6:0] x_last;
-  logic signed [15:0] x_over;
-  logic signed [15:0] y_over;
-  logic [6:0] x_start;
+  logic x_low;
+  logic x_high;
+  logic [6:0] x_beyond;
+  logic y_low;
+  logic y_high;
+  logic y_past;
   logic signed [4:0] x_edge;
   logic [2:0] group_first;
   logic [3:0] group_offset;
@@ -62,36 +65,55 @@ module reference_fetch
     endcase
   end
 
-  assign x_over = 16'(job_x) - 16'(x_last);
-  assign y_over = 16'(job_y) - 16'(job_rows) + 16'sd9;
+  // compares on the low seven bits, since a window is at most 84 samples wide and 127 rows high
+  assign x_low = job_x[14];
+  assign x_high = !job_x[14] && ((job_x[13:7] != 7'd0) || (job_x[6:0] > x_last));
+  assign x_beyond = job_x[6:0] - x_last;
+  assign y_low = job_y[14];
+  assign y_high = !job_y[14] && ((job_y[13:7] != 7'd0) || ({1'b0, job_y[6:0]} + 8'd8 >= {1'b0, job_rows}));
+  assign y_past = (job_y[13:7] != 7'd0) || (job_y[6:0] >= job_rows);
+
+  // the quotient and remainder by 12 of an in-window start come from constant compares, beside the clip
+  logic [2:0] group_inside;
+  logic [3:0] offset_inside;
 
   always_comb begin
-    if (job_x < 0) begin
-      x_start = 7'd0;
+    group_inside = 3'd0;
+    offset_inside = job_x[3:0];
+    for (int g = 1; g < 7; g++) begin
+      if (job_x[6:0] >= 7'(GROUP * g)) begin
+        group_inside = 3'(g);
+        offset_inside = 4'(job_x[6:0] - 7'(GROUP * g));
+      end
+    end
+  end
+
+  always_comb begin
+    if (x_low) begin
+      group_first = 3'd0;
+      group_offset = 4'd0;
       x_edge = (job_x < -15'sd8) ? -5'sd8 : job_x[4:0];
-    end else if (x_over > 0) begin
-      x_start = x_last;
-      x_edge = (x_over > 16'sd8) ? 5'sd8 : x_over[4:0];
+    end else if (x_high) begin
+      group_first = job_groups - 3'd1;
+      group_offset = 4'd3;
+      x_edge = ((job_x[13:7] != 7'd0) || (x_beyond > 7'd8)) ? 5'sd8 : 5'(x_beyond);
     end else begin
-      x_start = job_x[6:0];
+      group_first = group_inside;
+      group_offset = offset_inside;
       x_edge = 5'sd0;
     end
   end
 
-  // x_start is at most 75, where the product by 43 over 512 equals the quotient by 12
-  assign group_first = 3'((x_start * 13'd43) >> 9);
-  assign group_offset = 4'(x_start - 7'(group_first * 4'd12));
-
   always_comb begin
-    if (job_y < 0)
+    if (y_low)
       y_first = 7'd0;
-    else if (job_y >= $signed({8'd0, job_rows}))
+    else if (y_past)
       y_first = job_rows - 7'd1;
     else
       y_first = job_y[6:0];
   end
 
-  assign job_clamped = (job_x < 0) || (x_over > 0) || (job_y < 0) || (y_over > 0);
+  assign job_clamped = x_low || x_high || y_low || y_high;
 
   // job registers
   logic clk_job;
@@ -100,7 +122,6 @@ module reference_fetch
   logic [2:0] first_group;
   logic [3:0] first_offset;
   logic signed [4:0] edge_offset;
-  logic needs_next_group;
   logic window;
 
   clock_gate u_gate_job (
@@ -116,7 +137,6 @@ module reference_fetch
     first_group <= group_first;
     first_offset <= group_offset;
     edge_offset <= x_edge;
-    needs_next_group <= group_offset > 4'd3;
     window <= job_window;
     phase_x <= job_xfrac;
     phase_y <= job_yfrac;
@@ -184,7 +204,7 @@ module reference_fetch
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       read_address[b] = (low_bank == b[0]) ? word_low[8:1] : address_high;
-      read_bank[b] = reading && ((low_bank == b[0]) || needs_next_group);
+      read_bank[b] = reading && ((low_bank == b[0]) || (first_offset > 4'd3));
     end
   end
 
@@ -338,10 +358,12 @@ module reference_fetch
   end
 
   // select shifter and edge replication
-  logic [SAMPLE_BITS-1:0] pair [2 * GROUP];
+  // the indices stop at 23, and the unused entries read zero so that every index is defined
+  logic [SAMPLE_BITS-1:0] pair [32];
   logic [SAMPLE_BITS-1:0] row_next_samples [ROWS];
 
   always_comb begin
+    pair = '{default: '0};
     for (int b = 0; b < 2; b++)
       for (int s = 0; s < GROUP; s++)
         pair[b * GROUP + s] = bank_data[select_window ? 2 + b : b][s * SAMPLE_BITS +: SAMPLE_BITS];
