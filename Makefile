@@ -15,8 +15,11 @@ LIBERTY_DIR := $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 MACRO_LIBERTY := $(LIBERTY_DIR)/fakeram_256x128.lib $(LIBERTY_DIR)/fakeram_256x64.lib
-# flops stay LVT, and DFFHQx4 has no scan twin
-DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+# flops stay LVT, and DFFHQx4 has no scan twin; layout may size the LVT scan flops
+# that the scan swap brings in, which synthesis must not use
+SYNTH_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL \
+	SDFL* SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
 
 include tools/flow.mk
 
@@ -51,7 +54,7 @@ FLOORPLAN_SCRIPTS = flow/config.mk $(addprefix flow/scripts/,floorplan_start.tcl
 PLACE_SCRIPTS = flow/config.mk $(addprefix flow/scripts/,pins.tcl scan_stitch.tcl export.tcl)
 
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL_SOURCES) $(SDC) tools/synth.tcl tools/flow.mk,$(DONT_USE_CELLS) $(SYNTH_LIBERTY))
+	$(call stamp,$(RTL_SOURCES) $(SDC) tools/synth.tcl tools/flow.mk,$(SYNTH_DONT_USE_CELLS) $(SYNTH_LIBERTY))
 
 $(STAMPS)/floorplan: $(EXPORTS)/synth.v FORCE
 	$(call stamp,$(EXPORTS)/synth.v $(SDC) $(FLOORPLAN_SCRIPTS) tools/flow.mk,$(DONT_USE_CELLS))

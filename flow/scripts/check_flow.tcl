@@ -1,5 +1,3 @@
-# the placed block must have every endpoint constrained, every constraint matching,
-# legal memories and every supply pin connected
 foreach library $::env(CHECK_LIBERTY) {
   read_liberty $library
 }

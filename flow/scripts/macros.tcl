@@ -1,5 +1,3 @@
-# memory row along the south edge: pairs face each other across a pin channel,
-# the vector memories stand at the east edge with their pins towards the west
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -52,7 +50,7 @@ set x0 [$core xMin]
 set y0 [$core yMin]
 set memory_width [[[lindex $reference 0] getMaster] getWidth]
 
-# reference windows a and b at the west end
+# reference windows a and b at the west end, each pair facing across its pin channel
 set x $x0
 foreach {left right} $reference {
   place_memory $left $x $y0 MY

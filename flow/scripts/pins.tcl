@@ -1,5 +1,3 @@
-# pin sides: candidates north (east half), fills west above the memories,
-# results and vectors east above the vector memories, clocks, resets, ring and scan in the south gap
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -34,6 +32,8 @@ proc microns { value } {
 set margin [expr 2 * $units]
 set middle [expr ([$die xMin] + [$die xMax]) / 2]
 
+# candidates north (east half), fills west above the memories, results and vectors
+# east above the vector memories, clocks, resets, ring and scan in the south gap
 set_io_pin_constraint -pin_names [get_ports {cand_*}] \
   -region top:[microns $middle]-[microns [expr [$die xMax] - $margin]]
 set_io_pin_constraint -pin_names [get_ports {ref_fill_* org_fill_*}] \

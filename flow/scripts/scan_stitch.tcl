@@ -1,5 +1,3 @@
-# scan chains by location: sixteen on clk and one on ring_clk, no chain mixes clocks,
-# and a synchronizer's first stage is always followed by its own second stage
 set block [ord::get_db_block]
 
 proc driver_of { net } {
@@ -104,7 +102,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# each synchronizer's two stages travel as one unit, first stage ahead
+# each synchronizer's two stages travel as one unit, first stage ahead, so that no chain
+# ends on a first stage and a first stage feeds nothing but its second
 set partner [dict create]
 foreach inst $first_stages {
   set second [next_flop $inst]
@@ -143,6 +142,7 @@ proc chains_by_location { units count } {
 set scan_enable [[$block findBTerm scan_en] getNet]
 set chain_file [open $::env(SCAN_CHAIN_FILE) w]
 puts $chain_file "chain,clock,length,first,last"
+# chains per clock, so that none mixes clocks
 set chain_index 0
 foreach {clock count} [list clk $::env(SCAN_CHAINS_CLK) ring_clk $::env(SCAN_CHAINS_RING_CLK)] {
   if { ![dict exists $domains $clock] } {

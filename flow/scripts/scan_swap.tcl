@@ -1,4 +1,4 @@
-# every flop becomes the scan flop of the same size and flavour; the scan pins stay open until the stitch
+# scan flops of the same size and flavour, with their scan pins open until the stitch
 set db [ord::get_db]
 set block [ord::get_db_block]
 set swapped 0

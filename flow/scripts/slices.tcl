@@ -1,5 +1,4 @@
-# bit slices: the registers of each interpolation column go into a horizontal band,
-# one vertical stack per register with its bits in order, stacks ordered by pipeline stage
+# bit slices of the interpolation columns
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -43,7 +42,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc column_is_free { x width y_low y_high obstacles } {
+proc first_obstacle_end { x width y_low y_high obstacles } {
   foreach box $obstacles {
     if { [$box xMin] < $x + $width && [$box xMax] > $x && [$box yMin] < $y_high && [$box yMax] > $y_low } {
       return [$box xMax]
@@ -182,7 +181,7 @@ for { set column 0 } { $column < $columns } { incr column } {
     foreach column_of_stage $columns_of_stage {
       lassign $column_of_stage width insts
       set x [expr [$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width]
-      while { [set next [column_is_free $x $width $y_low [expr $y_low + [llength $insts] * $row_height] $obstacles]] >= 0 } {
+      while { [set next [first_obstacle_end $x $width $y_low [expr $y_low + [llength $insts] * $row_height] $obstacles]] >= 0 } {
         set x [expr [$core xMin] + (($next - [$core xMin] + $site_width - 1) / $site_width) * $site_width]
       }
       set y $y_low
