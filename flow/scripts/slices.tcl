@@ -55,9 +55,18 @@ set slice_file [open $::env(SLICE_FILE) w]
 puts $slice_file "column,x_min_um,y_min_um,x_max_um,y_max_um,registers"
 
 for { set column 0 } { $column < $columns } { incr column } {
+  # a subblock row has four outputs; with fewer columns the last slice also takes the rest
+  set outputs [list $column]
+  if { $column == $columns - 1 } {
+    for { set output $columns } { $output < 4 } { incr output } {
+      lappend outputs $output
+    }
+  }
   set prefixes {}
   foreach pattern $::env(SLICE_PATTERNS) {
-    lappend prefixes [format $pattern $column]
+    foreach output $outputs {
+      lappend prefixes [format $pattern $output]
+    }
   }
 
   # registers of this column, by name and bit
