@@ -165,24 +165,33 @@ module interpolation_column
       .gated_clk(clk_extra_tap)
     );
 
-    always_ff @(posedge clk_extra_tap) begin
+    logic signed [15:0] extra_next [TAPS];
+    logic signed [15:0] spare_next [2];
+
+    always_comb begin
+      spare_next = extra_spare;
       if (batch_sum && (sum_index != 4'd2)) begin
         for (int k = 0; k < 3; k++) begin
-          extra_tap[k] <= extra_tap[k + 3];
-          extra_tap[k + 3] <= shared_sum[k];
+          extra_next[k] = extra_tap[k + 3];
+          extra_next[k + 3] = shared_sum[k];
         end
       end else begin
         for (int k = 0; k < TAPS - 1; k++)
-          extra_tap[k] <= extra_tap[k + 1];
+          extra_next[k] = extra_tap[k + 1];
         if (batch_sum) begin
-          extra_tap[TAPS - 1] <= shared_sum[0];
-          extra_spare[0] <= shared_sum[1];
-          extra_spare[1] <= shared_sum[2];
+          extra_next[TAPS - 1] = shared_sum[0];
+          spare_next[0] = shared_sum[1];
+          spare_next[1] = shared_sum[2];
         end else begin
-          extra_tap[TAPS - 1] <= extra_spare[0];
-          extra_spare[0] <= extra_spare[1];
+          extra_next[TAPS - 1] = extra_spare[0];
+          spare_next[0] = extra_spare[1];
         end
       end
+    end
+
+    always_ff @(posedge clk_extra_tap) begin
+      extra_tap <= extra_next;
+      extra_spare <= spare_next;
     end
 
     // the next subblock's first own rows can meet the drain, and they never fill a window
@@ -202,10 +211,24 @@ module interpolation_column
       end
     end
 
-    always_comb begin
-      for (int k = 0; k < TAPS; k++)
-        window_tap[k] = window_extra ? extra_tap[k] : vertical_tap[k];
+    // the window is chosen ahead of its register, so that no select sits in front of the multipliers
+    logic clk_window;
+    logic signed [15:0] selected_tap [TAPS];
+
+    clock_gate u_gate_window (
+      .clk(clk),
+      .enable(window_next),
+      .test_enable(scan_en),
+      .gated_clk(clk_window)
+    );
+
+    always_ff @(posedge clk_window) begin
+      for (int k = 0; k < TAPS - 1; k++)
+        selected_tap[k] <= window_next_extra ? extra_next[k] : vertical_tap[k + 1];
+      selected_tap[TAPS - 1] <= window_next_extra ? extra_next[TAPS - 1] : horizontal_sum;
     end
+
+    assign window_tap = selected_tap;
   end else begin : own
     assign window_next = own_sum && (sum_index >= 4'd5);
     assign window_next_extra = 1'b0;
