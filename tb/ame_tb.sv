@@ -12,10 +12,15 @@ module ame_tb;
   localparam logic [2:0] NODE_ID = 3'd5;
   localparam int ERROR_LIMIT = 12;
 
-  // a reset acts through a two-flop synchronizer and a two-stage tree
+  // a reset ends at the fourth rising edge after its input rises, so the first transfer is at the fifth
   localparam int QUIET_AFTER_ASSERT = 8;
   localparam int QUIET_AFTER_RELEASE = 3;
-  localparam int RING_RELEASE_CYCLES = 6;
+  localparam int RELEASE_EDGES = 4;
+
+  // ring flits present at an edge
+  localparam int FLIT_TAKEN = 0;
+  localparam int FLIT_MAY_DROP = 1;
+  localparam int FLIT_DROPPED = 2;
 
   // long enough that the stall count passes 65,536 once the result queue is full
   localparam int STALL_HOLD_CYCLES = 76000;
@@ -217,7 +222,7 @@ module ame_tb;
   bit ring_judged = 1'b0;
   bit ring_previous_valid = 1'b0;
   logic [31:0] ring_previous_data = '0;
-  bit ring_previous_drop_allowed = 1'b1;
+  int ring_previous_rule = FLIT_MAY_DROP;
   int ring_answers = 0;
   logic [31:0] ring_answer_request [0:255];
   logic [31:0] ring_answer_data [0:255];
@@ -871,7 +876,23 @@ module ame_tb;
     if (ring_high_cycles == 0) begin
       return ring_low_cycles >= QUIET_AFTER_ASSERT;
     end
-    return ring_high_cycles <= 1 && ring_last_low >= QUIET_AFTER_ASSERT;
+    return ring_high_cycles <= RELEASE_EDGES && ring_last_low >= QUIET_AFTER_ASSERT;
+  endfunction
+
+  // what must become of the flit present at the coming edge of ring_clk
+  function automatic int ring_flit_rule();
+    int low;
+    if (!ring_judged) begin
+      return FLIT_MAY_DROP;
+    end
+    if (!ring_rst_n) begin
+      return (ring_low_cycles >= QUIET_AFTER_ASSERT) ? FLIT_DROPPED : FLIT_MAY_DROP;
+    end
+    low = (ring_high_cycles == 0) ? ring_low_cycles : ring_last_low;
+    if (low == 0 || ring_high_cycles >= RELEASE_EDGES) begin
+      return FLIT_TAKEN;
+    end
+    return (low >= QUIET_AFTER_ASSERT) ? FLIT_DROPPED : FLIT_MAY_DROP;
   endfunction
 
   task automatic check_answer(input logic [31:0] request, input logic [31:0] answer);
@@ -907,12 +928,7 @@ module ame_tb;
   endtask
 
   always @(negedge ring_clk) begin : ring_monitor
-    bit drop_allowed;
-    if (!ring_judged && !ring_rst_n && ring_low_cycles >= QUIET_AFTER_ASSERT) begin
-      ring_judged = 1'b1;
-    end
     if (ring_judged) begin
-      drop_allowed = ring_previous_drop_allowed || !ring_rst_n;
       if ($isunknown(ring_out_valid)) begin
         fail("ring_out_valid unknown");
       end else if (ring_quiet() && ring_out_valid) begin
@@ -920,18 +936,23 @@ module ame_tb;
       end else if (ring_out_valid) begin
         if (!ring_previous_valid) begin
           fail($sformatf("ring flit %h out of nothing", ring_out_data));
+        end else if (ring_previous_rule == FLIT_DROPPED) begin
+          fail($sformatf("ring flit %h taken in ring reset", ring_previous_data));
         end else if (ring_previous_data[31:29] == ring_node_id && !ring_previous_data[28]) begin
           check_answer(ring_previous_data, ring_out_data);
         end else if (ring_out_data !== ring_previous_data) begin
           fail($sformatf("ring flit %h forwarded as %h", ring_previous_data, ring_out_data));
         end
-      end else if (ring_previous_valid && !drop_allowed) begin
+      end else if (ring_previous_valid && ring_previous_rule == FLIT_TAKEN) begin
         fail($sformatf("ring flit %h dropped", ring_previous_data));
       end
     end
+    if (!ring_judged && !ring_rst_n && ring_low_cycles >= QUIET_AFTER_ASSERT) begin
+      ring_judged = 1'b1;
+    end
     ring_previous_valid = ring_in_valid;
     ring_previous_data = ring_in_data;
-    ring_previous_drop_allowed = !ring_rst_n || (ring_last_low > 0 && ring_high_cycles <= RING_RELEASE_CYCLES) || !ring_judged;
+    ring_previous_rule = ring_flit_rule();
   end
 
   // ring access
@@ -1041,9 +1062,9 @@ module ame_tb;
     rst_n = 1'b1;
   endtask
 
-  // the ring is used once its reset tree has released
+  // the ring is used once its reset has ended
   task automatic settle_ring();
-    wait_ring_cycles(RING_RELEASE_CYCLES + 2);
+    wait_ring_cycles(RELEASE_EDGES + 2);
   endtask
 
   task automatic wait_core_cycles(input int count);
@@ -1366,35 +1387,29 @@ module ame_tb;
     end
   endtask
 
-  // read and clear in the first ring cycle after a ring reset, then wait for both to be answered
+  // reads at the third and fourth edges after ring_rst_n rises are dropped, and the read at the fifth is the first taken, then a clear
   task automatic ring_after_reset();
     int first;
-    bit status_answered;
-    bit clear_answered;
     first = ring_answers;
+    repeat (RELEASE_EDGES - 3) @(posedge ring_clk);
     ring_send(ring_request(ring_node_id, 1'b0, REG_STATUS, 16'd0));
+    ring_send(ring_request(ring_node_id, 1'b0, REG_STATUS, 16'd0));
+    ring_send(ring_request(ring_node_id, 1'b0, REG_CANDIDATES, 16'd0));
     ring_send(ring_request(ring_node_id, 1'b1, REG_COMMAND, 16'h0001));
     ring_send(ring_request(ring_node_id, 1'b0, REG_STATUS, 16'd0));
     ring_stop();
-    wait_ring_cycles(RING_RELEASE_CYCLES);
-    clear_answered = 1'b0;
-    status_answered = 1'b0;
-    for (int i = first; i < ring_answers; i++) begin
-      if (ring_answer_request[i % 256][27]) begin
-        clear_answered = 1'b1;
-      end else if (!clear_answered && ring_answer_data[i % 256][0] !== 1'b0) begin
-        fail("status after a ring reset shows a clear pending");
-      end else if (clear_answered && ring_answer_data[i % 256][0] !== 1'b1) begin
+    wait_ring_cycles(2);
+    if (ring_answers != first + 3) begin
+      fail($sformatf("%0d of the 3 flits after a ring reset answered", ring_answers - first));
+    end else begin
+      if (ring_answer_data[first % 256][15:0] !== 16'd0) begin
+        fail($sformatf("candidates read %h in the first ring cycle after a ring reset", ring_answer_data[first % 256][15:0]));
+      end
+      if (ring_answer_data[(first + 2) % 256][0] !== 1'b1) begin
         fail("status after a clear shows no clear pending");
       end
-      status_answered = status_answered | !ring_answer_request[i % 256][27];
     end
-    $display("ring cycle %0d: after the ring reset the first read was %0sanswered and the clear %0sanswered", ring_cycle, status_answered ? "" : "not ", clear_answered ? "" : "not ");
-    if (!clear_answered) begin
-      clear_counts();
-    end else begin
-      wait_clear_done();
-    end
+    wait_clear_done();
   endtask
 
   task automatic check_counts_bounded(input string where);
