@@ -314,9 +314,10 @@ Core reset alone
 fill, queued results and a read-out in progress. Afterwards the candidate port
 drops candidates until the next CU header, and each fill port drops beats until
 a marked first beat whose CU tag matches an accepted header that waits for that
-fill. A CU whose header arrived before the reset produces no result. The ring
-keeps running, and the core half of each handshake returns to idle as described
-below.
+fill. A CU whose header arrived before the reset produces no result. The
+core's four counts return to zero, and the ring shows them once the next
+snapshot has crossed. The ring keeps running, and the core half of each
+handshake returns to idle as described below.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
