@@ -277,10 +277,16 @@ module reference_fetch
   assign fill_last = fill_word == fill_word_last;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset)
       fill_armed <= 1'b0;
-    end else if (ref_arm) begin
+    else if (ref_arm)
       fill_armed <= 1'b1;
+    else if (fill_take && fill_last)
+      fill_armed <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (ref_arm) begin
       fill_synced <= 1'b0;
       fill_window <= ref_arm_window;
       fill_tag <= ref_arm_tag;
@@ -290,7 +296,6 @@ module reference_fetch
       fill_group <= 3'd0;
       fill_row_odd <= 1'b0;
     end else if (fill_take) begin
-      fill_armed <= !fill_last;
       fill_synced <= 1'b1;
       fill_word <= fill_word + 10'd1;
       if (fill_group == fill_groups - 3'd1) begin
