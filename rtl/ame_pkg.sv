@@ -12,7 +12,7 @@ package ame_pkg;
   localparam int LAMBDA_BITS = 16;
   localparam int TAG_BITS = 4;
   localparam int PASS_TAG_BITS = 4;
-  localparam int VERSION = 8'h01;
+  localparam logic [7:0] VERSION = 8'h01;
 
   // candidate port
   localparam int CAND_KIND = 159;
@@ -63,25 +63,26 @@ package ame_pkg;
   localparam int SCAN_CHAINS = 17;
 
   // h.266 6-tap affine luma filter, taps at offsets -2 to +3
-  function automatic logic signed [6:0] filter_coefficient(input logic [3:0] phase, input int tap);
-    logic signed [6:0] table_row [0:5];
+  // the centre tap reaches 64, so coefficients need eight signed bits
+  function automatic logic signed [7:0] filter_coefficient(input logic [3:0] phase, input int tap);
+    logic signed [7:0] table_row [0:5];
     case (phase)
-      4'd0: table_row = '{7'sd0, 7'sd0, 7'sd64, 7'sd0, 7'sd0, 7'sd0};
-      4'd1: table_row = '{7'sd1, -7'sd3, 7'sd63, 7'sd4, -7'sd2, 7'sd1};
-      4'd2: table_row = '{7'sd1, -7'sd5, 7'sd62, 7'sd8, -7'sd3, 7'sd1};
-      4'd3: table_row = '{7'sd2, -7'sd8, 7'sd60, 7'sd13, -7'sd4, 7'sd1};
-      4'd4: table_row = '{7'sd3, -7'sd10, 7'sd58, 7'sd17, -7'sd5, 7'sd1};
-      4'd5: table_row = '{7'sd3, -7'sd11, 7'sd52, 7'sd26, -7'sd8, 7'sd2};
-      4'd6: table_row = '{7'sd2, -7'sd9, 7'sd47, 7'sd31, -7'sd10, 7'sd3};
-      4'd7: table_row = '{7'sd3, -7'sd11, 7'sd45, 7'sd34, -7'sd10, 7'sd3};
-      4'd8: table_row = '{7'sd3, -7'sd11, 7'sd40, 7'sd40, -7'sd11, 7'sd3};
-      4'd9: table_row = '{7'sd3, -7'sd10, 7'sd34, 7'sd45, -7'sd11, 7'sd3};
-      4'd10: table_row = '{7'sd3, -7'sd10, 7'sd31, 7'sd47, -7'sd9, 7'sd2};
-      4'd11: table_row = '{7'sd2, -7'sd8, 7'sd26, 7'sd52, -7'sd11, 7'sd3};
-      4'd12: table_row = '{7'sd1, -7'sd5, 7'sd17, 7'sd58, -7'sd10, 7'sd3};
-      4'd13: table_row = '{7'sd1, -7'sd4, 7'sd13, 7'sd60, -7'sd8, 7'sd2};
-      4'd14: table_row = '{7'sd1, -7'sd3, 7'sd8, 7'sd62, -7'sd5, 7'sd1};
-      default: table_row = '{7'sd1, -7'sd2, 7'sd4, 7'sd63, -7'sd3, 7'sd1};
+      4'd0: table_row = '{8'sd0, 8'sd0, 8'sd64, 8'sd0, 8'sd0, 8'sd0};
+      4'd1: table_row = '{8'sd1, -8'sd3, 8'sd63, 8'sd4, -8'sd2, 8'sd1};
+      4'd2: table_row = '{8'sd1, -8'sd5, 8'sd62, 8'sd8, -8'sd3, 8'sd1};
+      4'd3: table_row = '{8'sd2, -8'sd8, 8'sd60, 8'sd13, -8'sd4, 8'sd1};
+      4'd4: table_row = '{8'sd3, -8'sd10, 8'sd58, 8'sd17, -8'sd5, 8'sd1};
+      4'd5: table_row = '{8'sd3, -8'sd11, 8'sd52, 8'sd26, -8'sd8, 8'sd2};
+      4'd6: table_row = '{8'sd2, -8'sd9, 8'sd47, 8'sd31, -8'sd10, 8'sd3};
+      4'd7: table_row = '{8'sd3, -8'sd11, 8'sd45, 8'sd34, -8'sd10, 8'sd3};
+      4'd8: table_row = '{8'sd3, -8'sd11, 8'sd40, 8'sd40, -8'sd11, 8'sd3};
+      4'd9: table_row = '{8'sd3, -8'sd10, 8'sd34, 8'sd45, -8'sd11, 8'sd3};
+      4'd10: table_row = '{8'sd3, -8'sd10, 8'sd31, 8'sd47, -8'sd9, 8'sd2};
+      4'd11: table_row = '{8'sd2, -8'sd8, 8'sd26, 8'sd52, -8'sd11, 8'sd3};
+      4'd12: table_row = '{8'sd1, -8'sd5, 8'sd17, 8'sd58, -8'sd10, 8'sd3};
+      4'd13: table_row = '{8'sd1, -8'sd4, 8'sd13, 8'sd60, -8'sd8, 8'sd2};
+      4'd14: table_row = '{8'sd1, -8'sd3, 8'sd8, 8'sd62, -8'sd5, 8'sd1};
+      default: table_row = '{8'sd1, -8'sd2, 8'sd4, 8'sd63, -8'sd3, 8'sd1};
     endcase
     return table_row[tap];
   endfunction

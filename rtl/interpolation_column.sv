@@ -33,8 +33,8 @@ module interpolation_column
   // coefficients of the subblock
   logic clk_horizontal_load;
   logic clk_vertical_load;
-  logic signed [6:0] horizontal_coefficient [TAPS];
-  logic signed [6:0] vertical_coefficient [TAPS];
+  logic signed [7:0] horizontal_coefficient [TAPS];
+  logic signed [7:0] vertical_coefficient [TAPS];
 
   clock_gate u_gate_horizontal_load (
     .clk(clk),
