@@ -124,7 +124,11 @@ module cost_compare
 
   always_ff @(posedge satd_clk) begin
     satd <= pass_satd;
-    satd_rate <= rate[pass_tag[1:0]];
+    case (pass_tag[1:0])
+      2'd0: satd_rate <= rate[0];
+      2'd1: satd_rate <= rate[1];
+      default: satd_rate <= rate[2];
+    endcase
     satd_tag <= pass_tag;
     satd_clamped <= pass_clamped;
   end

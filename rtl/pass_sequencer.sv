@@ -305,18 +305,42 @@ module pass_sequencer
   logic [1:0] load_number;
   logic run_first;
   logic load_window;
+  logic load_present;
+  candidate_t load_candidate;
+  rounded_t load_rounded;
 
-  assign load_window = entry[load_entry].window;
-  assign subblock_start = ~loaded & entry_valid[load_entry];
-  assign subblock_six = entry[load_entry].six;
+  // the entry pointers count 0 to 2, and code 3 reads entry 2 so that every read is defined
+  always_comb begin
+    case (load_entry)
+      2'd0: begin
+        load_present = entry_valid[0];
+        load_candidate = entry[0];
+        load_rounded = entry_rounded[0];
+      end
+      2'd1: begin
+        load_present = entry_valid[1];
+        load_candidate = entry[1];
+        load_rounded = entry_rounded[1];
+      end
+      default: begin
+        load_present = entry_valid[2];
+        load_candidate = entry[2];
+        load_rounded = entry_rounded[2];
+      end
+    endcase
+  end
+
+  assign load_window = load_candidate.window;
+  assign subblock_start = ~loaded & load_present;
+  assign subblock_six = load_candidate.six;
   assign subblock_log2w = cu[load_window].log2w;
   assign subblock_log2h = cu[load_window].log2h;
 
   always_comb begin
     case (load_pass)
-      2'd0: subblock_cp = entry[load_entry].vectors;
-      2'd1: subblock_cp = entry_rounded[load_entry].quarter;
-      default: subblock_cp = entry_rounded[load_entry].integer_pel;
+      2'd0: subblock_cp = load_candidate.vectors;
+      2'd1: subblock_cp = load_rounded.quarter;
+      default: subblock_cp = load_rounded.integer_pel;
     endcase
   end
 
@@ -350,16 +374,16 @@ module pass_sequencer
     pass: load_pass,
     number: load_number,
     window: load_window,
-    cu_last: load_pass == 2'd2 && entry[load_entry].last,
+    cu_last: load_pass == 2'd2 && load_candidate.last,
     log2w: cu[load_window].log2w,
     groups: cu[load_window].groups,
     rows: cu[load_window].rows,
     base_x: cu[load_window].base_x,
     subblocks: cu[load_window].subblocks,
     lambda: cu[load_window].lambda,
-    id: entry[load_entry].id,
-    cand_last: entry[load_entry].last,
-    cu_first: entry[load_entry].cu_first,
+    id: load_candidate.id,
+    cand_last: load_candidate.last,
+    cu_first: load_candidate.cu_first,
     cu_tag: cu[load_window].tag,
     cu_number: cu[load_window].number,
     size: cu[load_window].size
@@ -683,8 +707,22 @@ module pass_sequencer
     .gated_clk   (bits_clk)
   );
 
+  logic [23:0] run_bits;
+
+  always_comb begin
+    case (run.entry)
+      2'd0: run_bits = entry_bits[0];
+      2'd1: run_bits = entry_bits[1];
+      default: run_bits = entry_bits[2];
+    endcase
+  end
+
   always_ff @(posedge bits_clk) begin
-    pass_bits <= entry_bits[run.entry][8 * run.pass +: 8];
+    case (run.pass)
+      2'd0: pass_bits <= run_bits[7:0];
+      2'd1: pass_bits <= run_bits[15:8];
+      default: pass_bits <= run_bits[23:16];
+    endcase
   end
 
   assign pass_lambda = run.lambda;

@@ -431,8 +431,13 @@ module vector_store
     .gated_clk   (beat_clk)
   );
 
+  // the read pointer counts 0 to 2, and code 3 reads entry 2 so that every read is defined
   always_ff @(posedge beat_clk) begin
-    beat <= waiting[waiting_read];
+    case (waiting_read)
+      2'd0: beat <= waiting[0];
+      2'd1: beat <= waiting[1];
+      default: beat <= waiting[2];
+    endcase
   end
 
   always_ff @(posedge clk) begin
