@@ -1,12 +1,16 @@
 CHECKS := build/checks
 PLACED_DEF ?= build/ame/placed.def
+FINAL_DEF ?= build/ame/final.def
 SIGNOFF_CONFIG := signoff/ame.toml
 SIGNOFF_JOBS ?= 2
 
-.PHONY: check-floorplan slvt early bench mutants
+.PHONY: check-floorplan check-layout slvt early bench mutants scan-shift four-state
 
 check-floorplan:
 	scripts/check_floorplan $(PLACED_DEF)
+
+check-layout:
+	scripts/check_layout $(FINAL_DEF)
 
 slvt:
 	scripts/slvt_share $(PLACED_DEF)
@@ -22,3 +26,43 @@ bench:
 mutants:
 	mkdir -p $(CHECKS)
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CHECKS)/signoff-mutants
+
+# simulations
+# The cell models come in RVT only, so the netlist's LVT and SLVT cells are
+# renamed to their RVT twins for the run.
+CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
+MACRO_MODELS := tb/macros/fakeram_256x128.sv tb/macros/fakeram_256x64.sv
+SCAN_ODB ?= $(firstword $(wildcard build/ame/final.odb) build/ame/placed.odb)
+SCAN_DIR := $(CHECKS)/scan
+SCAN_NETLIST ?= $(SCAN_DIR)/netlist.v
+SCAN_CHAIN_FILE ?= build/ame/scan_chains.csv
+FOUR_STATE_DIR := $(CHECKS)/four_state
+
+define need_simulator
+$(if $(value simulate),,$(error the tools include defines no simulate, so $@ cannot run))
+endef
+
+scan-shift: NUM_CORES := 1
+scan-shift:
+	$(need_simulator)
+	mkdir -p $(SCAN_DIR)
+	rm -f $(SCAN_DIR)/*.log $(SCAN_DIR)/chains.txt
+	SCAN_ODB=$(SCAN_ODB) SCAN_TABLE=$(SCAN_DIR)/chains.txt SCAN_NETLIST=$(SCAN_DIR)/netlist.v \
+	$(pnr) scripts/scan_netlist.tcl > $(SCAN_DIR)/netlist.log 2>&1 || { tail $(SCAN_DIR)/netlist.log; exit 1; }
+	@echo "scan-shift: chains of $(SCAN_ODB), netlist $(SCAN_NETLIST)"
+	awk -F, 'NR == FNR { traced[$$1] = $$2; next } FNR > 1 && traced[$$1] != $$3 { print "scan-shift: chain " $$1 " has " traced[$$1] " flip-flops where the flow stitched " $$3; bad = 1 } END { exit bad }' \
+	  FS=' ' $(SCAN_DIR)/chains.txt FS=, $(SCAN_CHAIN_FILE)
+	sed 's/_ASAP7_75t_\(L\|SL\) /_ASAP7_75t_R /' $(SCAN_NETLIST) > $(SCAN_DIR)/netlist_rvt.v
+	$(call simulate,scan_shift_tb,$(SCAN_DIR)/netlist_rvt.v $(MACRO_MODELS) scripts/scan_shift_tb.sv,$(CELL_MODELS)) \
+	  +chains=$(SCAN_DIR)/chains.txt > $(SCAN_DIR)/sim.log 2>&1; status=$$?; \
+	grep "^SCAN\|FAIL" $(SCAN_DIR)/sim.log | head -25; \
+	test $$status -eq 0 && grep -q "^SCAN PASS" $(SCAN_DIR)/sim.log
+
+four-state:
+	$(need_simulator)
+	mkdir -p $(FOUR_STATE_DIR)
+	rm -f $(FOUR_STATE_DIR)/sim.log
+	$(call simulate,four_state_tb,$(RTL_SOURCES) $(MACRO_MODELS) scripts/four_state_tb.sv,$(CELL_MODELS)) \
+	  > $(FOUR_STATE_DIR)/sim.log 2>&1; status=$$?; \
+	grep "^FOUR-STATE\|FAIL" $(FOUR_STATE_DIR)/sim.log | head -15; \
+	test $$status -eq 0 && grep -q "^FOUR-STATE PASS" $(FOUR_STATE_DIR)/sim.log
