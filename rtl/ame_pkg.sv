@@ -1,7 +1,11 @@
 package ame_pkg;
 
   // size parameter: 4 planned, 3 accepted
+`ifdef AME_COLUMNS
+  localparam int COLUMNS = `AME_COLUMNS;
+`else
   localparam int COLUMNS = 4;
+`endif
   localparam int SUBBLOCK_CYCLES = (COLUMNS == 4) ? 9 : 12;
 
   localparam int SAMPLE_BITS = 10;
