@@ -80,12 +80,12 @@ proc track_patterns {block} {
 # sections of the DEF
 # Every section must be one that the checks below read or may skip, and the
 # counts that the file declares must match what the database holds.
-set known {VERSION DIVIDERCHAR BUSBITCHARS DESIGN UNITS DIEAREA ROW TRACKS GCELLGRID VIAS NONDEFAULTRULES COMPONENTS PINS BLOCKAGES SPECIALNETS NETS END PROPERTYDEFINITIONS REGIONS GROUPS}
+set known {VERSION DIVIDERCHAR BUSBITCHARS DESIGN UNITS DIEAREA ROW TRACKS GCELLGRID VIAS NONDEFAULTRULES COMPONENTS PINS BLOCKAGES FILLS SPECIALNETS NETS END PROPERTYDEFINITIONS REGIONS GROUPS}
 set channel [open $::env(FLOORPLAN_DEF) r]
 set section ""
 set section_lines 0
 array set declared {}
-array set found {ROW 0 TRACKS 0 RECT 0 NETS_ROUTED 0}
+array set found {ROW 0 TRACKS 0 RECT 0 FILL_RECT 0 NETS_ROUTED 0}
 while {[gets $channel line] >= 0} {
   set line [string trim $line]
   if {$line eq "" || [string index $line 0] eq "#"} continue
@@ -94,6 +94,11 @@ while {[gets $channel line] >= 0} {
       set section ""
     } elseif {$section eq "BLOCKAGES" && [regexp {RECT} $line]} {
       incr found(RECT)
+    } elseif {$section eq "FILLS"} {
+      if {[regexp {\m(POLYGON|VIA)\M} $line]} {
+        stop "the DEF has fill of a form that this check does not read: $line"
+      }
+      incr found(FILL_RECT) [regexp -all {\mRECT\M} $line]
     } elseif {$section eq "NETS" && [regexp {\m(ROUTED|FIXED|COVER)\M} $line]} {
       incr found(NETS_ROUTED)
     }
@@ -103,7 +108,7 @@ while {[gets $channel line] >= 0} {
   if {$keyword ni $known} {
     stop "the DEF has a section $keyword that this check does not read"
   }
-  if {[regexp {^(VIAS|NONDEFAULTRULES|COMPONENTS|PINS|BLOCKAGES|SPECIALNETS|NETS|PROPERTYDEFINITIONS|REGIONS|GROUPS)\s*(\d*)} $line -> section count]} {
+  if {[regexp {^(VIAS|NONDEFAULTRULES|COMPONENTS|PINS|BLOCKAGES|FILLS|SPECIALNETS|NETS|PROPERTYDEFINITIONS|REGIONS|GROUPS)\s*(\d*)} $line -> section count]} {
     if {$count ne ""} {
       set declared($section) $count
     }
@@ -130,6 +135,9 @@ foreach {section count} [list COMPONENTS [llength [$block getInsts]] PINS [lleng
 set obstruction_count [expr {[llength [$block getObstructions]] + [llength [$block getBlockages]]}]
 if {$found(RECT) != $obstruction_count} {
   stop "the DEF gives $found(RECT) blockage shapes and $obstruction_count were read"
+}
+if {$found(FILL_RECT) != [llength [$block getFills]]} {
+  stop "the DEF gives $found(FILL_RECT) fill shapes and [llength [$block getFills]] were read"
 }
 set routed [expr {$found(NETS_ROUTED) > 0}]
 
@@ -604,7 +612,7 @@ dict for {track spans} $covered {
   }
 }
 
-# block shapes on reserved tracks: supply wiring, pins and, once routed, signal wiring
+# block shapes on reserved tracks: supply wiring, pins, fill and, once routed, signal wiring
 set half_width [expr {[$top_layer getWidth] / 2}]
 set on_track {}
 set m7_shapes $signal_shapes
@@ -625,6 +633,12 @@ foreach net [$block getNets] {
         lappend m7_shapes [list [$net getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
       }
     }
+  }
+}
+foreach fill [$block getFills] {
+  if {[[$fill getTechLayer] getName] eq "M7"} {
+    set box [$fill getRect]
+    lappend m7_shapes [list fill [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 foreach bterm [$block getBTerms] {
