@@ -23,10 +23,21 @@ module subblock_vectors (
     return (quotient > 15'd16) ? 5'd16 : quotient[4:0];
   endfunction
 
+  // (first + 9) * (second + 9) <= 165, as the largest second for each first
   function automatic logic bandwidth_ok(input logic [4:0] first, input logic [4:0] second);
-    logic [9:0] product;
-    product = (10'(first) + 10'd9) * (10'(second) + 10'd9);
-    return product <= 10'd165;
+    case (first)
+      5'd0: return second <= 5'd9;
+      5'd1: return second <= 5'd7;
+      5'd2: return second <= 5'd6;
+      5'd3: return second <= 5'd4;
+      5'd4: return second <= 5'd3;
+      5'd5: return second <= 5'd2;
+      5'd6: return second <= 5'd2;
+      5'd7: return second <= 5'd1;
+      5'd8: return second == 5'd0;
+      5'd9: return second == 5'd0;
+      default: return 1'b0;
+    endcase
   endfunction
 
   // the sums are kept at a quarter, as every one is a multiple of 4, so the
@@ -64,6 +75,7 @@ module subblock_vectors (
   logic               model_six;
   logic [1:0]         width_log;
   logic [1:0]         height_log;
+  logic [2:0]         height_over_width;
 
   clock_gate input_gate (
     .clk         (clk),
@@ -79,6 +91,7 @@ module subblock_vectors (
     model_six <= six;
     width_log <= log2w;
     height_log <= log2h;
+    height_over_width <= {1'b0, ~log2w} + 3'(log2h);
   end
 
   // affine deltas at half scale, from the control points right of and below
@@ -88,20 +101,26 @@ module subblock_vectors (
   logic signed [18:0] right_y;
   logic signed [18:0] below_x;
   logic signed [18:0] below_y;
+  logic signed [18:0] across_y;
   logic signed [21:0] dhor_x;
   logic signed [21:0] dver_x;
   logic signed [21:0] dhor_y;
   logic signed [21:0] dver_y;
   logic signed [17:0] origin_x;
   logic signed [17:0] origin_y;
-  logic [1:0]         delta_width_log;
-  logic [1:0]         delta_height_log;
+  logic signed [18:0] centre_base_x;
+  logic signed [18:0] centre_base_y;
+  logic signed [24:0] centre_height_x;
+  logic signed [24:0] centre_height_y;
+  logic [3:0]         column_turn;
+  logic [7:0]         subblock_turn;
 
   always_comb begin
     right_x = 19'(point[2]) - 19'(point[0]);
     right_y = 19'(point[3]) - 19'(point[1]);
     below_x = 19'(point[4]) - 19'(point[0]);
     below_y = 19'(point[5]) - 19'(point[1]);
+    across_y = 19'(point[1]) - 19'(point[3]);
   end
 
   clock_gate delta_gate (
@@ -119,13 +138,31 @@ module subblock_vectors (
       dhor_y <= 22'(below_x) <<< (2'd3 - height_log);
       dver_y <= 22'(below_y) <<< (2'd3 - height_log);
     end else begin
-      dhor_y <= (22'(point[1]) - 22'(point[3])) <<< (2'd3 - width_log);
+      dhor_y <= 22'(across_y) <<< (2'd3 - width_log);
       dver_y <= 22'(right_x) <<< (2'd3 - width_log);
     end
     origin_x <= point[0];
     origin_y <= point[1];
-    delta_width_log <= width_log;
-    delta_height_log <= height_log;
+  end
+
+  // the centre terms taken from the control points, so that no shift by the
+  // size follows the deltas: (cp0 << 4) + (dHorX << log2 W) is (cp0 + cp1) << 3
+  always_ff @(posedge delta_clock) begin
+    centre_base_x <= 19'(point[0]) + 19'(point[2]);
+    centre_base_y <= 19'(point[1]) + 19'(point[3]);
+    if (model_six) begin
+      centre_height_x <= 25'(below_x) <<< 3;
+      centre_height_y <= 25'(below_y) <<< 3;
+    end else begin
+      centre_height_x <= 25'(across_y) <<< height_over_width;
+      centre_height_y <= 25'(right_x) <<< height_over_width;
+    end
+  end
+
+  // the walk compares against the column and subblock before the last ones
+  always_ff @(posedge delta_clock) begin
+    column_turn <= 4'((5'd2 << width_log) - 5'd2);
+    subblock_turn <= 8'((10'd4 << (3'(width_log) + 3'(height_log))) - 10'd2);
   end
 
   // bandwidth terms and the first vector with and without fallback, which
@@ -155,11 +192,12 @@ module subblock_vectors (
     band_vertical_height <= bandwidth(24'sd1024 + 24'(dver_y));
     corner_x <= (30'(origin_x) <<< 5) + 30'(dhor_x) + 30'(dhor_y);
     corner_y <= (30'(origin_y) <<< 5) + 30'(dver_x) + 30'(dver_y);
-    centre_x <= (29'(origin_x) <<< 4) + (29'(dhor_x) <<< delta_width_log) + (29'(dhor_y) <<< delta_height_log);
-    centre_y <= (29'(origin_y) <<< 4) + (29'(dver_x) <<< delta_width_log) + (29'(dver_y) <<< delta_height_log);
+    centre_x <= (29'(centre_base_x) <<< 3) + 29'(centre_height_x);
+    centre_y <= (29'(centre_base_y) <<< 3) + 29'(centre_height_y);
   end
 
-  // walk through the subblocks in raster order, four samples a step
+  // walk through the subblocks in raster order, four samples a step; the row
+  // and pass ends are flags set a step ahead, off the issue path
   logic               walk_clock;
   logic               fallback;
   logic               fallback_next;
@@ -175,8 +213,6 @@ module subblock_vectors (
   always_comb begin
     fallback_next = !(bandwidth_ok(band_horizontal_width, band_horizontal_height)
                       && bandwidth_ok(band_vertical_width, band_vertical_height));
-    row_end = 5'(column) == (5'd2 << delta_width_log) - 5'd1;
-    final_subblock = 10'(subblock) == (10'd4 << (3'(delta_width_log) + 3'(delta_height_log))) - 10'd1;
     advance = vector_valid && next && !final_subblock;
   end
 
@@ -196,6 +232,8 @@ module subblock_vectors (
       row_y <= fallback_next ? {centre_y, 1'b0} : corner_y;
       column <= 4'd0;
       subblock <= 8'd0;
+      row_end <= 1'b0;
+      final_subblock <= 1'b0;
     end else begin
       if (!fallback && row_end) begin
         scaled_x <= row_x + (30'(dhor_y) <<< 1);
@@ -209,6 +247,8 @@ module subblock_vectors (
       end
       column <= row_end ? 4'd0 : column + 4'd1;
       subblock <= subblock + 8'd1;
+      row_end <= !row_end && column == column_turn;
+      final_subblock <= subblock == subblock_turn;
     end
   end
 
