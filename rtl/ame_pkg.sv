@@ -66,27 +66,27 @@ package ame_pkg;
   // scan chains: 16 on clk, 1 on ring_clk
   localparam int SCAN_CHAINS = 17;
 
-  // h.266 6-tap affine luma filter, taps at offsets -2 to +3
-  // the centre tap reaches 64, so coefficients need eight signed bits
-  function automatic logic signed [7:0] filter_coefficient(input logic [3:0] phase, input int tap);
-    logic signed [7:0] table_row [0:5];
+  // h.266 6-tap affine luma filter, taps at offsets -2 to +3, as magnitudes;
+  // taps 1 and 4 are never positive and enter the sums negated
+  function automatic logic [6:0] filter_magnitude(input logic [3:0] phase, input int tap);
+    logic [6:0] table_row [0:5];
     case (phase)
-      4'd0: table_row = '{8'sd0, 8'sd0, 8'sd64, 8'sd0, 8'sd0, 8'sd0};
-      4'd1: table_row = '{8'sd1, -8'sd3, 8'sd63, 8'sd4, -8'sd2, 8'sd1};
-      4'd2: table_row = '{8'sd1, -8'sd5, 8'sd62, 8'sd8, -8'sd3, 8'sd1};
-      4'd3: table_row = '{8'sd2, -8'sd8, 8'sd60, 8'sd13, -8'sd4, 8'sd1};
-      4'd4: table_row = '{8'sd3, -8'sd10, 8'sd58, 8'sd17, -8'sd5, 8'sd1};
-      4'd5: table_row = '{8'sd3, -8'sd11, 8'sd52, 8'sd26, -8'sd8, 8'sd2};
-      4'd6: table_row = '{8'sd2, -8'sd9, 8'sd47, 8'sd31, -8'sd10, 8'sd3};
-      4'd7: table_row = '{8'sd3, -8'sd11, 8'sd45, 8'sd34, -8'sd10, 8'sd3};
-      4'd8: table_row = '{8'sd3, -8'sd11, 8'sd40, 8'sd40, -8'sd11, 8'sd3};
-      4'd9: table_row = '{8'sd3, -8'sd10, 8'sd34, 8'sd45, -8'sd11, 8'sd3};
-      4'd10: table_row = '{8'sd3, -8'sd10, 8'sd31, 8'sd47, -8'sd9, 8'sd2};
-      4'd11: table_row = '{8'sd2, -8'sd8, 8'sd26, 8'sd52, -8'sd11, 8'sd3};
-      4'd12: table_row = '{8'sd1, -8'sd5, 8'sd17, 8'sd58, -8'sd10, 8'sd3};
-      4'd13: table_row = '{8'sd1, -8'sd4, 8'sd13, 8'sd60, -8'sd8, 8'sd2};
-      4'd14: table_row = '{8'sd1, -8'sd3, 8'sd8, 8'sd62, -8'sd5, 8'sd1};
-      default: table_row = '{8'sd1, -8'sd2, 8'sd4, 8'sd63, -8'sd3, 8'sd1};
+      4'd0: table_row = '{7'd0, 7'd0, 7'd64, 7'd0, 7'd0, 7'd0};
+      4'd1: table_row = '{7'd1, 7'd3, 7'd63, 7'd4, 7'd2, 7'd1};
+      4'd2: table_row = '{7'd1, 7'd5, 7'd62, 7'd8, 7'd3, 7'd1};
+      4'd3: table_row = '{7'd2, 7'd8, 7'd60, 7'd13, 7'd4, 7'd1};
+      4'd4: table_row = '{7'd3, 7'd10, 7'd58, 7'd17, 7'd5, 7'd1};
+      4'd5: table_row = '{7'd3, 7'd11, 7'd52, 7'd26, 7'd8, 7'd2};
+      4'd6: table_row = '{7'd2, 7'd9, 7'd47, 7'd31, 7'd10, 7'd3};
+      4'd7: table_row = '{7'd3, 7'd11, 7'd45, 7'd34, 7'd10, 7'd3};
+      4'd8: table_row = '{7'd3, 7'd11, 7'd40, 7'd40, 7'd11, 7'd3};
+      4'd9: table_row = '{7'd3, 7'd10, 7'd34, 7'd45, 7'd11, 7'd3};
+      4'd10: table_row = '{7'd3, 7'd10, 7'd31, 7'd47, 7'd9, 7'd2};
+      4'd11: table_row = '{7'd2, 7'd8, 7'd26, 7'd52, 7'd11, 7'd3};
+      4'd12: table_row = '{7'd1, 7'd5, 7'd17, 7'd58, 7'd10, 7'd3};
+      4'd13: table_row = '{7'd1, 7'd4, 7'd13, 7'd60, 7'd8, 7'd2};
+      4'd14: table_row = '{7'd1, 7'd3, 7'd8, 7'd62, 7'd5, 7'd1};
+      default: table_row = '{7'd1, 7'd2, 7'd4, 7'd63, 7'd3, 7'd1};
     endcase
     return table_row[tap];
   endfunction

@@ -30,11 +30,24 @@ module interpolation_column
 
   localparam int TAPS = 6;
 
+  // coefficient magnitudes are kept per tap at their own width, because taps
+  // 1 and 4 are never positive and the others never negative
+  function automatic int magnitude_bits(input int tap);
+    case (tap)
+      0, 5: return 2;
+      1, 4: return 4;
+      3: return 6;
+      default: return 7;
+    endcase
+  endfunction
+
+  function automatic bit negative_tap(input int tap);
+    return (tap == 1) || (tap == 4);
+  endfunction
+
   // coefficients of the subblock
   logic clk_horizontal_load;
   logic clk_vertical_load;
-  logic signed [7:0] horizontal_coefficient [TAPS];
-  logic signed [7:0] vertical_coefficient [TAPS];
 
   clock_gate u_gate_horizontal_load (
     .clk(clk),
@@ -50,22 +63,11 @@ module interpolation_column
     .gated_clk(clk_vertical_load)
   );
 
-  always_ff @(posedge clk_horizontal_load) begin
-    for (int k = 0; k < TAPS; k++)
-      horizontal_coefficient[k] <= filter_coefficient(phase_x, k);
-  end
-
-  always_ff @(posedge clk_vertical_load) begin
-    for (int k = 0; k < TAPS; k++)
-      vertical_coefficient[k] <= filter_coefficient(phase_y, k);
-  end
-
   // horizontal products
   logic clk_horizontal_product;
   logic product_valid;
   logic product_shared;
   logic [3:0] product_index;
-  logic signed [16:0] horizontal_product [TAPS];
 
   clock_gate u_gate_horizontal_product (
     .clk(clk),
@@ -77,8 +79,23 @@ module interpolation_column
   always_ff @(posedge clk_horizontal_product) begin
     product_shared <= sample_shared;
     product_index <= sample_index;
-    for (int k = 0; k < TAPS; k++)
-      horizontal_product[k] <= 17'(horizontal_coefficient[k] * $signed({1'b0, samples[k]}));
+  end
+
+  logic signed [17:0] horizontal_term [TAPS];
+
+  for (genvar k = 0; k < TAPS; k++) begin : horizontal
+    localparam int BITS = magnitude_bits(k);
+
+    logic [BITS-1:0] coefficient;
+    logic [BITS+SAMPLE_BITS-1:0] product;
+
+    always_ff @(posedge clk_horizontal_load)
+      coefficient <= BITS'(filter_magnitude(phase_x, k));
+
+    always_ff @(posedge clk_horizontal_product)
+      product <= coefficient * samples[k];
+
+    assign horizontal_term[k] = negative_tap(k) ? -18'(product) : 18'(product);
   end
 
   // horizontal sum
@@ -92,7 +109,7 @@ module interpolation_column
   always_comb begin
     horizontal_total = 18'sd0;
     for (int k = 0; k < TAPS; k++)
-      horizontal_total = horizontal_total + 18'(horizontal_product[k]);
+      horizontal_total = horizontal_total + horizontal_term[k];
   end
 
   clock_gate u_gate_horizontal_sum (
@@ -246,7 +263,7 @@ module interpolation_column
   logic vertical_valid;
   logic vertical_extra;
   logic [1:0] vertical_row;
-  logic signed [22:0] vertical_product [TAPS];
+  logic signed [23:0] vertical_term [TAPS];
 
   clock_gate u_gate_vertical_product (
     .clk(clk),
@@ -258,8 +275,21 @@ module interpolation_column
   always_ff @(posedge clk_vertical_product) begin
     vertical_extra <= window_extra;
     vertical_row <= window_row;
-    for (int k = 0; k < TAPS; k++)
-      vertical_product[k] <= 23'(vertical_coefficient[k] * window_tap[k]);
+  end
+
+  for (genvar k = 0; k < TAPS; k++) begin : vertical
+    localparam int BITS = magnitude_bits(k);
+
+    logic [BITS-1:0] coefficient;
+    logic signed [BITS+15:0] product;
+
+    always_ff @(posedge clk_vertical_load)
+      coefficient <= BITS'(filter_magnitude(phase_y, k));
+
+    always_ff @(posedge clk_vertical_product)
+      product <= $signed({1'b0, coefficient}) * window_tap[k];
+
+    assign vertical_term[k] = negative_tap(k) ? -24'(product) : 24'(product);
   end
 
   // vertical sum
@@ -270,7 +300,7 @@ module interpolation_column
   always_comb begin
     vertical_total = 24'sd0;
     for (int k = 0; k < TAPS; k++)
-      vertical_total = vertical_total + 24'(vertical_product[k]);
+      vertical_total = vertical_total + vertical_term[k];
   end
 
   clock_gate u_gate_vertical_sum (
