@@ -25,7 +25,7 @@ module interpolation_column
   output logic result_valid,
   output logic result_extra,
   output logic [1:0] result_row,
-  output logic signed [15:0] result_value
+  output logic signed [12:0] result_value
 );
 
   localparam int TAPS = 6;
@@ -292,13 +292,14 @@ module interpolation_column
     assign vertical_term[k] = negative_tap(k) ? -24'(product) : 24'(product);
   end
 
-  // vertical sum
+  // vertical sum, with the prediction's rounding: ((v >> 6) + 8) >> 4 is
+  // (v + 512) >> 10
   logic clk_vertical_sum;
   logic signed [23:0] vertical_total;
-  logic signed [15:0] vertical_sum;
+  logic signed [12:0] vertical_sum;
 
   always_comb begin
-    vertical_total = 24'sd0;
+    vertical_total = 24'sd512;
     for (int k = 0; k < TAPS; k++)
       vertical_total = vertical_total + vertical_term[k];
   end
@@ -313,7 +314,7 @@ module interpolation_column
   always_ff @(posedge clk_vertical_sum) begin
     result_extra <= vertical_extra;
     result_row <= vertical_row;
-    vertical_sum <= vertical_total[21:6];
+    vertical_sum <= vertical_total[22:10];
   end
 
   assign result_value = vertical_sum;

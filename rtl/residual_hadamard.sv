@@ -17,7 +17,7 @@ module residual_hadamard
   input  logic column_valid,
   input  logic column_extra,
   input  logic [1:0] column_row,
-  input  logic signed [15:0] column_value [COLUMNS],
+  input  logic signed [12:0] column_value [COLUMNS],
 
   output logic pass_valid,
   output logic [SATD_BITS-1:0] pass_satd,
@@ -69,13 +69,15 @@ module residual_hadamard
         original[x][r] <= original_samples[r][x];
   end
 
+  // the columns deliver the rounded prediction, and the clip to 0 and 1023
+  // selects among differences made beside it
   for (genvar c = 0; c < COLUMNS; c++) begin : column
-    logic signed [12:0] rounded;
-    logic [SAMPLE_BITS-1:0] prediction;
+    logic below;
+    logic above;
     logic [SAMPLE_BITS-1:0] original_now;
 
-    assign rounded = 13'((column_value[c] + 16'sd8) >>> 4);
-    assign prediction = (rounded < 0) ? 10'd0 : (rounded > 13'sd1023) ? 10'd1023 : rounded[9:0];
+    assign below = column_value[c][12];
+    assign above = !column_value[c][12] && (column_value[c][11:10] != 2'b00);
 
     if ((COLUMNS == 3) && (c == 2)) begin : shared
       assign original_now = column_extra ? original[3][column_row] : original[c][column_row];
@@ -83,8 +85,14 @@ module residual_hadamard
       assign original_now = original[c][column_row];
     end
 
-    always_ff @(posedge clk_difference)
-      difference[c] <= $signed({1'b0, original_now}) - $signed({1'b0, prediction});
+    always_ff @(posedge clk_difference) begin
+      if (below)
+        difference[c] <= $signed({1'b0, original_now});
+      else if (above)
+        difference[c] <= $signed({1'b0, original_now}) - 11'sd1023;
+      else
+        difference[c] <= $signed({1'b0, original_now}) - $signed({1'b0, column_value[c][9:0]});
+    end
   end
 
   // row transform across the columns, coefficient k in slice k
@@ -162,10 +170,12 @@ module residual_hadamard
       end
     end
 
+    // each magnitude is the complement plus the sign bit, so that the four
+    // carries join the one sum instead of four negations ahead of it
     always_comb begin
       magnitude = 16'd0;
       for (int m = 0; m < 4; m++)
-        magnitude = magnitude + 16'((accumulator[m] < 0) ? -accumulator[m] : accumulator[m]);
+        magnitude = magnitude + 16'(accumulator[m] ^ {15{accumulator[m][14]}}) + 16'(accumulator[m][14]);
     end
 
     always_ff @(posedge clk_magnitude)

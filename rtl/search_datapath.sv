@@ -94,7 +94,7 @@ module search_datapath
   logic result_valid [COLUMNS];
   logic result_extra [COLUMNS];
   logic [1:0] result_row [COLUMNS];
-  logic signed [15:0] result_value [COLUMNS];
+  logic signed [12:0] result_value [COLUMNS];
 
   assign shared_sum = horizontal_result[0:2];
 
