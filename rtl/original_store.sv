@@ -36,7 +36,7 @@ module original_store
   logic hold_valid;
   logic hold_write;
 
-  assign org_fill_ready = fill_armed && !hold_valid && !reset;
+  assign org_fill_ready = fill_armed && !hold_valid;
   assign fill_accept = org_fill_valid && org_fill_ready;
   assign fill_take = fill_accept && (fill_synced || (org_fill_data[ORG_FIRST] && (org_fill_data[ORG_TAG_LSB +: TAG_BITS] == fill_tag)));
 

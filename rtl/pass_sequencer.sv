@@ -526,7 +526,6 @@ module pass_sequencer
   logic ref_arm_next_window;
   logic ref_arm_select;
   logic [6:0] ref_arm_rows;
-  logic ref_arm_q;
   logic last_pass_start;
   logic job_reader;
 
@@ -548,7 +547,6 @@ module pass_sequencer
       ref_arm_select <= 1'b0;
       org_allowed <= 1'b1;
       org_live <= 1'b0;
-      ref_arm_q <= 1'b0;
       org_arm_q <= 1'b0;
     end else begin
       for (int w = 0; w < 2; w++) begin
@@ -581,7 +579,6 @@ module pass_sequencer
       org_live <= org_arm_q || (org_live && !org_filled);
       ref_filling <= ref_arm_now || (ref_filling && ref_filled == 2'b00);
       ref_arm_select <= ref_arm_now;
-      ref_arm_q <= ref_arm_select;
       org_arm_q <= org_arm_now;
     end
   end
@@ -603,7 +600,9 @@ module pass_sequencer
     end
   end
 
-  assign ref_arm = ref_arm_q;
+  // the fetch registers the arm again beside its fill registers, so that the
+  // words of the fill are set when it acts
+  assign ref_arm = ref_arm_select;
   assign org_arm = org_arm_q;
 
   // reads of the last pass, counted 13 cycles late so that each read is made

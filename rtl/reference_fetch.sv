@@ -258,6 +258,7 @@ module reference_fetch
   end
 
   // fill control
+  logic fill_arm;
   logic fill_armed;
   logic fill_synced;
   logic fill_window;
@@ -271,22 +272,29 @@ module reference_fetch
   logic fill_take;
   logic fill_last;
 
-  assign ref_fill_ready = fill_armed && !reset;
+  assign ref_fill_ready = fill_armed;
   assign fill_accept = ref_fill_valid && ref_fill_ready;
   assign fill_take = fill_accept && (fill_synced || (ref_fill_data[REF_FIRST] && (ref_fill_data[REF_TAG_LSB +: TAG_BITS] == fill_tag)));
   assign fill_last = fill_word == fill_word_last;
 
   always_ff @(posedge clk) begin
     if (reset)
+      fill_arm <= 1'b0;
+    else
+      fill_arm <= ref_arm;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
       fill_armed <= 1'b0;
-    else if (ref_arm)
+    else if (fill_arm)
       fill_armed <= 1'b1;
     else if (fill_take && fill_last)
       fill_armed <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (ref_arm) begin
+    if (fill_arm) begin
       fill_synced <= 1'b0;
       fill_window <= ref_arm_window;
       fill_tag <= ref_arm_tag;
