@@ -262,6 +262,7 @@ module ame
   mvd_estimator u_estimator (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .in_valid      (estimate_valid),
     .in_vectors    (estimate_vectors),
     .in_six        (estimate_six),

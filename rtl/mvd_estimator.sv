@@ -1,6 +1,7 @@
 module mvd_estimator (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         in_valid,
   input  logic [107:0] in_vectors,
   input  logic         in_six,
@@ -68,7 +69,33 @@ module mvd_estimator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the data registers of each stage load only with its valid
+  logic round_clk;
+  logic length_clk;
+  logic estimate_clk;
+
+  clock_gate u_round_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (round_clk)
+  );
+
+  clock_gate u_length_gate (
+    .clk         (clk),
+    .enable      (round_valid),
+    .test_enable (scan_en),
+    .gated_clk   (length_clk)
+  );
+
+  clock_gate u_estimate_gate (
+    .clk         (clk),
+    .enable      (length_valid),
+    .test_enable (scan_en),
+    .gated_clk   (estimate_clk)
+  );
+
+  always_ff @(posedge round_clk) begin
     round_six <= in_six;
   end
 
@@ -83,7 +110,7 @@ module mvd_estimator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge length_clk) begin
     length_six <= round_six;
   end
 
@@ -128,7 +155,7 @@ module mvd_estimator (
     end
 
     // the later control points are taken against the first in one sum
-    always_ff @(posedge clk) begin
+    always_ff @(posedge round_clk) begin
       for (int k = 0; k < COMPONENTS; k++) begin
         round_vectors[k] <= vector[k][17:SHIFT] + WIDTH'(vector_carry[k]);
       end
@@ -154,7 +181,7 @@ module mvd_estimator (
     end
 
     // exp-golomb lengths
-    always_ff @(posedge clk) begin
+    always_ff @(posedge length_clk) begin
       for (int k = 0; k < COMPONENTS; k++) begin
         length[k] <= used[k] ? LENGTH_BITS'(bit_length(18'(folded[k]))) : '0;
         carry[k] <= used[k] && difference[k][WIDTH-1] && low_ones(18'(folded[k]));
@@ -174,7 +201,7 @@ module mvd_estimator (
       estimate = length_sum + (length_six ? 7'd3 : 7'd2) + 7'(p != 1);
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge estimate_clk) begin
       estimate_register <= estimate;
     end
 
