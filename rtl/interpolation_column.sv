@@ -41,6 +41,11 @@ module interpolation_column
     endcase
   endfunction
 
+  // bits that a product adds to its sample; the centre tap is at most 64
+  function automatic int growth_bits(input int tap);
+    return (tap == 2) ? 6 : magnitude_bits(tap);
+  endfunction
+
   function automatic bit negative_tap(input int tap);
     return (tap == 1) || (tap == 4);
   endfunction
@@ -85,9 +90,10 @@ module interpolation_column
 
   for (genvar k = 0; k < TAPS; k++) begin : horizontal
     localparam int BITS = magnitude_bits(k);
+    localparam int GROWTH = growth_bits(k);
 
     logic [BITS-1:0] coefficient;
-    logic [BITS+SAMPLE_BITS-1:0] product;
+    logic [GROWTH+SAMPLE_BITS-1:0] product;
 
     always_ff @(posedge clk_horizontal_load)
       coefficient <= BITS'(filter_magnitude(phase_x, k));
@@ -279,9 +285,10 @@ module interpolation_column
 
   for (genvar k = 0; k < TAPS; k++) begin : vertical
     localparam int BITS = magnitude_bits(k);
+    localparam int GROWTH = growth_bits(k);
 
     logic [BITS-1:0] coefficient;
-    logic signed [BITS+15:0] product;
+    logic signed [GROWTH+15:0] product;
 
     always_ff @(posedge clk_vertical_load)
       coefficient <= BITS'(filter_magnitude(phase_y, k));
