@@ -174,6 +174,19 @@ def stream_case():
     return cus
 
 
+# every cu keeps its first pass, so that a read-out from any other vector area shows
+def reset_case():
+    rng = random.Random(1707)
+    cus = []
+    while len(cus) < 8:
+        number = len(cus)
+        cu = natural_cu(rng, number, 8, 8, 64, [number % 2 == 1], identifier=number)
+        results, _ = model.evaluate_cu(cu.header, cu.candidates, cu.window, cu.original)
+        if results[0].best == 0:
+            cus.append(cu)
+    return cus
+
+
 def lambda_case():
     lambdas = (0, 40, 300, 900, 2500, 7000, 20000, 65535)
     for seed in range(1500, 1600):
@@ -280,6 +293,28 @@ def edges_case():
     for width, height in ((8, 64), (64, 8)):
         models = [False, True, False]
         cus.append(natural_cu(rng, len(cus), width, height, 3000 + width, models, outside=(2,), identifier=16 * len(cus)))
+
+    # cus in the top left corner of their windows, where the first subblock row starts above the window
+    corner = [
+        (False, translation(0, 0)),
+        (True, translation(-5, 9)),
+        (False, translation(20, -36)),
+    ]
+    for place in (0, 1):
+        cus.append(fixed_cu(rng, len(cus) % 16, 8, 8, 2, 13, place, place, 600, [[0, 0]] * 3, corner, range(16 * len(cus), 16 * len(cus) + 3)))
+
+    # five- and six-group windows, read up to and past their right edge
+    for groups in (5, 6):
+        right = 12 * groups - 8 - 20
+        vector_sets = [(False, translation(0, 3)), (True, translation(SIXTEENTH * 17 + 6, -4)), (False, translation(SIXTEENTH * 14, 0))]
+        cus.append(fixed_cu(rng, len(cus) % 16, 8, 8, groups, 13, right, 3, 700, [[0, 0]] * 3, vector_sets, range(16 * len(cus), 16 * len(cus) + 3)))
+
+    # full-scale samples, so that the filter overshoot is clipped at both ends of the sample range
+    groups, rows, cu_x, cu_y = layout(8, 8, SPREAD, SPREAD)
+    header = make_header(8, 8, groups, rows, cu_x, cu_y, 900, [[0, 0]] * 3, len(cus) % 16)
+    window = [[rng.choice((0, model.SAMPLE_MAX)) for _ in range(12 * groups)] for _ in range(rows)]
+    candidates = [model.Candidate(tuple(map(tuple, translation(x, y))), False, False, 16 * len(cus) + n) for n, (x, y) in enumerate(((5, 9), (-22, 40)))]
+    cus.append(Cu(header, mark_last(candidates), window, texture(rng, 8, 8)))
     return cus
 
 
@@ -345,6 +380,7 @@ def main():
         ("sizes", sizes_case()),
         ("stream", stream_case()),
         ("lambda", lambda_case()),
+        ("resets", reset_case()),
     ]
     for name, cus in cases:
         for number, cu in enumerate(cus):
