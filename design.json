@@ -44,7 +44,9 @@
       "+test=core_reset",
       "+test=ring",
       "+test=ring_reset",
-      "+test=core_reset_handshake"
+      "+test=core_reset_handshake",
+      "+test=readout_reset",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -22,9 +22,13 @@ module ame_tb;
   localparam int FLIT_MAY_DROP = 1;
   localparam int FLIT_DROPPED = 2;
 
-  // long enough that the stall count passes 65,536 once the result queue is full
-  localparam int STALL_HOLD_CYCLES = 76000;
+  // the stall count must pass 16 bits in the ring run; the margin covers the snapshot's age and the reads
   localparam int STALL_FLOOR = 65536;
+  localparam int STALL_MARGIN = 300;
+  localparam int STALL_HOLD_LIMIT = 76000;
+  localparam int HANDSHAKE_HOLD_CYCLES = 4000;
+
+  localparam int SWEEP_RESETS = 16;
 
   // ring registers
   localparam logic [3:0] REG_VERSION = 4'd0;
@@ -751,6 +755,10 @@ module ame_tb;
 
   task automatic check_result();
     logic [159:0] expected;
+    if (resume_pending) begin
+      fail($sformatf("result beat %h after a core reset and before the next cu header", result_data));
+      return;
+    end
     if (result_next >= result_end) begin
       fail($sformatf("extra result beat %h", result_data));
       return;
@@ -771,6 +779,10 @@ module ame_tb;
   task automatic check_vector();
     logic [63:0] expected;
     int u;
+    if (resume_pending) begin
+      fail($sformatf("vector beat %h after a core reset and before the next cu header", vector_data));
+      return;
+    end
     if (vector_next >= vector_end) begin
       fail($sformatf("extra vector beat %h", vector_data));
       return;
@@ -835,6 +847,11 @@ module ame_tb;
           latency_armed = 1'b1;
           latency_start = cycle;
         end
+      end
+
+      // no beat of a cu from before a core reset
+      if (resume_pending && rst_n && core_high_cycles > QUIET_AFTER_RELEASE && (result_valid === 1'b1 || vector_valid === 1'b1)) begin
+        fail($sformatf("beat offered after a core reset and before the next cu header: result %b vector %b", result_valid, vector_valid));
       end
 
       // fills
@@ -1250,20 +1267,95 @@ module ame_tb;
     vector_hold = 1'b0;
     wait_resumed(3);
 
+    // a result beat waiting at its port, with the passes behind it stalled
+    result_hold = 1'b1;
+    while (!result_waiting) begin
+      wait_for("result beat waiting at its port", 4);
+    end
+    wait_core_cycles(40);
+    $display("cycle %0d: core reset with result %0d waiting at its port", cycle, result_next);
+    core_reset_pulse(20, 1'b1);
+    wait_core_cycles(8);
+    result_hold = 1'b0;
+    wait_resumed(4);
+
     // the original of a cu waits at its port while its window is taken, and every source carries on
     forever begin
       u = cu_of_org(org_next);
       if (org_fill_valid === 1'b1 && org_fill_ready === 1'b0 && org_next == org_start(u) && ref_next > ref_start(u) && ref_next < ref_start(u + 1)) begin
         break;
       end
-      wait_for("window fill beside a waiting original", 4);
+      wait_for("window fill beside a waiting original", 5);
     end
     $display("cycle %0d: core reset in the window fill of cu %0d with its original waiting", cycle, u);
     core_reset_pulse(20, 1'b0);
 
     wait_all();
-    if (resumes != 4) begin
-      fail($sformatf("%0d resumes after 4 core resets", resumes));
+    if (resumes != 5) begin
+      fail($sformatf("%0d resumes after 5 core resets", resumes));
+    end
+  endtask
+
+  // header and fills of cu u, then its candidates once an idle unit has both fills
+  task automatic offer_cu(input int u);
+    cand_allow = cand_start(u) + 1;
+    ref_allow = ref_start(u + 1);
+    org_allow = org_start(u + 1);
+    while (cand_next < cand_allow || ref_next < ref_allow || org_next < org_allow) begin
+      step();
+    end
+    wait_core_cycles(32);
+    cand_allow = cand_start(u + 1);
+    while (cand_next < cand_allow) begin
+      step();
+    end
+  endtask
+
+  // the shortest core reset, one cycle, at each of the first cycles after an idle unit takes a candidate, so that one lands on
+  // every step of a pass start; each cu so cut is the first after a reset, and so is the next, which has the same pass tags and
+  // runs to its end; the sources are idle at each reset and wait for the fifth edge after it, because a port may take a beat
+  // before so short a reset has acted
+  task automatic short_reset();
+    core_reset_pulse(1, 1'b0);
+    repeat (RELEASE_EDGES) @(posedge clk);
+  endtask
+
+  task automatic run_reset_sweep();
+    int u;
+    repeat_case(SWEEP_RESETS * 2 / cus + 1);
+    sources_enabled = 1'b1;
+    u = 0;
+    for (int offset = 0; offset < SWEEP_RESETS; offset++) begin
+      short_reset();
+      offer_cu(u);
+      wait_core_cycles(offset);
+      short_reset();
+      offer_cu(u + 1);
+      wait_results(result_start(u + 2), vector_start(u + 2));
+      u = u + 2;
+    end
+    free_run();
+    wait_all();
+    if (resumes != 2 * SWEEP_RESETS) begin
+      fail($sformatf("%0d resumes after %0d core resets", resumes, 2 * SWEEP_RESETS));
+    end
+  endtask
+
+  // the read-out of a 64x64 cu holds both areas of one vector memory, and the next 64x64 cu needs a whole memory again
+  task automatic run_readout_reset();
+    repeat_case(2);
+    free_run();
+    while (!(vector_fired_position == 0 && cu_subblocks[vector_fired_cu % cus] == 256)) begin
+      wait_for("start of a 64x64 vector read-out", 1);
+    end
+    vector_hold = 1'b1;
+    wait_core_cycles(3);
+    $display("cycle %0d: core reset in the vector read-out of cu %0d", cycle, vector_fired_cu);
+    core_reset_pulse(20, 1'b1);
+    vector_hold = 1'b0;
+    wait_all();
+    if (resumes != 1) begin
+      fail($sformatf("%0d resumes after 1 core reset", resumes));
     end
   endtask
 
@@ -1336,6 +1428,7 @@ module ame_tb;
   task automatic run_ring();
     logic [15:0] value;
     longint hold_start;
+    longint stall_lag;
 
     check_idle_ring();
 
@@ -1346,10 +1439,14 @@ module ame_tb;
     hold_start = cycle;
     wait_core_cycles(30000);
     read_count(REG_STALLS, count_value[3]);
+    $display("cycle %0d: %0d stall cycles in %0d cycles of a held result port", cycle, count_value[3], cycle - hold_start);
     if (count_value[3] >= STALL_FLOOR || longint'(count_value[3]) > cycle - hold_start) begin
       fail($sformatf("%0d stall cycles after 30000 cycles of a held result port", count_value[3]));
     end
-    while (cycle - hold_start < STALL_HOLD_CYCLES) begin
+
+    // a stall every cycle from here on, so the count passes 16 bits at a cycle known from this read
+    stall_lag = cycle - hold_start - longint'(count_value[3]);
+    while (cycle - hold_start < STALL_FLOOR + stall_lag + STALL_MARGIN) begin
       step();
     end
     ring_read(REG_STALLS + 4'd1, value);
@@ -1357,6 +1454,10 @@ module ame_tb;
       fail($sformatf("stall high half reads %h, latched %h at the last low read", value, count_value[3][31:16]));
     end
     read_count(REG_STALLS, count_value[3]);
+    while (count_value[3] < STALL_FLOOR && cycle - hold_start < STALL_HOLD_LIMIT) begin
+      read_count(REG_STALLS, count_value[3]);
+    end
+    $display("cycle %0d: %0d stall cycles in %0d cycles of a held result port", cycle, count_value[3], cycle - hold_start);
     expect_stalls(STALL_FLOOR, cycle, "result port held");
     result_hold = 1'b0;
     wait_all();
@@ -1419,6 +1520,47 @@ module ame_tb;
     end
   endtask
 
+  // the clear acknowledge stays high until the ring has taken it, at least one ring cycle, and no snapshot leaves meanwhile, so the
+  // first snapshot after a clear in a stall has counted that many stall cycles
+  task automatic clear_in_stall();
+    logic pending;
+    logic [15:0] stalls;
+    int floor;
+    longint last_cycle;
+    logic [31:0] last_stalls;
+    bit stalling;
+    floor = int'(10.0 / period_ns) - 2;
+    result_hold = 1'b1;
+
+    // a stall in most cycles between two reads of the count
+    read_count(REG_STALLS, last_stalls);
+    last_cycle = cycle;
+    stalling = 1'b0;
+    for (int i = 0; i < 200 && !stalling; i++) begin
+      read_count(REG_STALLS, count_value[3]);
+      stalling = 4 * longint'(count_value[3] - last_stalls) >= 3 * (cycle - last_cycle);
+      last_stalls = count_value[3];
+      last_cycle = cycle;
+    end
+    if (!stalling) begin
+      fail("no steady stall with the result port held");
+    end
+    ring_write(REG_COMMAND, 16'h0001);
+    pending = 1'b1;
+    for (int i = 0; i < 100 && pending === 1'b1; i++) begin
+      read_status(pending);
+    end
+    ring_read(REG_STALLS, stalls);
+    result_hold = 1'b0;
+    if (pending !== 1'b0) begin
+      fail("clear in a stall still pending after 100 status reads");
+    end else if (int'(stalls) < floor) begin
+      fail($sformatf("first snapshot after a clear in a stall counts %0d stall cycles, at least %0d expected", stalls, floor));
+    end else begin
+      $display("cycle %0d: first snapshot after a clear in a stall counts %0d stall cycles", cycle, stalls);
+    end
+  endtask
+
   task automatic run_ring_reset();
     logic [15:0] value;
     repeat_case(2);
@@ -1453,6 +1595,9 @@ module ame_tb;
     ring_after_reset();
     check_counts_bounded("after a ring reset in a snapshot");
 
+    clear_in_stall();
+    check_counts_bounded("after a clear in a stall");
+
     wait_all();
     wait_ring_cycles(40);
     check_counts_bounded("after the stream");
@@ -1482,14 +1627,14 @@ module ame_tb;
     bit stable_old;
     bit stable_zero;
 
-    // the first cus with the result port held long enough that the stall count passes 16 bits
+    // the first cus with the result port held, so that every count is above zero
     split = cus - 3;
     cand_allow = cand_start(split);
     ref_allow = ref_start(split);
     org_allow = org_start(split);
     result_hold = 1'b1;
     sources_enabled = 1'b1;
-    wait_core_cycles(STALL_HOLD_CYCLES);
+    wait_core_cycles(HANDSHAKE_HOLD_CYCLES);
     result_hold = 1'b0;
     wait_results(result_start(split), vector_start(split));
     wait_ring_cycles(40);
@@ -1498,8 +1643,8 @@ module ame_tb;
     for (int i = 0; i < 4; i++) begin
       count_reference[i] = count_value[i];
     end
-    if (count_value[3] < STALL_FLOOR) begin
-      fail($sformatf("%0d stall cycles after %0d cycles of a held result port", count_value[3], STALL_HOLD_CYCLES));
+    if (count_value[3] == 32'd0) begin
+      fail($sformatf("no stall cycles after %0d cycles of a held result port", HANDSHAKE_HOLD_CYCLES));
     end
 
     // short core resets at different phases of the ring clock, counts read while the snapshot may change
@@ -1566,6 +1711,8 @@ module ame_tb;
       "edges": case_name = "edges";
       "sizes": case_name = "sizes";
       "lambda": case_name = "lambda";
+      "readout_reset": case_name = "sizes";
+      "reset_sweep": case_name = "resets";
       default: case_name = "stream";
     endcase
     case (test_name)
@@ -1576,9 +1723,11 @@ module ame_tb;
       "lambda": watchdog_ns = 20000.0;
       "backpressure": watchdog_ns = 60000.0;
       "core_reset": watchdog_ns = 60000.0;
-      "ring": watchdog_ns = 120000.0;
+      "ring": watchdog_ns = 100000.0;
       "ring_reset": watchdog_ns = 60000.0;
-      "core_reset_handshake": watchdog_ns = 120000.0;
+      "core_reset_handshake": watchdog_ns = 40000.0;
+      "readout_reset": watchdog_ns = 60000.0;
+      "reset_sweep": watchdog_ns = 30000.0;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
@@ -1616,6 +1765,8 @@ module ame_tb;
       "ring": run_ring();
       "ring_reset": run_ring_reset();
       "core_reset_handshake": run_core_reset_handshake();
+      "readout_reset": run_readout_reset();
+      "reset_sweep": run_reset_sweep();
       default: ;
     endcase
     finish_run();
