@@ -67,7 +67,9 @@ set x [snap [expr max(2 * $middle - $gap_west, $gap_west + $pin_gap)] $x0 $site_
 place_memory [lindex $original 0] $x $y0 MY
 place_memory [lindex $original 1] [expr $x + $memory_width + $channel] $y0 R0
 
-# vector memories stacked at the east edge
+# Vector memories are stacked at the east edge, one gap apart. Abutted, the pin of the
+# upper memory next to the shared edge could only be reached within the spacing of the
+# lower memory's obstruction.
 set x [snap [expr [$core xMax] - $memory_width] $x0 $site_width]
 if { $x > [$core xMax] - $memory_width } {
   set x [expr $x - $site_width]
@@ -75,5 +77,5 @@ if { $x > [$core xMax] - $memory_width } {
 set y $y0
 foreach inst $vector {
   place_memory $inst $x $y R0
-  set y [expr $y + [[$inst getMaster] getHeight]]
+  set y [expr $y + [[$inst getMaster] getHeight] + $back_gap]
 }
