@@ -6,6 +6,7 @@ EXPORTS := build/ame
 STAMPS := $(BUILD)/stamps
 SYNTH_DIR := $(BUILD)/synth
 ORFS_RESULTS := $(BUILD)/results/asap7/$(DESIGN_NAME)/base
+ORFS_LOGS := $(BUILD)/logs/asap7/$(DESIGN_NAME)/base
 
 RTL_SOURCES ?= rtl/ame_pkg.sv $(filter-out rtl/ame_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC ?= constraints/func.sdc
@@ -39,9 +40,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .DEFAULT_GOAL := help
 -include scripts/checks.mk
 
-.PHONY: help synth floorplan place picture ci-flow equiv core-size FORCE
+.PHONY: help synth floorplan place cts route eco final gds views signoff picture ci-flow equiv core-size FORCE
 help:
-	@echo "make synth | floorplan | place | picture | ci-flow | equiv | core-size"
+	@echo "make synth | floorplan | place | cts | route | eco | final | gds | views | signoff"
+	@echo "make picture | ci-flow | equiv | core-size"
 
 # content stamps: a stamp file changes only when the inputs' content or settings change
 define stamp
@@ -52,6 +54,10 @@ endef
 
 FLOORPLAN_SCRIPTS = flow/config.mk $(addprefix flow/scripts/,floorplan_start.tcl scan_swap.tcl macros.tcl pdn.tcl floorplan_finish.tcl reserve_m7.tcl slices.tcl export.tcl)
 PLACE_SCRIPTS = flow/config.mk $(addprefix flow/scripts/,pins.tcl scan_stitch.tcl export.tcl)
+CTS_SCRIPTS = flow/config.mk flow/route.mk $(addprefix flow/scripts/,cts_start.tcl cts_finish.tcl)
+ROUTE_SCRIPTS = flow/config.mk flow/route.mk flow/scripts/global_route_finish.tcl
+ECO_SCRIPTS = flow/config.mk flow/route.mk flow/scripts/eco.tcl
+FINAL_SCRIPTS = flow/config.mk flow/route.mk flow/finish.mk $(addprefix flow/scripts/,final_start.tcl final_finish.tcl export.tcl check_reserve.py)
 
 $(STAMPS)/synth: FORCE
 	$(call stamp,$(RTL_SOURCES) $(SDC) tools/synth.tcl tools/flow.mk,$(SYNTH_DONT_USE_CELLS) $(SYNTH_LIBERTY))
@@ -64,6 +70,18 @@ $(STAMPS)/global_place: $(EXPORTS)/floorplan.def FORCE
 
 $(STAMPS)/place: $(STAMPS)/global_place.done FORCE
 	$(call stamp,$(STAMPS)/global_place.done $(PLACE_SCRIPTS))
+
+$(STAMPS)/cts: $(EXPORTS)/placed.def FORCE
+	$(call stamp,$(EXPORTS)/placed.def $(SDC) $(CTS_SCRIPTS) tools/flow.mk)
+
+$(STAMPS)/route: $(STAMPS)/cts.done FORCE
+	$(call stamp,$(STAMPS)/cts.done $(ROUTE_SCRIPTS))
+
+$(STAMPS)/eco: $(STAMPS)/route.done FORCE
+	$(call stamp,$(STAMPS)/route.done $(ECO_SCRIPTS))
+
+$(STAMPS)/final: $(STAMPS)/eco.done FORCE
+	$(call stamp,$(STAMPS)/eco.done $(FINAL_SCRIPTS))
 
 synth: $(EXPORTS)/synth.v
 $(EXPORTS)/synth.v: $(STAMPS)/synth
@@ -87,6 +105,69 @@ $(EXPORTS)/placed.def: $(STAMPS)/place
 	ODB_FILE=$(ORFS_RESULTS)/3_place.odb DEF_FILE=$@ $(pnr) flow/scripts/export.tcl
 	cp $(ORFS_RESULTS)/3_place.odb $(EXPORTS)/placed.odb
 
+cts: $(STAMPS)/cts.done
+$(STAMPS)/cts.done: $(STAMPS)/cts
+	$(ORFS) do-4_1_cts do-4_cts
+	cp $< $@
+
+route: $(STAMPS)/route.done
+$(STAMPS)/route.done: $(STAMPS)/route
+	$(ORFS) do-5_1_grt
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ORFS_RESULTS)/5_route.odb $(BUILD)/routed.odb
+	cp $< $@
+
+# the ECO starts from the router's own layout each time, and leaves it as it is if nothing fails
+eco: $(STAMPS)/eco.done
+$(STAMPS)/eco.done: $(STAMPS)/eco
+	cp $(BUILD)/routed.odb $(ORFS_RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > $(BUILD)/eco.log 2>&1 || { tail -30 $(BUILD)/eco.log; exit 1; }
+	grep "^eco" $(BUILD)/eco.log
+	cp $< $@
+
+# The final report writes its DEF without the blockages, so the export is written
+# again from its database, which keeps the m7 reservation.
+final: $(EXPORTS)/final.def
+$(EXPORTS)/final.def: $(STAMPS)/final
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	grep "^final\|^\[.*DRT.*violations\|check_drc" $(ORFS_LOGS)/6_report.log || true
+	ODB_FILE=$(ORFS_RESULTS)/6_final.odb DEF_FILE=$@.new $(pnr) flow/scripts/export.tcl
+	python3 flow/scripts/check_reserve.py $@.new
+	cp $(ORFS_RESULTS)/6_final.odb $(EXPORTS)/final.odb
+	cp $(ORFS_RESULTS)/6_final.v $(EXPORTS)/final.v
+	cp $(ORFS_RESULTS)/6_final.spef $(EXPORTS)/final.spef
+	mv $@.new $@
+
+gds: $(EXPORTS)/final.gds
+$(EXPORTS)/final.gds: $(EXPORTS)/final.def
+	$(ORFS) do-gds
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# hand-off views: a timing view for each corner, each from a session of its own and
+# from constraints without the driving cells, which would count into every arc
+VIEWS := $(EXPORTS)/views
+VIEW_CORNERS := SS TT FF
+view_liberty = $(foreach vt,$(SYNTH_VT),\
+	$(LIBERTY_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(LIBERTY_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+	$(LIBERTY_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+	$(LIBERTY_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz) $(MACRO_LIBERTY)
+views: $(VIEWS)/$(DESIGN_NAME).lef
+$(VIEWS)/$(DESIGN_NAME).lef: $(EXPORTS)/final.gds flow/scripts/views.tcl flow/scripts/abstract.tcl
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	grep -v "^ *set_driving_cell" $(SDC) > $(VIEWS)/$(DESIGN_NAME).sdc
+	$(foreach corner,$(VIEW_CORNERS),\
+	VIEW_LIBERTY="$(call view_liberty,$(corner))" VIEW_ODB=$(EXPORTS)/final.odb VIEW_SDC=$(VIEWS)/$(DESIGN_NAME).sdc \
+	VIEW_RC=$(PLATFORM_DIR)/setRC.tcl VIEW_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules DESIGN_NAME=$(DESIGN_NAME) \
+	VIEW_SPEF=$(VIEWS)/$(DESIGN_NAME)_$(corner).spef VIEW_LIBRARY=$(DESIGN_NAME)_$(corner) VIEW_FILE=$(VIEWS)/$(DESIGN_NAME)_$(corner).lib \
+	$(pnr) flow/scripts/views.tcl > $(BUILD)/views_$(corner).log 2>&1 || { tail $(BUILD)/views_$(corner).log; exit 1; };)
+	cp $(EXPORTS)/final.gds $(VIEWS)/$(DESIGN_NAME).gds
+	cp $(EXPORTS)/final.v $(VIEWS)/$(DESIGN_NAME).v
+	VIEW_ODB=$(EXPORTS)/final.odb VIEW_LEF=$@.new $(pnr) flow/scripts/abstract.tcl > $(BUILD)/abstract.log 2>&1 || { tail $(BUILD)/abstract.log; exit 1; }
+	mv $@.new $@
+
 # through detailed placement, so that the placed checks and the early sign-off have a legal layout
 ci-flow: $(EXPORTS)/placed.def
 	CHECK_LIBERTY="$(SYNTH_LIBERTY)" CHECK_SDC=$(SDC) CHECK_ODB=$(EXPORTS)/placed.odb \
@@ -99,10 +180,24 @@ equiv: $(EXPORTS)/placed.def
 	$(equivalence)
 
 PICTURE_LEFS = $(TECH_LEF) $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
-picture: $(EXPORTS)/placed.png
+picture: $(EXPORTS)/placed.png $(EXPORTS)/routed.png
 $(EXPORTS)/placed.png: $(EXPORTS)/placed.def
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=1200 PICTURE_FILE=$@ \
 	openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail $(BUILD)/picture.log; exit 1; }
+
+$(EXPORTS)/routed.png: $(EXPORTS)/final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=520 PICTURE_FILE=$@ \
+	openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/picture.tcl > $(BUILD)/routed_picture.log 2>&1 || { tail $(BUILD)/routed_picture.log; exit 1; }
+
+# Sign-off starts from nothing, as a clean checkout would, and runs the project's
+# checks on the layout beside it. Both run even if the other fails.
+signoff:
+	rm -rf $(BUILD) $(EXPORTS)
+	$(MAKE) --no-print-directory views picture
+	status=0; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --out build/signoff/ame || status=1; \
+	$(MAKE) --no-print-directory check-layout || status=1; \
+	exit $$status
 
 # figures for CORE_WIDTH and CORE_HEIGHT in flow/config.mk, taken at the first synthesis
 core-size: $(EXPORTS)/synth.v

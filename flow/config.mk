@@ -57,3 +57,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_CHAINS_CLK = 16
 export SCAN_CHAINS_RING_CLK = 1
 export SCAN_CHAIN_FILE = $(PROJECT_DIR)/build/ame/scan_chains.csv
+
+
+# clock tree, routing and finish, kept apart so that their changes leave placement standing
+include $(FLOW_DIR)/route.mk

@@ -1,0 +1,78 @@
+set block [ord::get_db_block]
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The tree builder names no clock on its nets, so a leaf is traced up through
+# buffers and inverters to the port that roots it.
+proc root_port { net } {
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    if { [llength [$net getBTerms]] > 0 } {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [driver_of $net]
+    if { $driver == "NULL" || ![regexp {^(BUF|INV|CLKBUF)} [[[$driver getInst] getMaster] getName]] } {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if { $net == "NULL" } {
+      return ""
+    }
+  }
+  return ""
+}
+
+# each memory takes the clock of the nearest leaf buffer that drives registers of its clock
+set leaves [dict create]
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] } {
+      dict lappend leaves [root_port $net] $net
+      break
+    }
+  }
+}
+foreach entry $::memory_clock_pins {
+  lassign $entry pin root_name
+  if { ![dict exists $leaves $root_name] } {
+    error "no leaf of the $root_name tree for [[$pin getInst] getName]"
+  }
+  lassign [$pin getAvgXY] found x y
+  set best NULL
+  set best_distance 0
+  foreach net [dict get $leaves $root_name] {
+    lassign [[driver_of $net] getAvgXY] found driver_x driver_y
+    set distance [expr abs($driver_x - $x) + abs($driver_y - $y)]
+    if { $best == "NULL" || $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  puts [format "memory %s clocked from %s, %.1f um away" [[$pin getInst] getName] [$best getName] \
+    [expr double($best_distance) / [$block getDbUnitsPerMicron]]]
+}
+
+# port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+estimate_parasitics -placement
+report_clock_skew
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,63 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+# parasitics as the final report extracts them, read by each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+proc violations { } {
+  set found {}
+  foreach corner $::env(CORNERS) {
+    set setup [worst_slack -max -scene $corner]
+    set hold [worst_slack -min -scene $corner]
+    puts [format "eco %s: setup %.1f ps, hold %.1f ps" $corner $setup $hold]
+    if { $setup < 0 } {
+      lappend found "setup at $corner"
+    }
+    if { $hold < 0 } {
+      lappend found "hold at $corner"
+    }
+  }
+  set slews [sta::max_slew_violation_count]
+  set loads [sta::max_capacitance_violation_count]
+  puts "eco: $slews slew and $loads capacitance violations"
+  if { $slews > 0 || $loads > 0 } {
+    lappend found "slew or load limits"
+  }
+  return $found
+}
+
+set found [violations]
+if { [llength $found] == 0 } {
+  puts "eco: nothing to repair, the routed layout stands"
+} else {
+  puts "eco: repairing [join $found {, }]"
+
+  # one round on the routed layout: new and resized cells move, the rest stay
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN)
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 0
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set left [violations]
+  if { [llength $left] > 0 } {
+    puts "eco: left after the round: [join $left {, }]"
+  }
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+}

@@ -1,0 +1,18 @@
+# The report above read the parasitics once, for the first corner. Each corner reads
+# them again on its own, so that hold at the fast corner counts its own wires.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+foreach corner $::env(CORNERS) {
+  puts "corner $corner"
+  report_checks -path_delay max -scenes $corner -format end -group_path_count 1
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 1
+  puts [format "final %s: setup %.1f ps, setup tns %.1f ps, hold %.1f ps" $corner \
+    [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+}
+report_clock_skew
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# router's check on the finished layout, fillers included
+drt::check_drc -output_file $::env(REPORTS_DIR)/6_final_drc.rpt
