@@ -1449,6 +1449,9 @@ module ame_tb;
     while (cycle - hold_start < STALL_FLOOR + stall_lag + STALL_MARGIN) begin
       step();
     end
+    for (int address = 9; address < 16; address = address + 2) begin
+      ring_read(address[3:0], value);
+    end
     ring_read(REG_STALLS + 4'd1, value);
     if (value !== count_value[3][31:16]) begin
       fail($sformatf("stall high half reads %h, latched %h at the last low read", value, count_value[3][31:16]));

@@ -309,6 +309,9 @@ def edges_case():
         vector_sets = [(False, translation(0, 3)), (True, translation(SIXTEENTH * 17 + 6, -4)), (False, translation(SIXTEENTH * 14, 0))]
         cus.append(fixed_cu(rng, len(cus) % 16, 8, 8, groups, 13, right, 3, 700, [[0, 0]] * 3, vector_sets, range(16 * len(cus), 16 * len(cus) + 3)))
 
+    # vectors just above the lower end of their range, alone in the cu so that they are read out
+    cus.append(fixed_cu(rng, len(cus) % 16, 8, 8, 2, 13, 2, 2, 100, [[0, 0]] * 3, [(False, translation(-131060, -131047))], (16 * len(cus),)))
+
     # full-scale samples, so that the filter overshoot is clipped at both ends of the sample range
     groups, rows, cu_x, cu_y = layout(8, 8, SPREAD, SPREAD)
     header = make_header(8, 8, groups, rows, cu_x, cu_y, 900, [[0, 0]] * 3, len(cus) % 16)
