@@ -1,4 +1,8 @@
 include = "signoff/ame.limits.toml"
+design = "$design"
+
+# the 3-column variant: -D design=designs/ame_3_columns.json
+[vars]
 design = "design.json"
 
 [files]
