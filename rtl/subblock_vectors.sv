@@ -112,8 +112,8 @@ module subblock_vectors (
   logic signed [18:0] centre_base_y;
   logic signed [24:0] centre_height_x;
   logic signed [24:0] centre_height_y;
-  logic [3:0]         column_turn;
-  logic [7:0]         subblock_turn;
+  logic [2:0]         column_turn;
+  logic [5:0]         subblock_turn;
 
   always_comb begin
     right_x = 19'(point[2]) - 19'(point[0]);
@@ -159,10 +159,11 @@ module subblock_vectors (
     end
   end
 
-  // the walk compares against the column and subblock before the last ones
+  // the walk compares against the column and subblock before the last ones,
+  // held without their fixed low bits
   always_ff @(posedge delta_clock) begin
-    column_turn <= 4'((5'd2 << width_log) - 5'd2);
-    subblock_turn <= 8'((10'd4 << (3'(width_log) + 3'(height_log))) - 10'd2);
+    column_turn <= 3'((4'd1 << width_log) - 4'd1);
+    subblock_turn <= 6'((7'd1 << (3'(width_log) + 3'(height_log))) - 7'd1);
   end
 
   // bandwidth terms and the first vector with and without fallback, which
@@ -247,8 +248,8 @@ module subblock_vectors (
       end
       column <= row_end ? 4'd0 : column + 4'd1;
       subblock <= subblock + 8'd1;
-      row_end <= !row_end && column == column_turn;
-      final_subblock <= subblock == subblock_turn;
+      row_end <= !row_end && column == {column_turn, 1'b0};
+      final_subblock <= subblock == {subblock_turn, 2'b10};
     end
   end
 
