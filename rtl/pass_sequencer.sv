@@ -184,9 +184,10 @@ module pass_sequencer
     logic [15:0]  id;
   } candidate_t;
 
+  // rounded vectors without the low bits that rounding clears
   typedef struct packed {
-    logic [107:0] integer_pel;
-    logic [107:0] quarter;
+    logic [5:0][13:0] integer_pel;
+    logic [5:0][15:0] quarter;
   } rounded_t;
 
   candidate_t intake;
@@ -234,7 +235,10 @@ module pass_sequencer
     );
 
     always_ff @(posedge rounded_clk) begin
-      held_rounded <= rounded[108 +: 216];
+      for (int k = 0; k < 6; k++) begin
+        held_rounded.quarter[k] <= rounded[110 + 18 * k +: 16];
+        held_rounded.integer_pel[k] <= rounded[220 + 18 * k +: 14];
+      end
     end
 
     clock_gate u_bits_gate (
@@ -337,11 +341,13 @@ module pass_sequencer
   assign subblock_log2h = cu[load_window].log2h;
 
   always_comb begin
-    case (load_pass)
-      2'd0: subblock_cp = load_candidate.vectors;
-      2'd1: subblock_cp = load_rounded.quarter;
-      default: subblock_cp = load_rounded.integer_pel;
-    endcase
+    for (int k = 0; k < 6; k++) begin
+      case (load_pass)
+        2'd0: subblock_cp[18 * k +: 18] = load_candidate.vectors[18 * k +: 18];
+        2'd1: subblock_cp[18 * k +: 18] = {load_rounded.quarter[k], 2'b00};
+        default: subblock_cp[18 * k +: 18] = {load_rounded.integer_pel[k], 4'b0000};
+      endcase
+    end
   end
 
   // pass constants, held from the start of a pass until the next one starts
