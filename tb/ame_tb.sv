@@ -1353,6 +1353,15 @@ module ame_tb;
     $display("cycle %0d: core reset in the vector read-out of cu %0d", cycle, vector_fired_cu);
     core_reset_pulse(20, 1'b1);
     vector_hold = 1'b0;
+
+    // the read-out of a 64x8 cu held while the 64x64 cu after it runs, whose second pass then finds no whole vector memory
+    // free and fills the vector queue
+    while (!(vector_fired_position == 0 && cu_width[vector_fired_cu % cus] == 64 && cu_height[vector_fired_cu % cus] == 8)) begin
+      wait_for("start of a 64x8 vector read-out", 1);
+    end
+    vector_hold = 1'b1;
+    wait_core_cycles(3500);
+    vector_hold = 1'b0;
     wait_all();
     if (resumes != 1) begin
       fail($sformatf("%0d resumes after 1 core reset", resumes));

@@ -160,7 +160,7 @@ def latency_case():
 
 def sizes_case():
     rng = random.Random(1303)
-    plan = [(64, 64), (8, 64), (64, 8), (8, 8)]
+    plan = [(64, 64), (8, 64), (8, 8), (64, 8)]
     return [natural_cu(rng, number, width, height, 900 + 311 * number, [False, True], identifier=16 * number) for number, (width, height) in enumerate(plan)]
 
 
@@ -311,6 +311,14 @@ def edges_case():
 
     # vectors just above the lower end of their range, alone in the cu so that they are read out
     cus.append(fixed_cu(rng, len(cus) % 16, 8, 8, 2, 13, 2, 2, 100, [[0, 0]] * 3, [(False, translation(-131060, -131047))], (16 * len(cus),)))
+
+    # differences of minus a power of two at quarter precision, from one sample to a quarter of the vector range
+    vector_sets = []
+    for first in (0, 6, 12):
+        powers = [-4 * (1 << min(14, first + step)) for step in range(6)]
+        point0 = [powers[0], powers[1]]
+        vector_sets.append((True, [point0, [point0[0] + powers[2], point0[1] + powers[3]], [point0[0] + powers[4], point0[1] + powers[5]]]))
+    cus.append(fixed_cu(rng, len(cus) % 16, 8, 8, 2, 13, 2, 2, 300, [[0, 0]] * 3, vector_sets, range(16 * len(cus), 16 * len(cus) + 3)))
 
     # full-scale samples, so that the filter overshoot is clipped at both ends of the sample range
     groups, rows, cu_x, cu_y = layout(8, 8, SPREAD, SPREAD)
