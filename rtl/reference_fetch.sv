@@ -269,13 +269,19 @@ module reference_fetch
   logic [2:0] fill_group;
   logic fill_row_odd;
   logic fill_accept;
+  logic fill_advance;
+  logic fill_start;
   logic fill_take;
   logic fill_last;
 
+  // the counters step only on beats after the first, so that the tag compare
+  // of the first beat drives a few registers instead of all the counters
   assign ref_fill_ready = fill_armed;
   assign fill_accept = ref_fill_valid && ref_fill_ready;
-  assign fill_take = fill_accept && (fill_synced || (ref_fill_data[REF_FIRST] && (ref_fill_data[REF_TAG_LSB +: TAG_BITS] == fill_tag)));
-  assign fill_last = fill_word == fill_word_last;
+  assign fill_advance = fill_accept && fill_synced;
+  assign fill_start = fill_accept && !fill_synced && ref_fill_data[REF_FIRST] && (ref_fill_data[REF_TAG_LSB +: TAG_BITS] == fill_tag);
+  assign fill_take = fill_advance || fill_start;
+  assign fill_last = fill_synced ? (fill_word == fill_word_last) : (fill_word_last == 10'd0);
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -293,6 +299,7 @@ module reference_fetch
       fill_armed <= 1'b0;
   end
 
+  // the counters start at the second word
   always_ff @(posedge clk) begin
     if (fill_arm) begin
       fill_synced <= 1'b0;
@@ -300,11 +307,12 @@ module reference_fetch
       fill_tag <= ref_arm_tag;
       fill_word_last <= ref_arm_words - 10'd1;
       fill_groups <= ref_arm_groups;
-      fill_word <= 10'd0;
-      fill_group <= 3'd0;
-      fill_row_odd <= 1'b0;
-    end else if (fill_take) begin
+      fill_word <= 10'd1;
+      fill_group <= (ref_arm_groups == 3'd1) ? 3'd0 : 3'd1;
+      fill_row_odd <= ref_arm_groups == 3'd1;
+    end else if (fill_start) begin
       fill_synced <= 1'b1;
+    end else if (fill_advance) begin
       fill_word <= fill_word + 10'd1;
       if (fill_group == fill_groups - 3'd1) begin
         fill_group <= 3'd0;
@@ -334,8 +342,8 @@ module reference_fetch
   always_ff @(posedge clk_fill) begin
     write_last <= fill_last;
     write_window <= fill_window;
-    write_bank <= fill_group[0] ^ fill_row_odd;
-    write_address <= fill_word[8:1];
+    write_bank <= fill_synced && (fill_group[0] ^ fill_row_odd);
+    write_address <= fill_synced ? fill_word[8:1] : 8'd0;
     write_samples <= ref_fill_data[119:0];
   end
 
