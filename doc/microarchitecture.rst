@@ -30,6 +30,8 @@ sync_two_flop        two-flop synchronizer
 
 Every module takes ``clk`` and an active-high synchronous ``reset`` from the
 reset tree of its domain. ``ring_node`` takes both clocks and both resets.
+Every unit with clock gates, ``mvd_estimator`` included, takes ``scan_en`` for
+their test enables.
 
 Subblock job
 ------------
@@ -93,6 +95,11 @@ org_current_end     sequencer 9     addresses at or above this may be written no
 org_written         store     9     subblocks of the armed fill whose two words are written
 org_filled          store     1     pulse when the armed fill is complete
 =================== ========= ===== ==================================================
+
+``ref_arm`` pulses one cycle before ``ref_arm_words`` is valid, because the
+word count is a product that takes a cycle of its own. The fetch registers the
+pulse once more and reads the words with the delayed pulse. The window, tag and
+groups are valid with ``ref_arm``.
 
 The sequencer derives ``org_write_limit`` from the jobs of the running CU's last
 pass, delayed by 13 cycles so that the read of each address is made. A pass of
