@@ -20,6 +20,10 @@ set_design_rules -same_polarity
 # the constraints source the sign-off helper, which lies outside the project
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Aim at 92% of the period: at the full period every path came out sized to
+# zero slack by the estimate, which left nothing for scan, wires and the tree.
+set_layout_estimate -figures {aim 0.92}
+
 synthesize -stages $::env(SYNTH_STAGES)
 
 report_results
