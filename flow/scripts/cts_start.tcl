@@ -1,4 +1,5 @@
-# clock wires are routed from m5 up, not at the platform's average
+# The clock trunks route on M4 to M7, at 12 to 20 ohm/um, so the tree is estimated
+# with M5's values in place of the platform's average of 51 ohm/um.
 set_wire_rc -clock -layer M5
 
 # The memories come off the clock root before the tree is built, or the tree builder

@@ -1,5 +1,5 @@
-# The report above read the parasitics once, for the first corner. Each corner reads
-# them again on its own, so that hold at the fast corner counts its own wires.
+# Each corner reads the extracted parasitics on its own. Read once, as the report
+# above does, they leave hold at the fast corner a few picoseconds off sign-off's.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
