@@ -1,0 +1,26 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slacks are at the
+slow corner (SS) in the functional mode unless the column says otherwise. Hold
+is the worst at either corner. Overflow is the global placement overflow for a
+placement, and for a route the count of gcell edges over the derated capacity
+(every one with free tracks, so the router itself reported no overflow).
+Utilization counts cells, taps and memories over the core.
+
+=== ========================= ========= ================ =========== ======== ======== ============ ===== ===========
+run record                    commit    stage reached    timing from WNS      TNS      hold         ovfl  DRC, util
+=== ========================= ========= ================ =========== ======== ======== ============ ===== ===========
+01  ``01-placed.rst``         fc70b38   placement        placement   -21 ps   -76 ps   n/a          0.099 n/a, 55.5%
+02  ``02-first-route.rst``    fc70b38   detailed route   global rt.  +15.1 ps 0        +15.0 ps     219   1, 58%
+03  ``03-slice-congestion``   fc70b38   global route     global rt.  +13.2 ps 0        +15.0 ps     420   n/a, 58%
+04  ``04-memory-gap.rst``     4840d01   detailed route   global rt.  +17.6 ps 0        +4.3 ps      392   0, 58%
+05  ``05-finish.rst``         66c6788   views            extracted   +25.2 ps 0        +16.1 ps FF  176   0, 56%
+=== ========================= ========= ================ =========== ======== ======== ============ ===== ===========
+
+Run 03 stands for its three trials; the row gives the one with the lower
+placement density, the worst of them. Runs 02 and 03 ran the stages that were
+committed later in ``66c6788``.
+
+Pictures: ``ame-placed.png`` (detailed placement) and ``ame-routed.png``
+(the final layout, without the supply grid and blockages).
