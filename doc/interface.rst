@@ -255,5 +255,11 @@ pass and limits nothing when it is offered as early as the port allows. An
 encoder that cannot order its CUs so must check the resulting rate against
 12.7 cycles a subblock, the rate that three precisions of 2160p60 need.
 
+Each reset passes a two-flop synchronizer, so it acts from the third rising
+edge of its clock after the reset port falls, and a reset port must stay low
+for at least two rising edges to be seen. A beat that transfers at one of the
+first three edges after ``rst_n`` falls is dropped with the rest of the work in
+flight.
+
 While a domain is in reset its ports take nothing: every ``*_ready`` and
 ``*_valid`` of the core is low, and the ring forwards nothing.
