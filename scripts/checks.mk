@@ -4,7 +4,7 @@ FINAL_DEF ?= build/ame/final.def
 SIGNOFF_CONFIG := signoff/ame.toml
 SIGNOFF_JOBS ?= 2
 
-.PHONY: check-floorplan check-layout slvt early bench mutants scan-shift four-state
+.PHONY: check-floorplan check-layout slvt early bench mutants bench-columns3 scan-shift four-state
 
 check-floorplan:
 	scripts/check_floorplan $(PLACED_DEF)
@@ -25,7 +25,12 @@ bench:
 
 mutants:
 	mkdir -p $(CHECKS)
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CHECKS)/signoff-mutants
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --only lock,design,bench,goals,coverage,mutants --out $(CHECKS)/signoff-mutants
+
+# the same bench with three interpolation columns
+bench-columns3:
+	mkdir -p $(CHECKS)
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) -D design=designs/ame_3_columns.json --only lock,design,bench,goals --out $(CHECKS)/signoff-bench-columns3
 
 # simulations
 # The cell models come in RVT only, so the netlist's LVT and SLVT cells are
