@@ -20,10 +20,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-# 3:2 core in which cells and memories fill 52% at the first synthesis (make core-size):
-# 36,805 cells without buffers and ties, 5,591.5 um2 of cells and 9,831.4 um2 of memories
-export CORE_WIDTH ?= 210.978
-export CORE_HEIGHT ?= 140.67
+# 3:2 core in which cells and memories fill 52% at the synthesis of the frozen RTL (make core-size):
+# 32,394 cells without buffers and ties, 5,008.9 um2 of cells and 9,831.4 um2 of memories
+export CORE_WIDTH ?= 206.928
+export CORE_HEIGHT ?= 137.970
 export CORE_MARGIN_X = 2.16
 export CORE_MARGIN_Y = 2.16
 export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y)" | bc)
