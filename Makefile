@@ -78,7 +78,7 @@ $(STAMPS)/route: $(STAMPS)/cts.done FORCE
 	$(call stamp,$(STAMPS)/cts.done $(ROUTE_SCRIPTS))
 
 $(STAMPS)/eco: $(STAMPS)/route.done FORCE
-	$(call stamp,$(STAMPS)/route.done $(ECO_SCRIPTS))
+	$(call stamp,$(STAMPS)/route.done $(ECO_SCRIPTS),$(ECO_HOLD_LIMIT))
 
 $(STAMPS)/final: $(STAMPS)/eco.done FORCE
 	$(call stamp,$(STAMPS)/eco.done $(FINAL_SCRIPTS))
@@ -117,11 +117,15 @@ $(STAMPS)/route.done: $(STAMPS)/route
 	cp $(ORFS_RESULTS)/5_route.odb $(BUILD)/routed.odb
 	cp $< $@
 
-# the ECO starts from the router's own layout each time, and leaves it as it is if nothing fails
+# The ECO starts from the router's own layout each time, and leaves it as it is if
+# nothing fails. Sign-off extracts its own parasitics, and its hold at the fast corner
+# read 0.7 ps below the flow's, so hold under 5 ps counts as failing here.
+ECO_HOLD_LIMIT := 5
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco
 	cp $(BUILD)/routed.odb $(ORFS_RESULTS)/5_route.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > $(BUILD)/eco.log 2>&1 || { tail -30 $(BUILD)/eco.log; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_HOLD_LIMIT=$(ECO_HOLD_LIMIT) \
+	  > $(BUILD)/eco.log 2>&1 || { tail -30 $(BUILD)/eco.log; exit 1; }
 	grep "^eco" $(BUILD)/eco.log
 	cp $< $@
 

@@ -20,7 +20,7 @@ proc violations { } {
     if { $setup < 0 } {
       lappend found "setup at $corner"
     }
-    if { $hold < 0 } {
+    if { $hold < $::env(ECO_HOLD_LIMIT) } {
       lappend found "hold at $corner"
     }
   }
