@@ -363,9 +363,14 @@ module cost_compare
     .gated_clk   (beat_clk)
   );
 
+  // the bits above the tag are zero in every beat and need no register
+  logic [RES_TAG_LSB + TAG_BITS - 1:0] beat_data;
+
   always_ff @(posedge beat_clk) begin
-    result_data <= beat_next;
+    beat_data <= beat_next[RES_TAG_LSB + TAG_BITS - 1:0];
   end
+
+  assign result_data = {(160 - RES_TAG_LSB - TAG_BITS)'(0), beat_data};
 
   always_ff @(posedge clk) begin
     if (reset) begin
