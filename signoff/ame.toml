@@ -92,18 +92,6 @@ reason = "the held snapshot is stable while its request is high, and the ring co
 
 # reset synchronizers
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in scan shift every flip-flop of the core reset synchronizer takes its chain input, and the tester holds rst_n high"
-
-[[crossing]]
-scheme = "other"
-from = ["ring_rst_n"]
-modes = ["shift"]
-reason = "in scan shift every flip-flop of the ring reset synchronizer takes its chain input, and the tester holds ring_rst_n high"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
