@@ -17,3 +17,27 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 puts "memory clock pins taken off the tree: [llength $::memory_clock_pins]"
+
+# Every input that switches needs a buffer at its port. The port buffering of
+# placement left an input without one where it reaches a single register (rst_n),
+# so any such input gets one here.
+set clock_ports {}
+foreach clock [get_clocks *] {
+  lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if { [$port getIoType] != "INPUT" || $net == "NULL" || [lsearch -exact $clock_ports [$port getName]] >= 0 } {
+    continue
+  }
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if { [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      set buffered 1
+    }
+  }
+  if { !$buffered && [llength [$net getITerms]] > 0 } {
+    insert_buffer -net [$net getName] -buffer_cell BUFx3_ASAP7_75t_SL -buffer_name [$port getName]_input -net_name [$port getName]_buffered
+    puts "input buffer added at [$port getName]"
+  }
+}
