@@ -49,3 +49,20 @@ hold WNS, FF (flow)        +16.3 ps     +16.1 ps
 router violations          0            0
 ports without a buffer     1            0 (flow's count)
 ========================== ============ ============
+
+Sign-off (``--only slack,electrical``) on this layout passed both groups; each
+shows as a failure only because the pending list still names it.
+
+====== ====== ============ ===========
+mode   corner setup WNS    hold WNS
+====== ====== ============ ===========
+func   SS     +27.1 ps     +32.8 ps
+func   TT     +141.7 ps    +24.2 ps
+func   FF     +195.9 ps    +15.5 ps
+shift  SS     +672.1 ps    +32.8 ps
+shift  TT     +725.0 ps    +24.2 ps
+shift  FF     +755.0 ps    +15.5 ps
+====== ====== ============ ===========
+
+Not run on this layout: the DRC deck, the function and logic groups, power and
+drop.

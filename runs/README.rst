@@ -18,7 +18,7 @@ run record                    commit    stage reached    timing from WNS      TN
 05  ``05-finish.rst``         66c6788   views            extracted   +25.2 ps 0        +16.1 ps FF  176   0, 56%
 06  ``06-signoff.rst``        743adac   sign-off         sign-off    +20.0 ps 0        +15.5 ps FF  186   0, 56%
 07  ``07-frozen-rtl.rst``     02477f0   sign-off slack   sign-off    +18.5 ps 0        +15.4 ps FF  220   0, 58%
-08  ``08-port-buffers.rst``   fcac7cc   views            extracted   +19.7 ps 0        +16.1 ps FF  190   0, 58%
+08  ``08-port-buffers.rst``   fcac7cc   sign-off slack   sign-off    +27.1 ps 0        +15.5 ps FF  190   0, 58%
 === ========================= ========= ================ =========== ======== ======== ============ ===== ===========
 
 Run 03 stands for its three trials; the row gives the one with the lower
