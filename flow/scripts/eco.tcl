@@ -2,6 +2,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
+# Sign-off read slews up to 7% above this session's on the same layout (a weak
+# rebuffer driving 40 inverters), so the round holds every pin to 90% of the
+# cells' limit of 320 ps.
+set_max_transition 288 [current_design]
+
 # parasitics as the final report extracts them, read by each corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
