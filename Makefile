@@ -54,9 +54,9 @@ endef
 
 FLOORPLAN_SCRIPTS = flow/config.mk $(addprefix flow/scripts/,floorplan_start.tcl scan_swap.tcl macros.tcl pdn.tcl floorplan_finish.tcl reserve_m7.tcl slices.tcl export.tcl)
 PLACE_SCRIPTS = flow/config.mk $(addprefix flow/scripts/,pins.tcl scan_stitch.tcl export.tcl)
-CTS_SCRIPTS = flow/config.mk flow/route.mk $(addprefix flow/scripts/,cts_start.tcl cts_finish.tcl)
+CTS_SCRIPTS = flow/config.mk flow/route.mk $(addprefix flow/scripts/,cts_start.tcl cts_finish.tcl port_buffers.tcl)
 ROUTE_SCRIPTS = flow/config.mk flow/route.mk flow/scripts/global_route_finish.tcl
-ECO_SCRIPTS = flow/config.mk flow/route.mk flow/scripts/eco.tcl
+ECO_SCRIPTS = flow/config.mk flow/route.mk flow/scripts/eco.tcl flow/scripts/port_buffers.tcl
 FINAL_SCRIPTS = flow/config.mk flow/route.mk flow/finish.mk $(addprefix flow/scripts/,final_start.tcl final_finish.tcl export.tcl check_reserve.py)
 
 $(STAMPS)/synth: FORCE

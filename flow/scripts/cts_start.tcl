@@ -18,30 +18,5 @@ foreach inst [$block getInsts] {
 }
 puts "memory clock pins taken off the tree: [llength $::memory_clock_pins]"
 
-# Every input that switches needs a buffer at its port, and nothing else on the
-# port's net. The port buffering of placement left an input without one where it
-# reaches a single register (rst_n), and others where a load sits beside the
-# buffer, so any such input gets one here. The new names carry no brackets,
-# which the parasitics of the final netlist would escape differently.
-set clock_ports {}
-foreach clock [get_clocks *] {
-  lappend clock_ports {*}[get_full_name [get_property $clock sources]]
-}
-foreach port [$block getBTerms] {
-  set net [$port getNet]
-  if { [$port getIoType] != "INPUT" || $net == "NULL" || [lsearch -exact $clock_ports [$port getName]] >= 0 } {
-    continue
-  }
-  set loads [$net getITerms]
-  set buffered [expr [llength $loads] == 1]
-  foreach iterm $loads {
-    if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
-      set buffered 0
-    }
-  }
-  if { !$buffered && [llength $loads] > 0 } {
-    set name [string map {[ _ ] {}} [$port getName]]
-    insert_buffer -net [$net getName] -buffer_cell BUFx3_ASAP7_75t_SL -buffer_name ${name}_input -net_name ${name}_buffered
-    puts "input buffer added at [$port getName]"
-  }
-}
+source [file join [file dirname [info script]] port_buffers.tcl]
+buffer_input_ports input

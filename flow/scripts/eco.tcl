@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+source [file join [file dirname [info script]] port_buffers.tcl]
 set_propagated_clock [all_clocks]
 
 # Sign-off read slews up to 7% above this session's on the same layout (a weak
@@ -29,6 +30,9 @@ proc violations { } {
       lappend found "hold at $corner"
     }
   }
+  if { [llength [unbuffered_input_ports]] > 0 } {
+    lappend found "inputs without a lone port buffer"
+  }
   set slews [sta::max_slew_violation_count]
   set loads [sta::max_capacitance_violation_count]
   puts "eco: $slews slew and $loads capacitance violations"
@@ -49,6 +53,7 @@ if { [llength $found] == 0 } {
   global_route -start_incremental
   repair_design
   repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN)
+  buffer_input_ports eco
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 0
