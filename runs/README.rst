@@ -19,11 +19,15 @@ run record                    commit    stage reached    timing from WNS      TN
 06  ``06-signoff.rst``        743adac   sign-off         sign-off    +20.0 ps 0        +15.5 ps FF  186   0, 56%
 07  ``07-frozen-rtl.rst``     02477f0   sign-off slack   sign-off    +18.5 ps 0        +15.4 ps FF  220   0, 58%
 08  ``08-port-buffers.rst``   fcac7cc   sign-off slack   sign-off    +27.1 ps 0        +15.5 ps FF  190   0, 58%
+09  ``09-release.rst``        b8bad81   sign-off         sign-off    +23.3 ps 0        +15.2 ps FF  223   0, 58%
 === ========================= ========= ================ =========== ======== ======== ============ ===== ===========
 
 Run 03 stands for its three trials; the row gives the one with the lower
 placement density, the worst of them. Runs 02 and 03 ran the stages that were
 committed later in ``66c6788``.
 
+``00-column-count.rst`` records the cell counts at 4 and 3 columns against the
+planned size.
+
 Pictures: ``ame-placed.png`` (detailed placement) and ``ame-routed.png``
-(the final layout, without the supply grid and blockages).
+(the layout of run 09, without the supply grid and blockages).
