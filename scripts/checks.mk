@@ -23,14 +23,16 @@ bench:
 	mkdir -p $(CHECKS)
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CHECKS)/signoff-bench
 
-mutants:
+# The goals include the die area, which is measured on a layout, so every run that
+# judges goals reads the placed layout of the four-column design.
+mutants: $(PLACED_DEF)
 	mkdir -p $(CHECKS)
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --only lock,design,bench,goals,coverage,mutants --out $(CHECKS)/signoff-mutants
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) -D def=$(PLACED_DEF) --only lock,design,bench,goals,placement,coverage,mutants --out $(CHECKS)/signoff-mutants
 
-# the same bench with three interpolation columns
-bench-columns3:
+# the same bench with three interpolation columns, on the same placed layout
+bench-columns3: $(PLACED_DEF)
 	mkdir -p $(CHECKS)
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) -D design=designs/ame_3_columns.json --only lock,design,bench,goals --out $(CHECKS)/signoff-bench-columns3
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) -D design=designs/ame_3_columns.json -D def=$(PLACED_DEF) --only lock,design,bench,goals,placement --out $(CHECKS)/signoff-bench-columns3
 
 # simulations
 # The cell models come in RVT only, so the netlist's LVT and SLVT cells are

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 66000
 
 [limits]
 ir_drop_pct = 3
@@ -125,3 +125,8 @@ max = 310
 figure = "bench_columns"
 min = 3
 max = 4
+
+# outline: 3:2 at 52% starting utilization of the frozen RTL's synthesis
+[[goal]]
+figure = "die_area_um2"
+max = 30100

@@ -4,10 +4,12 @@ design = "$design"
 # the 3-column variant: -D design=designs/ame_3_columns.json
 [vars]
 design = "design.json"
+# the layout that the checks read: the routed one, or -D def=build/ame/placed.def
+def = "build/ame/final.def"
 
 [files]
 synth = "build/ame/synth.v"
-def = "build/ame/final.def"
+def = "$def"
 gds = "build/ame/final.gds"
 
 [[mode]]
