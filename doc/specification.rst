@@ -388,9 +388,13 @@ cells.
 Floorplan
 ---------
 
-The core is a 3:2 rectangle (longer side east-west) sized at the first
-synthesis so that cells and macros fill 52% of it. With about 6,000 um2 of cells
-and 9,830 um2 of macros the core is near 214 x 143 um.
+The die, which is the outline that the chip sees, is a 3:2 rectangle (longer
+side east-west). The core inside it is sized so that cells and macros fill 52% of
+it at the synthesis of the frozen RTL: with 5,009 um2 of cells and 9,831 um2 of
+macros it is 206.928 x 137.970 um. The core starts 2.16 um from the south and west
+edges, which keeps the rows and the memories' M4 pins on the track grid, and ends
+four rows (1.08 um) below the north edge. The die is then 211.815 x 141.210 um
+(29,911 um2), and the core ends 2.727 um from its east edge.
 
 The six 256x128 memories (16.7 x 84 um) stand in a row along the south edge, in
 pairs whose pin edges face each other across a 15 um channel: the reference

@@ -24,10 +24,18 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # 32,394 cells without buffers and ties, 5,008.9 um2 of cells and 9,831.4 um2 of memories
 export CORE_WIDTH ?= 206.928
 export CORE_HEIGHT ?= 137.970
+# The die is the outline that the chip sees, so it is the 3:2 rectangle. The core
+# starts 2.16 um from the south-west corner, which keeps the rows and the memories'
+# M4 pins on the track grid; the die's north edge lies four rows above the core and
+# its width follows from the ratio.
 export CORE_MARGIN_X = 2.16
 export CORE_MARGIN_Y = 2.16
-export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN_Y)" | bc)
+CORE_MARGIN_NORTH = 1.08
+OUTLINE_HEIGHT := $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN_Y) + $(CORE_MARGIN_NORTH)" | bc)
+OUTLINE_WIDTH := $(shell echo "1.5 * $(OUTLINE_HEIGHT)" | bc)
+export DIE_AREA = 0 0 $(OUTLINE_WIDTH) $(OUTLINE_HEIGHT)
 export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN_Y)" | bc)
+
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan_start.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl

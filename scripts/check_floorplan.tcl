@@ -187,8 +187,9 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 report [expr {abs($utilization - 52.0) <= 1.0}] utilization [format "%.1f%% at the first synthesis, against 52 +- 1 (cells %.0f um2, memories %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
 
 # outline
-set ratio [expr {double([$core dx]) / [$core dy]}]
-report [expr {abs($ratio / 1.5 - 1.0) <= 0.01}] outline [format "core %.3f x %.3f um, %.4f to 1 against 1.5 within 1%%" [um [$core dx]] [um [$core dy]] $ratio]
+# The die is what the chip sees, and the abstract gives it as the macro's size.
+set ratio [expr {double([$die dx]) / [$die dy]}]
+report [expr {abs($ratio / 1.5 - 1.0) <= 0.001}] outline [format "die %.3f x %.3f um, %.4f to 1 against 1.5 within 0.1%%" [um [$die dx]] [um [$die dy]] $ratio]
 
 # keep-outs
 set halo_x [expr {round($setting(MACRO_ROWS_HALO_X) * $dbu)}]
