@@ -35,7 +35,7 @@ SYNTH_LIBERTY = $(foreach vt,$(SYNTH_VT),\
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-	SDC_FILE=$(abspath $(SDC)) $(ORFS_TOOL_VARIABLES)
+	SDC_FILE=$(abspath $(LAYOUT_SDC)) $(ORFS_TOOL_VARIABLES)
 
 .DEFAULT_GOAL := help
 -include scripts/checks.mk
@@ -63,7 +63,7 @@ $(STAMPS)/synth: FORCE
 	$(call stamp,$(RTL_SOURCES) $(SDC) tools/synth.tcl tools/flow.mk,$(SYNTH_DONT_USE_CELLS) $(SYNTH_LIBERTY))
 
 $(STAMPS)/floorplan: $(EXPORTS)/synth.v FORCE
-	$(call stamp,$(EXPORTS)/synth.v $(SDC) $(FLOORPLAN_SCRIPTS) tools/flow.mk,$(DONT_USE_CELLS))
+	$(call stamp,$(EXPORTS)/synth.v $(SDC) $(FLOORPLAN_SCRIPTS) tools/flow.mk,$(DONT_USE_CELLS) $(LAYOUT_SDC_EDIT))
 
 $(STAMPS)/global_place: $(EXPORTS)/floorplan.def FORCE
 	$(call stamp,$(EXPORTS)/floorplan.def $(PLACE_SCRIPTS))
@@ -83,6 +83,16 @@ $(STAMPS)/eco: $(STAMPS)/route.done FORCE
 $(STAMPS)/final: $(STAMPS)/eco.done FORCE
 	$(call stamp,$(STAMPS)/eco.done $(FINAL_SCRIPTS))
 
+# Both modes hold scan_en by case analysis. The layout tool gives a net that is held
+# constant no slew, so its repair and the ECO would leave the slew and load of the
+# scan-enable tree unchecked, which sign-off checks in both modes. The layout flow
+# therefore reads the functional constraints with scan_en left free.
+LAYOUT_SDC := $(BUILD)/layout.sdc
+LAYOUT_SDC_EDIT := s/^set_case_analysis 0 \[get_ports scan_en\]$$/\# scan_en is left free in the layout flow/
+$(LAYOUT_SDC): $(STAMPS)/floorplan
+	grep -q "^set_case_analysis 0 \[get_ports scan_en\]$$" $(SDC)
+	sed '$(LAYOUT_SDC_EDIT)' $(SDC) > $@
+
 synth: $(EXPORTS)/synth.v
 $(EXPORTS)/synth.v: $(STAMPS)/synth
 	$(synthesize)
@@ -90,7 +100,7 @@ $(EXPORTS)/synth.v: $(STAMPS)/synth
 	cp $(SYNTH_DIR)/$(DESIGN_NAME).v $@
 
 floorplan: $(EXPORTS)/floorplan.def
-$(EXPORTS)/floorplan.def: $(STAMPS)/floorplan
+$(EXPORTS)/floorplan.def: $(STAMPS)/floorplan $(LAYOUT_SDC)
 	$(ORFS) do-yosys do-1_synth do-floorplan
 	ODB_FILE=$(ORFS_RESULTS)/2_floorplan.odb DEF_FILE=$@ $(pnr) flow/scripts/export.tcl
 

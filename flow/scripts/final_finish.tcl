@@ -14,5 +14,8 @@ foreach corner $::env(CORNERS) {
 report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# worst slews at the slow corner, beside sign-off's electrical report
+report_check_types -max_slew -max_count 20 -scenes slow -digits 1
+
 # router's check on the finished layout, fillers included
 drt::check_drc -output_file $::env(REPORTS_DIR)/6_final_drc.rpt
