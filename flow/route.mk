@@ -8,7 +8,9 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
                   -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 15
+# Sign-off's hold at the fast corner read 0.7 ps below the flow's on the same layout,
+# so 5 ps covers it; the ECO repairs again below that.
+export HOLD_SLACK_MARGIN = 5
 
 # global route
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_finish.tcl

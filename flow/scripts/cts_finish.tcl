@@ -28,11 +28,22 @@ proc root_port { net } {
   return ""
 }
 
-# each memory takes the clock of the nearest leaf buffer that drives registers of its clock
+# Each memory takes the clock of the nearest leaf buffer that drives flip-flops of its
+# clock. A leaf that drives clock gates is passed over: a memory's clock pin there
+# slows the edge into the gates and delays every gated branch behind them.
 set leaves [dict create]
 foreach net [$block getNets] {
   set driver [driver_of $net]
   if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  set gates 0
+  foreach iterm [$net getITerms] {
+    if { [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+      set gates 1
+    }
+  }
+  if { $gates } {
     continue
   }
   foreach iterm [$net getITerms] {
@@ -62,6 +73,8 @@ foreach entry $::memory_clock_pins {
   puts [format "memory %s clocked from %s, %.1f um away" [[$pin getInst] getName] [$best getName] \
     [expr double($best_distance) / [$block getDbUnitsPerMicron]]]
 }
+
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
