@@ -42,6 +42,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+proc next_stage { stage sources } {
+  set next 0
+  foreach source $sources {
+    if { [dict exists $stage $source] } {
+      set next [expr max($next, [dict get $stage $source] + 1)]
+    }
+  }
+  return $next
+}
+
 proc first_obstacle_end { x width y_low y_high obstacles } {
   foreach box $obstacles {
     if { [$box xMin] < $x + $width && [$box xMax] > $x && [$box yMin] < $y_high && [$box yMax] > $y_low } {
@@ -88,54 +98,86 @@ for { set column 0 } { $column < $columns } { incr column } {
     error "no slice registers found for column $column ($prefixes)"
   }
 
-  # pipeline stage of each register: its distance from the column's inputs
+  # register arrays move as one, so that a shift chain keeps to one stage
+  set array_of [dict create]
   set owner [dict create]
   dict for {base bits} $groups {
+    regsub {\[[0-9]+\]$} $base {} array
+    dict set array_of $base $array
     foreach entry $bits {
-      dict set owner [string map {\\ {}} [[lindex $entry 1] getName]] $base
+      dict set owner [string map {\\ {}} [[lindex $entry 1] getName]] $array
     }
   }
+
+  # predecessors and readers of each array within the column; coefficients hold
+  # still through a pass, so they are no predecessor in the stage count
   set predecessors [dict create]
+  set readers [dict create]
   dict for {base bits} $groups {
+    set array [dict get $array_of $base]
     set pins {}
     foreach entry $bits {
       lappend pins [get_pins -quiet [get_full_name [get_cells [[lindex $entry 1] getName]]]/D]
     }
-    set sources {}
+    dict lappend predecessors $array
     foreach source_cell [get_fanin -to $pins -startpoints_only -only_cells] {
       set cell [string map {\\ {}} [get_full_name $source_cell]]
-      if { [dict exists $owner $cell] && [dict get $owner $cell] != $base } {
-        lappend sources [dict get $owner $cell]
-      }
-    }
-    dict set predecessors $base [lsort -unique $sources]
-  }
-  set stage [dict create]
-  dict for {base sources} $predecessors {
-    if { [llength $sources] == 0 } {
-      dict set stage $base 0
-    }
-  }
-  set changed 1
-  while { $changed } {
-    set changed 0
-    dict for {base sources} $predecessors {
-      if { [dict exists $stage $base] } {
-        continue
-      }
-      foreach source $sources {
-        if { [dict exists $stage $source] } {
-          dict set stage $base [expr [dict get $stage $source] + 1]
-          set changed 1
-          break
+      if { [dict exists $owner $cell] && [dict get $owner $cell] != $array } {
+        set source [dict get $owner $cell]
+        dict lappend readers $source $array
+        if { ![string match *.coefficient $source] } {
+          dict lappend predecessors $array $source
         }
       }
     }
   }
-  dict for {base sources} $predecessors {
-    if { ![dict exists $stage $base] } {
-      dict set stage $base 0
+  set predecessors [dict map {array sources} $predecessors {lsort -unique $sources}]
+
+  # stage: one past the latest predecessor
+  set stage [dict create]
+  set pending [lsearch -all -inline -not -glob [dict keys $predecessors] *.coefficient]
+  while { [llength $pending] > 0 } {
+    set waiting {}
+    foreach array $pending {
+      set ready 1
+      foreach source [dict get $predecessors $array] {
+        if { ![dict exists $stage $source] } {
+          set ready 0
+        }
+      }
+      if { $ready } {
+        dict set stage $array [next_stage $stage [dict get $predecessors $array]]
+      } else {
+        lappend waiting $array
+      }
     }
+    # registers in a loop: the first one waiting goes by the predecessors that have a stage
+    if { [llength $waiting] == [llength $pending] } {
+      set array [lindex $waiting 0]
+      dict set stage $array [next_stage $stage [dict get $predecessors $array]]
+      set waiting [lrange $waiting 1 end]
+    }
+    set pending $waiting
+  }
+
+  # registers loaded from outside the column, then the coefficients, stand one
+  # stage before their first reader
+  set loaded {}
+  dict for {array sources} $predecessors {
+    if { [llength $sources] == 0 && ![string match *.coefficient $array] } {
+      lappend loaded $array
+    }
+  }
+  foreach array [concat $loaded [lsearch -all -inline -glob [dict keys $predecessors] *.coefficient]] {
+    set first {}
+    if { [dict exists $readers $array] } {
+      foreach reader [dict get $readers $array] {
+        if { [dict exists $stage $reader] } {
+          lappend first [dict get $stage $reader]
+        }
+      }
+    }
+    dict set stage $array [expr { [llength $first] > 0 ? max(0, [tcl::mathfunc::min {*}$first] - 1) : 0 }]
   }
   set stages [expr 1 + [tcl::mathfunc::max {*}[dict values $stage]]]
 
@@ -148,7 +190,7 @@ for { set column 0 } { $column < $columns } { incr column } {
     set used 0
     set current_width 0
     foreach base [lsort -dictionary [dict keys $groups]] {
-      if { [dict get $stage $base] != $s } {
+      if { [dict get $stage [dict get $array_of $base]] != $s } {
         continue
       }
       set insts [lmap entry [lsort -integer -index 0 [dict get $groups $base]] {lindex $entry 1}]
@@ -177,18 +219,22 @@ for { set column 0 } { $column < $columns } { incr column } {
     lappend layout $columns_of_stage
   }
 
-  # band of this column, column 0 at the top; the stages share the spare width evenly
+  # band of this column, column 0 at the top; each stage's share of the spare width
+  # is spread between its stacks, so that logic can stand between them
   set y_high [expr $band_top - $column * $rows_per_band * $row_height]
   set y_low [expr $y_high - $rows_per_band * $row_height]
   set x_west [$core xMin]
   set x_east $memory_east
-  set spare [expr max(0, ($x_east - $x_west - $total_width) / $stages)]
+  set share [expr max(0, ($x_east - $x_west - $total_width) / $stages)]
 
   set placed 0
-  set x [expr $x_west + $spare / 2]
+  set x $x_west
+  set east $x_west
   foreach columns_of_stage $layout {
+    set gap [expr $share / max(1, [llength $columns_of_stage])]
     foreach column_of_stage $columns_of_stage {
       lassign $column_of_stage width insts
+      set x [expr $x + $gap / 2]
       set x [expr [$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width]
       while { [set next [first_obstacle_end $x $width $y_low [expr $y_low + [llength $insts] * $row_height] $obstacles]] >= 0 } {
         set x [expr [$core xMin] + (($next - [$core xMin] + $site_width - 1) / $site_width) * $site_width]
@@ -201,11 +247,11 @@ for { set column 0 } { $column < $columns } { incr column } {
         set y [expr $y + $row_height]
         incr placed
       }
-      set x [expr $x + $width + 2 * $site_width]
+      set east [expr $x + $width]
+      set x [expr $east + 2 * $site_width + $gap - $gap / 2]
     }
-    set x [expr $x + $spare]
   }
-  if { $x - $spare > $x_east } {
+  if { $east > $x_east } {
     error "slice $column overflows its band"
   }
   puts "slice $column: $placed registers in [dict size $groups] stacks over $stages stages"
