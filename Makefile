@@ -54,9 +54,9 @@ endef
 
 FLOORPLAN_SCRIPTS = flow/config.mk $(addprefix flow/scripts/,floorplan_start.tcl scan_swap.tcl macros.tcl pdn.tcl floorplan_finish.tcl reserve_m7.tcl slices.tcl export.tcl)
 PLACE_SCRIPTS = flow/config.mk $(addprefix flow/scripts/,pins.tcl scan_stitch.tcl export.tcl)
-CTS_SCRIPTS = flow/config.mk flow/route.mk $(addprefix flow/scripts/,cts_start.tcl cts_finish.tcl port_buffers.tcl)
+CTS_SCRIPTS = flow/config.mk flow/route.mk $(addprefix flow/scripts/,cts_start.tcl cts_finish.tcl scan_reorder.tcl port_buffers.tcl)
 ROUTE_SCRIPTS = flow/config.mk flow/route.mk flow/scripts/global_route_finish.tcl
-ECO_SCRIPTS = flow/config.mk flow/route.mk flow/scripts/eco.tcl flow/scripts/port_buffers.tcl
+ECO_SCRIPTS = flow/config.mk flow/route.mk $(addprefix flow/scripts/,eco.tcl port_buffers.tcl extract.tcl export.tcl)
 FINAL_SCRIPTS = flow/config.mk flow/route.mk flow/finish.mk $(addprefix flow/scripts/,final_start.tcl final_finish.tcl export.tcl check_reserve.py)
 
 $(STAMPS)/synth: FORCE
@@ -78,7 +78,7 @@ $(STAMPS)/route: $(STAMPS)/cts.done FORCE
 	$(call stamp,$(STAMPS)/cts.done $(ROUTE_SCRIPTS))
 
 $(STAMPS)/eco: $(STAMPS)/route.done FORCE
-	$(call stamp,$(STAMPS)/route.done $(ECO_SCRIPTS),$(ECO_HOLD_LIMIT))
+	$(call stamp,$(STAMPS)/route.done $(ECO_SCRIPTS),$(ECO_HOLD_LIMIT) $(ECO_ROUNDS))
 
 $(STAMPS)/final: $(STAMPS)/eco.done FORCE
 	$(call stamp,$(STAMPS)/eco.done $(FINAL_SCRIPTS))
@@ -128,28 +128,43 @@ $(STAMPS)/route.done: $(STAMPS)/route
 	cp $< $@
 
 # The ECO starts from the router's own layout each time, and leaves it as it is if
-# nothing fails. Sign-off extracts its own parasitics, and its hold at the fast corner
-# read 0.7 ps below the flow's, so hold under 5 ps counts as failing here.
+# nothing fails. Each round reads the parasitics of the layout that the last one
+# left, from the open extractor that sign-off uses: the layout tool's own
+# extraction read up to 10% more wire capacitance than sign-off's on some nets, and
+# up to 24% more slew at their pins. The last round only checks. Sign-off's hold at
+# the fast corner read 0.7 ps below the flow's, so hold under 5 ps counts as failing.
 ECO_HOLD_LIMIT := 5
+ECO_ROUNDS := 3
+RC_LEFS = $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
+extract = RC_TECH_LEF=$(TECH_LEF) RC_LEFS="$(RC_LEFS)" RC_MODEL=$(PLATFORM_DIR)/setRC.tcl \
+	RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/extract.tcl
 eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.done: $(STAMPS)/eco
 	cp $(BUILD)/routed.odb $(ORFS_RESULTS)/5_route.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_HOLD_LIMIT=$(ECO_HOLD_LIMIT) \
-	  > $(BUILD)/eco.log 2>&1 || { tail -30 $(BUILD)/eco.log; exit 1; }
-	grep "^eco" $(BUILD)/eco.log
+	rm -f $(BUILD)/eco.log $(BUILD)/eco_*.log
+	for round in $$(seq 1 $(ECO_ROUNDS)) check; do \
+	  ODB_FILE=$(ORFS_RESULTS)/5_route.odb DEF_FILE=$(BUILD)/eco.def $(pnr) flow/scripts/export.tcl >> $(BUILD)/eco.log 2>&1 && \
+	  RC_DEF=$(BUILD)/eco.def RC_SPEF=$(BUILD)/eco.spef $(extract) >> $(BUILD)/eco.log 2>&1 && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round ECO_HOLD_LIMIT=$(ECO_HOLD_LIMIT) \
+	    ECO_SPEF=$(CURDIR)/$(BUILD)/eco.spef ECO_REPAIR=$$(test $$round = check && echo 0 || echo 1) \
+	    > $(BUILD)/eco_$$round.log 2>&1 || { cat $(BUILD)/eco_$$round.log >> $(BUILD)/eco.log; tail -30 $(BUILD)/eco.log; exit 1; }; \
+	  cat $(BUILD)/eco_$$round.log >> $(BUILD)/eco.log; \
+	  grep "^eco" $(BUILD)/eco_$$round.log | sed "s/^/round $$round: /"; \
+	  if grep -q "^eco: nothing to repair" $(BUILD)/eco_$$round.log; then break; fi; \
+	done
 	cp $< $@
 
 # The final report writes its DEF without the blockages, so the export is written
 # again from its database, which keeps the m7 reservation.
 final: $(EXPORTS)/final.def
 $(EXPORTS)/final.def: $(STAMPS)/final
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report FINAL_SPEF=$(CURDIR)/$(BUILD)/eco.spef
 	grep "^final\|^\[.*DRT.*violations\|check_drc" $(ORFS_LOGS)/6_report.log || true
 	ODB_FILE=$(ORFS_RESULTS)/6_final.odb DEF_FILE=$@.new $(pnr) flow/scripts/export.tcl
 	python3 flow/scripts/check_reserve.py $@.new
 	cp $(ORFS_RESULTS)/6_final.odb $(EXPORTS)/final.odb
 	cp $(ORFS_RESULTS)/6_final.v $(EXPORTS)/final.v
-	cp $(ORFS_RESULTS)/6_final.spef $(EXPORTS)/final.spef
+	cp $(BUILD)/eco.spef $(EXPORTS)/final.spef
 	mv $@.new $@
 
 gds: $(EXPORTS)/final.gds

@@ -3,17 +3,9 @@ load_design 5_route.odb 5_route.sdc
 source [file join [file dirname [info script]] port_buffers.tcl]
 set_propagated_clock [all_clocks]
 
-# The round holds every pin to 95% of the cells' limit of 320 ps, which covers the
-# difference between this session's extraction and sign-off's.
-set_max_transition 304 [current_design]
-
-# parasitics as the final report extracts them, read by each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco.spef
-write_spef $spef
+# parasitics of the routed layout from the extractor that sign-off uses, read by each corner
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 
 proc violations { } {
@@ -43,7 +35,9 @@ proc violations { } {
 
 set found [violations]
 if { [llength $found] == 0 } {
-  puts "eco: nothing to repair, the routed layout stands"
+  puts "eco: nothing to repair"
+} elseif { !$::env(ECO_REPAIR) } {
+  puts "eco: left after the last round: [join $found {, }]"
 } else {
   puts "eco: repairing [join $found {, }]"
 
@@ -58,15 +52,5 @@ if { [llength $found] == 0 } {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 0
   filler_placement $::env(FILL_CELLS)
   global_connect
-
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-  set left [violations]
-  if { [llength $left] > 0 } {
-    puts "eco: left after the round: [join $left {, }]"
-  }
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 }

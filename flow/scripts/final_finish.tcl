@@ -1,7 +1,7 @@
-# Each corner reads the extracted parasitics on its own. Read once, as the report
-# above does, they leave hold at the fast corner a few picoseconds off sign-off's.
+# Each corner reads the parasitics of the ECO's last extraction on its own, which is
+# how sign-off extracts and reads them.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  read_spef -corner $corner $::env(FINAL_SPEF)
 }
 
 foreach corner $::env(CORNERS) {
