@@ -183,18 +183,33 @@ view_liberty = $(foreach vt,$(SYNTH_VT),\
 	$(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
 	$(LIBERTY_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz) $(MACRO_LIBERTY)
 views: $(VIEWS)/$(DESIGN_NAME).lef
-$(VIEWS)/$(DESIGN_NAME).lef: $(EXPORTS)/final.gds flow/scripts/views.tcl flow/scripts/abstract.tcl
-	rm -rf $(VIEWS)
+VIEW_MODES := func shift
+$(VIEWS)/$(DESIGN_NAME).lef: $(EXPORTS)/final.gds flow/scripts/views.tcl flow/scripts/abstract.tcl \
+  flow/scripts/slice_view.tcl flow/scripts/slice_check.tcl flow/scripts/delivered_sdc.tcl $(VIEW_MODES:%=constraints/%.sdc)
+	rm -rf $(VIEWS) $(BUILD)/delivered_sdc_*.log
 	mkdir -p $(VIEWS)
-	grep -v "^ *set_driving_cell" $(SDC) > $(VIEWS)/$(DESIGN_NAME).sdc
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,slow:SS fast:FF,\
+	DELIVERED_SDC_SOURCE=constraints/$(mode).sdc DELIVERED_SDC_FILE=$(VIEWS)/$(DESIGN_NAME)_$(mode).sdc \
+	DELIVERED_SDC_CORNER=$(word 1,$(subst :, ,$(corner))) DELIVERED_SDC_LIBERTY="$(call view_liberty,$(word 2,$(subst :, ,$(corner))))" \
+	DELIVERED_SDC_LEFS="$(TECH_LEF) $(RC_LEFS)" DELIVERED_SDC_DEF=$(EXPORTS)/final.def DELIVERED_SDC_SPEF=$(EXPORTS)/final.spef \
+	openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/delivered_sdc.tcl \
+	  >> $(BUILD)/delivered_sdc_$(mode).log 2>&1 || { tail $(BUILD)/delivered_sdc_$(mode).log; exit 1; };))
+	grep -v "^ *set_driving_cell" $(SDC) > $(BUILD)/view.sdc
 	$(foreach corner,$(VIEW_CORNERS),\
-	VIEW_LIBERTY="$(call view_liberty,$(corner))" VIEW_ODB=$(EXPORTS)/final.odb VIEW_SDC=$(VIEWS)/$(DESIGN_NAME).sdc \
-	VIEW_RC=$(PLATFORM_DIR)/setRC.tcl VIEW_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules DESIGN_NAME=$(DESIGN_NAME) \
-	VIEW_SPEF=$(VIEWS)/$(DESIGN_NAME)_$(corner).spef VIEW_LIBRARY=$(DESIGN_NAME)_$(corner) VIEW_FILE=$(VIEWS)/$(DESIGN_NAME)_$(corner).lib \
-	$(pnr) flow/scripts/views.tcl > $(BUILD)/views_$(corner).log 2>&1 || { tail $(BUILD)/views_$(corner).log; exit 1; };)
+	VIEW_LIBERTY="$(call view_liberty,$(corner))" VIEW_ODB=$(EXPORTS)/final.odb VIEW_SDC=$(BUILD)/view.sdc \
+	VIEW_SPEF=$(EXPORTS)/final.spef VIEW_LIBRARY=$(DESIGN_NAME)_$(corner) VIEW_FILE=$(VIEWS)/$(DESIGN_NAME)_$(corner).lib \
+	DESIGN_NAME=$(DESIGN_NAME) $(pnr) flow/scripts/views.tcl > $(BUILD)/views_$(corner).log 2>&1 || { tail $(BUILD)/views_$(corner).log; exit 1; }; \
+	cp $(EXPORTS)/final.spef $(VIEWS)/$(DESIGN_NAME)_$(corner).spef;)
 	cp $(EXPORTS)/final.gds $(VIEWS)/$(DESIGN_NAME).gds
 	cp $(EXPORTS)/final.v $(VIEWS)/$(DESIGN_NAME).v
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_view.tcl RUN_LOG_NAME_STEM=slice_view \
+	  VIEW_SLICES=$(CURDIR)/$(VIEWS)/$(DESIGN_NAME)_slices.csv VIEW_SLICE_CHECK=$(CURDIR)/$(VIEWS)/$(DESIGN_NAME)_slices.tcl \
+	  > $(BUILD)/slice_view.log 2>&1 || { tail $(BUILD)/slice_view.log; exit 1; }
+	SLICE_DB=$(EXPORTS)/final.odb $(pnr) $(VIEWS)/$(DESIGN_NAME)_slices.tcl > $(BUILD)/slice_check.log 2>&1 || { tail $(BUILD)/slice_check.log; exit 1; }
+	tail -1 $(BUILD)/slice_check.log
 	VIEW_ODB=$(EXPORTS)/final.odb VIEW_LEF=$@.new $(pnr) flow/scripts/abstract.tcl > $(BUILD)/abstract.log 2>&1 || { tail $(BUILD)/abstract.log; exit 1; }
+	grep "^abstract:" $(BUILD)/abstract.log
+	TECH_LEF=$(TECH_LEF) scripts/check_lef.py $@.new $(EXPORTS)/final.def
 	mv $@.new $@
 
 # through detailed placement, so that the placed checks and the early sign-off have a legal layout
@@ -219,13 +234,22 @@ $(EXPORTS)/routed.png: $(EXPORTS)/final.def
 	openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/picture.tcl > $(BUILD)/routed_picture.log 2>&1 || { tail $(BUILD)/routed_picture.log; exit 1; }
 
 # Sign-off starts from nothing, as a clean checkout would, and runs the project's
-# checks on the layout beside it. Both run even if the other fails.
+# checks on the layout beside it: the layout check, the scan shift through every
+# chain, the four-state run, and the delivered constraints and timing views against
+# the block. Each runs even if another fails. A release run adds
+# SIGNOFF_FLAGS=--record, which writes runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(BUILD) $(EXPORTS)
 	$(MAKE) --no-print-directory views picture
 	status=0; \
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --out build/signoff/ame || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/ame || status=1; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory check-sdc || status=1; \
+	$(MAKE) --no-print-directory compare-liberty || status=1; \
+	echo "project checks and sign-off: $$(test $$status -eq 0 && echo passed || echo failed)"; \
 	exit $$status
 
 # figures for CORE_WIDTH and CORE_HEIGHT in flow/config.mk, taken at the first synthesis

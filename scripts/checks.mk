@@ -4,7 +4,7 @@ FINAL_DEF ?= build/ame/final.def
 SIGNOFF_CONFIG := signoff/ame.toml
 SIGNOFF_JOBS ?= 2
 
-.PHONY: check-floorplan check-layout slvt early bench mutants bench-columns3 scan-shift four-state
+.PHONY: check-floorplan check-layout slvt early bench mutants bench-columns3 scan-shift four-state compare-liberty check-sdc
 
 check-floorplan:
 	scripts/check_floorplan $(PLACED_DEF)
@@ -73,3 +73,12 @@ four-state:
 	  > $(FOUR_STATE_DIR)/sim.log 2>&1; status=$$?; \
 	grep "^FOUR-STATE\|FAIL" $(FOUR_STATE_DIR)/sim.log | head -15; \
 	test $$status -eq 0 && grep -q "^FOUR-STATE PASS" $(FOUR_STATE_DIR)/sim.log
+
+# the timing views against the block's own timing at each corner
+compare-liberty:
+	scripts/compare_liberty
+
+# the delivered constraints in a timing session without the sign-off installation
+SDC_VIEWS ?= build/ame/views
+check-sdc:
+	scripts/check_sdc $(SDC_VIEWS)

@@ -6,11 +6,6 @@ foreach library $::env(VIEW_LIBERTY) {
 read_db $::env(VIEW_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $::env(VIEW_RC)
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
-write_spef $::env(VIEW_SPEF)
 read_spef $::env(VIEW_SPEF)
 report_worst_slack -max
 report_worst_slack -min
