@@ -53,6 +53,9 @@ foreach net [$block getNets] {
     }
   }
 }
+# Two memories on one leaf slowed its edge at the flip-flops to 78 ps at TT, over the
+# 60 ps that sign-off allows, so each leaf takes one memory at most.
+set taken {}
 foreach entry $::memory_clock_pins {
   lassign $entry pin root_name
   if { ![dict exists $leaves $root_name] } {
@@ -62,6 +65,9 @@ foreach entry $::memory_clock_pins {
   set best NULL
   set best_distance 0
   foreach net [dict get $leaves $root_name] {
+    if { [lsearch -exact $taken $net] >= 0 } {
+      continue
+    }
     lassign [[driver_of $net] getAvgXY] found driver_x driver_y
     set distance [expr abs($driver_x - $x) + abs($driver_y - $y)]
     if { $best == "NULL" || $distance < $best_distance } {
@@ -69,7 +75,11 @@ foreach entry $::memory_clock_pins {
       set best_distance $distance
     }
   }
+  if { $best == "NULL" } {
+    error "no free leaf of the $root_name tree for [[$pin getInst] getName]"
+  }
   $pin connect $best
+  lappend taken $best
   puts [format "memory %s clocked from %s, %.1f um away" [[$pin getInst] getName] [$best getName] \
     [expr double($best_distance) / [$block getDbUnitsPerMicron]]]
 }
