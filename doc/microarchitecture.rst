@@ -24,7 +24,7 @@ vector_store         vector queue, area allocation, vector memories and read-out
 ring_node            ring protocol, registers, counts and the two handshakes
 sram_256x128         wrapper of fakeram_256x128
 sram_256x64          wrapper of fakeram_256x64
-clock_gate           wrapper of ICGx1_ASAP7_75t_R
+clock_gate           wrapper of ICGx1_ASAP7_75t_R, swapped to its LVT twin in the layout
 sync_two_flop        two-flop synchronizer
 ==================== ================================================================
 

@@ -355,12 +355,15 @@ Scan and clock gating
 
 Scan is full. Flip-flops are replaced by scan flip-flops after the floorplan and
 stitched by location after the first global placement into sixteen balanced
-chains on ``clk`` and one on ``ring_clk``. No chain mixes clocks, and none ends
+chains on ``clk`` and one on ``ring_clk``. Once the clock tree is built, each
+chain is stitched again in the order of the tree's leaves, so that few hops
+join flip-flops on different leaves. No chain mixes clocks, and none ends
 on the first stage of a synchronizer. The scan ports stand in the RTL with their
 outputs tied low.
 
 Every unit gates the clocks of its pipeline registers on their enables through
-``clock_gate`` (ASAP7 ``ICGx1``), whose test enable is ``scan_en``.
+``clock_gate`` (ASAP7 ``ICGx1``, LVT in the layout), whose test enable is
+``scan_en``.
 
 Timing budget
 -------------
