@@ -20,6 +20,9 @@ run record                    commit    stage reached    timing from WNS      TN
 07  ``07-frozen-rtl.rst``     02477f0   sign-off slack   sign-off    +18.5 ps 0        +15.4 ps FF  220   0, 58%
 08  ``08-port-buffers.rst``   fcac7cc   sign-off slack   sign-off    +27.1 ps 0        +15.5 ps FF  190   0, 58%
 09  ``09-release.rst``        b8bad81   sign-off         sign-off    +23.3 ps 0        +15.2 ps FF  223   0, 58%
+10  ``10-closure.rst``        c2196c0   sign-off slack   sign-off    +29.9 ps 0        +11.2 ps FF  5     0, 56%
+12a ``12-release.rst``        3555166   sign-off (fail)  sign-off    +29.9 ps 0        +11.2 ps FF  5     0, 56%
+12  ``12-release.rst``        4f6ec80   sign-off, pass   sign-off    +34.4 ps 0        +11.1 ps FF  3     0, 56%
 === ========================= ========= ================ =========== ======== ======== ============ ===== ===========
 
 Run 03 stands for its three trials; the row gives the one with the lower
@@ -27,7 +30,11 @@ placement density, the worst of them. Runs 02 and 03 ran the stages that were
 committed later in ``66c6788``.
 
 ``00-column-count.rst`` records the cell counts at 4 and 3 columns against the
-planned size.
+planned size, and ``11-power.rst`` the power of run 12 at the workload by group
+and by Vt. Run 10 stands for the working layouts of the closure, of which the
+row gives the one that sign-off judged; run 12a is the first clean sign-off,
+which failed the clock slew at TT. ``signoff.csv`` holds run 12's main figures
+for the record check.
 
 Pictures: ``ame-placed.png`` (detailed placement) and ``ame-routed.png``
-(the layout of run 09, without the supply grid and blockages).
+(the layout of run 12, without the supply grid and blockages).
