@@ -1,15 +1,23 @@
 DESIGN_NAME := ame
 NUM_CORES := 8
 
-BUILD := build/flow
-EXPORTS := build/ame
+# speed grade: empty for the 1.188 GHz macro, 1300 for the 1.3 GHz one
+GRADE ?=
+export GRADE
+NAME := $(DESIGN_NAME)$(if $(GRADE),_$(GRADE))
+ifeq ($(wildcard signoff/$(NAME).toml),)
+$(error GRADE=$(GRADE) has no configuration signoff/$(NAME).toml)
+endif
+
+BUILD := build/flow$(if $(GRADE),_$(GRADE))
+EXPORTS := build/$(NAME)
 STAMPS := $(BUILD)/stamps
 SYNTH_DIR := $(BUILD)/synth
 ORFS_RESULTS := $(BUILD)/results/asap7/$(DESIGN_NAME)/base
 ORFS_LOGS := $(BUILD)/logs/asap7/$(DESIGN_NAME)/base
 
 RTL_SOURCES ?= rtl/ame_pkg.sv $(filter-out rtl/ame_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC ?= constraints/func.sdc
+SDC := constraints/func$(if $(GRADE),_$(GRADE)).sdc
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIBERTY_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -40,7 +48,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .DEFAULT_GOAL := help
 -include scripts/checks.mk
 
-.PHONY: help synth floorplan place cts route eco final gds views signoff picture ci-flow equiv core-size FORCE
+.PHONY: constraints help synth floorplan place cts route eco final gds views signoff picture ci-flow equiv core-size FORCE
 help:
 	@echo "make synth | floorplan | place | cts | route | eco | final | gds | views | signoff"
 	@echo "make picture | ci-flow | equiv | core-size"
@@ -182,14 +190,15 @@ view_liberty = $(foreach vt,$(SYNTH_VT),\
 	$(LIBERTY_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
 	$(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
 	$(LIBERTY_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz) $(MACRO_LIBERTY)
-views: $(VIEWS)/$(DESIGN_NAME).lef
+views: $(VIEWS)/$(NAME).lef
 VIEW_MODES := func shift
-$(VIEWS)/$(DESIGN_NAME).lef: $(EXPORTS)/final.gds flow/scripts/views.tcl flow/scripts/abstract.tcl \
-  flow/scripts/slice_view.tcl flow/scripts/slice_check.tcl flow/scripts/delivered_sdc.tcl $(VIEW_MODES:%=constraints/%.sdc)
+mode_sdc = constraints/$(1)$(if $(GRADE),_$(GRADE)).sdc
+$(VIEWS)/$(NAME).lef: $(EXPORTS)/final.gds flow/scripts/views.tcl flow/scripts/abstract.tcl \
+  flow/scripts/slice_view.tcl flow/scripts/slice_check.tcl flow/scripts/delivered_sdc.tcl $(foreach mode,$(VIEW_MODES),$(call mode_sdc,$(mode)))
 	rm -rf $(VIEWS) $(BUILD)/delivered_sdc_*.log
 	mkdir -p $(VIEWS)
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,slow:SS fast:FF,\
-	DELIVERED_SDC_SOURCE=constraints/$(mode).sdc DELIVERED_SDC_FILE=$(VIEWS)/$(DESIGN_NAME)_$(mode).sdc \
+	DELIVERED_SDC_SOURCE=$(call mode_sdc,$(mode)) DELIVERED_SDC_FILE=$(VIEWS)/$(NAME)_$(mode).sdc \
 	DELIVERED_SDC_CORNER=$(word 1,$(subst :, ,$(corner))) DELIVERED_SDC_LIBERTY="$(call view_liberty,$(word 2,$(subst :, ,$(corner))))" \
 	DELIVERED_SDC_LEFS="$(TECH_LEF) $(RC_LEFS)" DELIVERED_SDC_DEF=$(EXPORTS)/final.def DELIVERED_SDC_SPEF=$(EXPORTS)/final.spef \
 	openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/delivered_sdc.tcl \
@@ -197,15 +206,15 @@ $(VIEWS)/$(DESIGN_NAME).lef: $(EXPORTS)/final.gds flow/scripts/views.tcl flow/sc
 	grep -v "^ *set_driving_cell" $(SDC) > $(BUILD)/view.sdc
 	$(foreach corner,$(VIEW_CORNERS),\
 	VIEW_LIBERTY="$(call view_liberty,$(corner))" VIEW_ODB=$(EXPORTS)/final.odb VIEW_SDC=$(BUILD)/view.sdc \
-	VIEW_SPEF=$(EXPORTS)/final.spef VIEW_LIBRARY=$(DESIGN_NAME)_$(corner) VIEW_FILE=$(VIEWS)/$(DESIGN_NAME)_$(corner).lib \
+	VIEW_SPEF=$(EXPORTS)/final.spef VIEW_LIBRARY=$(NAME)_$(corner) VIEW_FILE=$(VIEWS)/$(NAME)_$(corner).lib \
 	DESIGN_NAME=$(DESIGN_NAME) $(pnr) flow/scripts/views.tcl > $(BUILD)/views_$(corner).log 2>&1 || { tail $(BUILD)/views_$(corner).log; exit 1; }; \
-	cp $(EXPORTS)/final.spef $(VIEWS)/$(DESIGN_NAME)_$(corner).spef;)
-	cp $(EXPORTS)/final.gds $(VIEWS)/$(DESIGN_NAME).gds
-	cp $(EXPORTS)/final.v $(VIEWS)/$(DESIGN_NAME).v
+	cp $(EXPORTS)/final.spef $(VIEWS)/$(NAME)_$(corner).spef;)
+	cp $(EXPORTS)/final.gds $(VIEWS)/$(NAME).gds
+	cp $(EXPORTS)/final.v $(VIEWS)/$(NAME).v
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_view.tcl RUN_LOG_NAME_STEM=slice_view \
-	  VIEW_SLICES=$(CURDIR)/$(VIEWS)/$(DESIGN_NAME)_slices.csv VIEW_SLICE_CHECK=$(CURDIR)/$(VIEWS)/$(DESIGN_NAME)_slices.tcl \
+	  VIEW_SLICES=$(CURDIR)/$(VIEWS)/$(NAME)_slices.csv VIEW_SLICE_CHECK=$(CURDIR)/$(VIEWS)/$(NAME)_slices.tcl \
 	  > $(BUILD)/slice_view.log 2>&1 || { tail $(BUILD)/slice_view.log; exit 1; }
-	SLICE_DB=$(EXPORTS)/final.odb $(pnr) $(VIEWS)/$(DESIGN_NAME)_slices.tcl > $(BUILD)/slice_check.log 2>&1 || { tail $(BUILD)/slice_check.log; exit 1; }
+	SLICE_DB=$(EXPORTS)/final.odb $(pnr) $(VIEWS)/$(NAME)_slices.tcl > $(BUILD)/slice_check.log 2>&1 || { tail $(BUILD)/slice_check.log; exit 1; }
 	tail -1 $(BUILD)/slice_check.log
 	VIEW_ODB=$(EXPORTS)/final.odb VIEW_LEF=$@.new $(pnr) flow/scripts/abstract.tcl > $(BUILD)/abstract.log 2>&1 || { tail $(BUILD)/abstract.log; exit 1; }
 	grep "^abstract:" $(BUILD)/abstract.log
@@ -243,7 +252,7 @@ signoff:
 	rm -rf $(BUILD) $(EXPORTS)
 	$(MAKE) --no-print-directory views picture
 	status=0; \
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/ame || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(NAME) || status=1; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
@@ -256,5 +265,12 @@ signoff:
 core-size: $(EXPORTS)/synth.v
 	SIZE_LEFS="$(PICTURE_LEFS)" SIZE_NETLIST=$< SIZE_SITE=asap7sc7p5t SIZE_UTILIZATION=0.52 DESIGN_NAME=$(DESIGN_NAME) \
 	$(pnr) flow/scripts/core_size.tcl 2>&1 | grep -v "^read\|generated-by"
+
+# the speed grades' functional constraints, derived from the 1.188 GHz ones
+GRADES := 1300
+GRADE_SDC = $(foreach grade,$(GRADES),$(foreach mode,$(VIEW_MODES),constraints/$(mode)_$(grade).sdc))
+constraints: $(GRADE_SDC)
+$(GRADE_SDC): constraints/%.sdc: $(GRADES:%=signoff/ame_%.limits.toml) $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) scripts/grade_constraints
+	scripts/grade_constraints signoff/ame_$(lastword $(subst _, ,$*)).limits.toml constraints/$(firstword $(subst _, ,$*)).sdc $@
 
 FORCE:

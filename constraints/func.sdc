@@ -1,7 +1,8 @@
 source /opt/signoff/sdc.tcl
 
 # core clock
-create_clock -name clk -period 841.7 [get_ports clk]
+set core_period 841.7
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -75,8 +76,8 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # scan chains
 # The chain ports carry nothing while scan_en is low. They are timed against
-# their chain's clock so that their buffers stay small, with half the core
-# period on the core chains and the ring budget on the ring chain.
+# their chain's clock so that their buffers stay small, with 420 ps on the
+# core chains in every speed grade and the ring budget on the ring chain.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set_input_delay {*}$core -max 420 $core_scan_in
@@ -93,14 +94,14 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[16]}]
 # synchronizer. The path is bounded by the functional core period and has no
 # hold check.
 set_input_delay -clock clk 0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency 841.7 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ring_rst_n is asserted asynchronously and reaches only the first stage of its
 # synchronizer. The path is bounded by the functional core period and has no
 # hold check.
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
-set_max_delay -ignore_clock_latency 841.7 -from [get_ports ring_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # register ring handshakes
@@ -111,10 +112,10 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # have no hold check.
 # core to ring
 set ring_capture [get_pins {u_ring.snapshot_request_sync.capture_stage*/D u_ring.clear_acknowledge_sync.capture_stage*/D u_ring.copy*/D u_ring.clear_done*/D}]
-set_max_delay -ignore_clock_latency 841.7 -from [get_clocks clk] -to $ring_capture
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to $ring_capture
 set_false_path -hold -from [get_clocks clk] -to $ring_capture
 
 # ring to core
 set core_capture [get_pins {u_ring.snapshot_acknowledge_sync.capture_stage*/D u_ring.clear_request_sync.capture_stage*/D}]
-set_max_delay -ignore_clock_latency 841.7 -from [get_clocks ring_clk] -to $core_capture
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to $core_capture
 set_false_path -hold -from [get_clocks ring_clk] -to $core_capture

@@ -1,5 +1,8 @@
 source /opt/signoff/sdc.tcl
 
+# the functional core period, which bounds the reset and handshake paths
+set core_period 841.7
+
 # core clock
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
@@ -68,14 +71,14 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[16]}]
 # synchronizer. The path is bounded by the functional core period and has no
 # hold check.
 set_input_delay -clock clk 0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency 841.7 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ring_rst_n is asserted asynchronously and reaches only the first stage of its
 # synchronizer. The path is bounded by the functional core period and has no
 # hold check.
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
-set_max_delay -ignore_clock_latency 841.7 -from [get_ports ring_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # register ring handshakes
@@ -86,10 +89,10 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # have no hold check.
 # core to ring
 set ring_capture [get_pins {u_ring.snapshot_request_sync.capture_stage*/D u_ring.clear_acknowledge_sync.capture_stage*/D u_ring.copy*/D u_ring.clear_done*/D}]
-set_max_delay -ignore_clock_latency 841.7 -from [get_clocks clk] -to $ring_capture
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to $ring_capture
 set_false_path -hold -from [get_clocks clk] -to $ring_capture
 
 # ring to core
 set core_capture [get_pins {u_ring.snapshot_acknowledge_sync.capture_stage*/D u_ring.clear_request_sync.capture_stage*/D}]
-set_max_delay -ignore_clock_latency 841.7 -from [get_clocks ring_clk] -to $core_capture
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to $core_capture
 set_false_path -hold -from [get_clocks ring_clk] -to $core_capture

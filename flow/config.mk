@@ -4,8 +4,11 @@ FLOW_DIR := $(PROJECT_DIR)/flow
 export DESIGN_NAME = ame
 export PLATFORM = asap7
 
+# the speed grade's exports, build/ame for the 1.188 GHz macro
+EXPORTS_DIR := $(PROJECT_DIR)/build/ame$(if $(GRADE),_$(GRADE))
+
 # synthesis
-export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/ame/synth.v
+export SYNTH_NETLIST_FILES = $(EXPORTS_DIR)/synth.v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
@@ -53,7 +56,7 @@ export SLICE_PATTERNS = u_datapath.u_column[%d]. \
                         u_datapath.u_residual.difference[%d] \
                         u_datapath.u_residual.coefficient[%d]. \
                         u_datapath.u_residual.coefficient_magnitude[%d]
-export SLICE_FILE = $(PROJECT_DIR)/build/ame/slices.csv
+export SLICE_FILE = $(EXPORTS_DIR)/slices.csv
 
 # routing: signals on M1 to M7, M8 and M9 for power only
 export MIN_ROUTING_LAYER = M2
@@ -64,7 +67,7 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_CHAINS_CLK = 16
 export SCAN_CHAINS_RING_CLK = 1
-export SCAN_CHAIN_FILE = $(PROJECT_DIR)/build/ame/scan_chains.csv
+export SCAN_CHAIN_FILE = $(EXPORTS_DIR)/scan_chains.csv
 
 
 # clock tree, routing and finish, kept apart so that their changes leave placement standing

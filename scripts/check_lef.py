@@ -27,8 +27,9 @@ def statements(text):
     return [part.split() for part in text.split(";") if part.split()]
 
 
-lef_path = sys.argv[1] if len(sys.argv) > 1 else "build/ame/views/ame.lef"
-def_path = sys.argv[2] if len(sys.argv) > 2 else "build/ame/final.def"
+name = "ame_" + os.environ["GRADE"] if os.environ.get("GRADE") else "ame"
+lef_path = sys.argv[1] if len(sys.argv) > 1 else f"build/{name}/views/{name}.lef"
+def_path = sys.argv[2] if len(sys.argv) > 2 else f"build/{name}/final.def"
 tech_path = os.environ.get("TECH_LEF")
 if not tech_path:
     if not os.environ.get("FLOW_HOME"):

@@ -1,10 +1,10 @@
-CHECKS := build/checks
-PLACED_DEF ?= build/ame/placed.def
-FINAL_DEF ?= build/ame/final.def
-SIGNOFF_CONFIG := signoff/ame.toml
+CHECKS := build/checks$(if $(GRADE),/$(NAME))
+PLACED_DEF ?= $(EXPORTS)/placed.def
+FINAL_DEF ?= $(EXPORTS)/final.def
+SIGNOFF_CONFIG := signoff/$(NAME).toml
 SIGNOFF_JOBS ?= 2
 
-.PHONY: check-floorplan check-layout slvt early bench mutants bench-columns3 scan-shift four-state compare-liberty check-sdc
+.PHONY: check-floorplan check-layout slvt early bench mutants bench-columns3 scan-shift four-state compare-liberty check-sdc check-constraints
 
 check-floorplan:
 	scripts/check_floorplan $(PLACED_DEF)
@@ -39,10 +39,10 @@ bench-columns3: $(PLACED_DEF)
 # renamed to their RVT twins for the run.
 CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
 MACRO_MODELS := tb/macros/fakeram_256x128.sv tb/macros/fakeram_256x64.sv
-SCAN_ODB ?= $(firstword $(wildcard build/ame/final.odb) build/ame/placed.odb)
+SCAN_ODB ?= $(firstword $(wildcard $(EXPORTS)/final.odb) $(EXPORTS)/placed.odb)
 SCAN_DIR := $(CHECKS)/scan
 SCAN_NETLIST ?= $(SCAN_DIR)/netlist.v
-SCAN_CHAIN_FILE ?= build/ame/scan_chains.csv
+SCAN_CHAIN_FILE ?= $(EXPORTS)/scan_chains.csv
 FOUR_STATE_DIR := $(CHECKS)/four_state
 
 define need_simulator
@@ -79,6 +79,12 @@ compare-liberty:
 	scripts/compare_liberty
 
 # the delivered constraints in a timing session without the sign-off installation
-SDC_VIEWS ?= build/ame/views
+SDC_VIEWS ?= $(EXPORTS)/views
 check-sdc:
 	scripts/check_sdc $(SDC_VIEWS)
+
+# the grades' constraints follow the 1.188 GHz ones
+check-constraints:
+	$(foreach grade,$(GRADES),$(foreach mode,$(VIEW_MODES),\
+	scripts/grade_constraints signoff/ame_$(grade).limits.toml constraints/$(mode).sdc constraints/$(mode)_$(grade).sdc --check &&)) true
+

@@ -1,0 +1,11 @@
+include = ["signoff/ame_1300.limits.toml", "signoff/ame_common.toml"]
+design = "$design"
+
+# the 3-column variant: -D design=designs/ame_3_columns.json
+[vars]
+design = "design.json"
+layout = "build/ame_1300"
+# the layout that the checks read: the routed one, or -D def=build/ame_1300/placed.def
+def = "build/ame_1300/final.def"
+func_sdc = "constraints/func_1300.sdc"
+shift_sdc = "constraints/shift_1300.sdc"
