@@ -47,6 +47,7 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/scripts/floorplan_finish.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pins.tcl
+export PIN_PLACEMENT = $(FLOW_DIR)/pin_placement.tcl
 export FLOW_SCRIPTS = $(FLOW_DIR)/scripts
 
 # bit slices: each interpolation column with its residual and hadamard coefficient registers
