@@ -4,7 +4,7 @@ FINAL_DEF ?= $(EXPORTS)/final.def
 SIGNOFF_CONFIG := signoff/$(NAME).toml
 SIGNOFF_JOBS ?= 2
 
-.PHONY: check-floorplan check-layout slvt early bench mutants bench-columns3 scan-shift four-state compare-liberty check-sdc check-constraints
+.PHONY: check-floorplan check-layout slvt early bench mutants bench-columns3 scan-shift four-state compare-liberty check-sdc compare-lef check-constraints
 
 check-floorplan:
 	scripts/check_floorplan $(PLACED_DEF)
@@ -82,6 +82,14 @@ compare-liberty:
 SDC_VIEWS ?= $(EXPORTS)/views
 check-sdc:
 	scripts/check_sdc $(SDC_VIEWS)
+
+# the grade against the 1.188 GHz macro: abstract and slices, which must be drop-ins
+REFERENCE_VIEWS := build/ame/views
+compare-lef:
+	$(if $(GRADE),,$(error compare-lef compares a grade with the 1.188 GHz macro: give GRADE))
+	$(MAKE) --no-print-directory GRADE= views
+	scripts/compare_lef $(REFERENCE_VIEWS)/ame.lef $(EXPORTS)/views/$(NAME).lef \
+	  $(REFERENCE_VIEWS)/ame_slices.csv $(EXPORTS)/views/$(NAME)_slices.csv
 
 # the grades' constraints follow the 1.188 GHz ones
 check-constraints:
