@@ -258,6 +258,7 @@ signoff:
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory check-sdc || status=1; \
 	$(MAKE) --no-print-directory compare-liberty || status=1; \
+	$(MAKE) --no-print-directory scan-enable-budget || status=1; \
 	$(if $(GRADE),$(MAKE) --no-print-directory compare-lef || status=1;) \
 	echo "project checks and sign-off: $$(test $$status -eq 0 && echo passed || echo failed)"; \
 	exit $$status

@@ -4,7 +4,7 @@ FINAL_DEF ?= $(EXPORTS)/final.def
 SIGNOFF_CONFIG := signoff/$(NAME).toml
 SIGNOFF_JOBS ?= 2
 
-.PHONY: check-floorplan check-layout slvt early bench mutants bench-columns3 scan-shift four-state compare-liberty check-sdc compare-lef check-constraints
+.PHONY: check-floorplan check-layout slvt early bench mutants bench-columns3 scan-shift four-state compare-liberty check-sdc compare-lef check-constraints scan-enable-budget
 
 check-floorplan:
 	scripts/check_floorplan $(PLACED_DEF)
@@ -96,3 +96,6 @@ check-constraints:
 	$(foreach grade,$(GRADES),$(foreach mode,$(VIEW_MODES),\
 	scripts/grade_constraints signoff/ame_$(grade).limits.toml constraints/$(mode).sdc constraints/$(mode)_$(grade).sdc --check &&)) true
 
+# the arrival of scan_en that the layout needs before a capture edge
+scan-enable-budget:
+	scripts/scan_enable_budget $(FINAL_DEF)
