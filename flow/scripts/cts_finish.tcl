@@ -80,8 +80,17 @@ foreach entry $::memory_clock_pins {
   }
   $pin connect $best
   lappend taken $best
-  puts [format "memory %s clocked from %s, %.1f um away" [[$pin getInst] getName] [$best getName] \
-    [expr double($best_distance) / [$block getDbUnitsPerMicron]]]
+
+  # A memory up to 44 um from its leaf slowed the edge at that leaf's flip-flops
+  # to 67 ps at TT, over the 60 ps that sign-off allows, so the memory takes the
+  # clock through a buffer of its own beside the leaf's driver.
+  lassign [[driver_of $best] getAvgXY] found driver_x driver_y
+  set units [$block getDbUnitsPerMicron]
+  set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [sta::find_pin "[[$pin getInst] getName]/clk"] \
+    -location [list [expr double($driver_x) / $units] [expr double($driver_y) / $units]] \
+    -buffer_name memory_clock -net_name memory_clock]
+  puts [format "memory %s clocked from %s through %s, %.1f um away" [[$pin getInst] getName] [$best getName] \
+    [get_full_name $buffer] [expr double($best_distance) / $units]]
 }
 
 source [file join [file dirname [info script]] scan_reorder.tcl]
