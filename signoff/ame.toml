@@ -9,3 +9,8 @@ layout = "build/ame"
 def = "build/ame/final.def"
 func_sdc = "constraints/func.sdc"
 shift_sdc = "constraints/shift.sdc"
+
+# The bench runs the workload at the grade's period. No sources are named: the
+# M9 straps are the block's supply pins, and the level above feeds every one.
+[power]
+workload = "test=workload"

@@ -9,3 +9,8 @@ layout = "build/ame_1300"
 def = "build/ame_1300/final.def"
 func_sdc = "constraints/func_1300.sdc"
 shift_sdc = "constraints/shift_1300.sdc"
+
+# The bench runs the workload at the grade's period. No sources are named: the
+# M9 straps are the block's supply pins, and the level above feeds every one.
+[power]
+workload = "+test=workload +period_ns=0.7692"

@@ -97,8 +97,3 @@ scheme = "synchroniser"
 from = ["ring_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously from outside, and taken into the ring domain by a two-flop synchronizer"
-
-# No sources are named: the M9 straps are the block's supply pins, and the
-# level above feeds every one of them.
-[power]
-workload = "test=workload"
