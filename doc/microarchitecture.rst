@@ -119,7 +119,9 @@ with a free credit.
 ``vector_store`` takes ``vec_valid``, ``vec_index``, ``vec_mvx``, ``vec_mvy``
 and the pass tag with every job, queues them (eight entries), writes them to the
 pass's area, and reads out the best area after the CU's last result. It raises
-``vec_full`` to stall job issue.
+``vec_full`` once all eight entries hold a vector, which stalls job issue. No
+entry is kept for a job in flight, because jobs issue at least a subblock apart
+and each one reaches the queue in the cycle after its issue.
 
 Ring counts
 -----------

@@ -222,8 +222,9 @@ module vector_store
       end
       unplaced_count <= unplaced_count + 4'(vec_valid && vec_first) - 4'(place);
       placed <= place || (placed && !(write && head_entry.first));
-      // one entry stays spare for the job already in flight
-      vec_full <= count_next >= 4'(ENTRIES - 1);
+      // no entry is kept spare, because jobs issue at least a subblock apart and
+      // each one lands in the cycle after its issue
+      vec_full <= count_next >= 4'(ENTRIES);
     end
   end
 
