@@ -4,7 +4,7 @@ FINAL_DEF ?= $(EXPORTS)/final.def
 SIGNOFF_CONFIG := signoff/$(NAME).toml
 SIGNOFF_JOBS ?= 2
 
-.PHONY: check-floorplan check-layout slvt early bench mutants bench-columns3 scan-shift four-state compare-liberty check-sdc compare-lef check-constraints scan-enable-budget
+.PHONY: check-floorplan check-layout slvt early bench mutants bench-columns3 scan-shift four-state compare-liberty check-sdc compare-lef check-constraints scan-enable-budget formal-queue
 
 check-floorplan:
 	scripts/check_floorplan $(PLACED_DEF)
@@ -33,6 +33,18 @@ mutants: $(PLACED_DEF)
 bench-columns3: $(PLACED_DEF)
 	mkdir -p $(CHECKS)
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) -D design=designs/ame_3_columns.json -D def=$(PLACED_DEF) --only lock,design,bench,goals,placement --out $(CHECKS)/signoff-bench-columns3
+
+# vector queue occupancy, proven on the sequencer and the vector store
+FORMAL_DIR := $(CHECKS)/formal
+FORMAL_TASKS ?= prove_columns4 prove_columns3 deep_columns4 fill_columns4
+
+formal-queue:
+	mkdir -p $(FORMAL_DIR)
+	for task in $(FORMAL_TASKS); do \
+	  (cd formal && sby -f -d $(CURDIR)/$(FORMAL_DIR)/$$task queue.sby $$task) > $(FORMAL_DIR)/$$task.log 2>&1; status=$$?; \
+	  grep "summary: *\(engine\|successful\|failed\|counterexample\)\|DONE" $(FORMAL_DIR)/$$task.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
 
 # simulations
 # The cell models come in RVT only, so the netlist's LVT and SLVT cells are

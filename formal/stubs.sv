@@ -1,0 +1,18 @@
+// outputs of the vector memories are free, since no queue property reads them
+(* blackbox *)
+module sram_256x64 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+endmodule
+
+// the frontend has no global clock, so toggling_clock.v replaces this after elaboration
+(* blackbox *)
+module toggling_clock (
+  input logic clk
+);
+endmodule
