@@ -181,7 +181,10 @@ $(EXPORTS)/final.gds: $(EXPORTS)/final.def
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
 # hand-off views: a timing view for each corner, each from a session of its own and
-# from constraints without the driving cells, which would count into every arc
+# from constraints without the driving cells, which would count into every arc. The
+# model writer drops arcs between two outputs of a cell (the full adder's CON to SN),
+# which made one input's setup 12 ps optimistic on a 1.3 GHz layout, so each arc is
+# then raised to the block's own timing wherever the view reads it faster.
 VIEWS := $(EXPORTS)/views
 VIEW_CORNERS := SS TT FF
 view_liberty = $(foreach vt,$(SYNTH_VT),\
@@ -193,7 +196,7 @@ view_liberty = $(foreach vt,$(SYNTH_VT),\
 views: $(VIEWS)/$(NAME).lef
 VIEW_MODES := func shift
 mode_sdc = constraints/$(1)$(if $(GRADE),_$(GRADE)).sdc
-$(VIEWS)/$(NAME).lef: $(EXPORTS)/final.gds flow/scripts/views.tcl flow/scripts/abstract.tcl \
+$(VIEWS)/$(NAME).lef: $(EXPORTS)/final.gds flow/scripts/views.tcl scripts/align_liberty scripts/compare_liberty.tcl flow/scripts/abstract.tcl \
   flow/scripts/slice_view.tcl flow/scripts/slice_check.tcl flow/scripts/delivered_sdc.tcl $(foreach mode,$(VIEW_MODES),$(call mode_sdc,$(mode)))
 	rm -rf $(VIEWS) $(BUILD)/delivered_sdc_*.log
 	mkdir -p $(VIEWS)
@@ -208,6 +211,9 @@ $(VIEWS)/$(NAME).lef: $(EXPORTS)/final.gds flow/scripts/views.tcl flow/scripts/a
 	VIEW_LIBERTY="$(call view_liberty,$(corner))" VIEW_ODB=$(EXPORTS)/final.odb VIEW_SDC=$(BUILD)/view.sdc \
 	VIEW_SPEF=$(EXPORTS)/final.spef VIEW_LIBRARY=$(NAME)_$(corner) VIEW_FILE=$(VIEWS)/$(NAME)_$(corner).lib \
 	DESIGN_NAME=$(DESIGN_NAME) $(pnr) flow/scripts/views.tcl > $(BUILD)/views_$(corner).log 2>&1 || { tail $(BUILD)/views_$(corner).log; exit 1; }; \
+	ALIGN_TIMER="$(pnr)" scripts/align_liberty $(corner) $(VIEWS)/$(NAME)_$(corner).lib $(EXPORTS)/final.v $(EXPORTS)/final.spef \
+	  $(BUILD)/align_$(corner) > $(BUILD)/align_$(corner).log 2>&1 || { tail $(BUILD)/align_$(corner).log; exit 1; }; \
+	tail -1 $(BUILD)/align_$(corner).log; \
 	cp $(EXPORTS)/final.spef $(VIEWS)/$(NAME)_$(corner).spef;)
 	cp $(EXPORTS)/final.gds $(VIEWS)/$(NAME).gds
 	cp $(EXPORTS)/final.v $(VIEWS)/$(NAME).v
