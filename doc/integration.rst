@@ -2,10 +2,16 @@ Kimberlite-AME integration notes
 ================================
 
 Kimberlite-AME is delivered as one flat hard macro, ``ame``, for each of the
-eight encoder cores. ``make views`` writes the hand-off views to
-``build/ame/views/``, and ``make signoff`` rebuilds them from a clean checkout
-together with the sign-off run that judges them. Figures below come from the
-release run recorded in ``runs/12-release.rst`` unless another run is named.
+eight encoder cores, in two speed grades from one RTL: the 1.188 GHz macro and
+the 1.3 GHz grade. ``make views`` writes the 1.188 GHz macro's hand-off views
+to ``build/ame/views/`` and ``make views GRADE=1300`` the grade's to
+``build/ame_1300/views/``; ``make signoff`` rebuilds them from a clean checkout
+together with the sign-off run that judges them. Both macros have the same
+outline, pins, supply straps, M7 reservation and bit slices, and the cell in
+each view is ``ame``, so either fills the same instance. Figures below come
+from the release runs recorded in ``runs/14-release.rst`` unless another run
+is named, and are the 1.188 GHz macro's unless the grade is named; the last
+section gives what differs in the grade.
 
 Views
 -----
@@ -27,8 +33,9 @@ file                    contents
 ``ame_slices.tcl``      check of a layout of the macro against ``ame_slices.csv``
 ======================= =====================================================================
 
-The memories have typical views only, so every figure that rests on their
-timing or power is an estimate.
+The grade's files carry ``ame_1300`` in place of ``ame`` in their names. The
+memories have typical views only, so every figure that rests on their timing
+or power is an estimate.
 
 Outline and pins
 ----------------
@@ -51,6 +58,12 @@ south   M5    ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, `
               ``ring_node_id[2:0]``, ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``,
               in the gap of the memory row
 ======= ===== ===========================================================================
+
+Every grade places its pins from one table (``flow/pin_placement.tcl``),
+written from the layout of release 1.0, so the pins of release 1.0 and of both
+grades of release 1.1 coincide. ``scripts/compare_lef`` compares the grade's
+abstract and slice table with the 1.188 GHz macro's and fails on any
+difference (``make compare-lef``).
 
 The supply pins ``VDD`` and ``VSS`` are the M9 straps: ten of each, 1.6 um wide,
 running north to south over the core at a pitch of 21.6 um for each net
@@ -76,18 +89,24 @@ track is covered. Every other layer from M1 to M9 is covered over the block.
 Clocks and resets
 -----------------
 
-``clk`` must reach the pin with the period of 841.7 ps and at most 25 ps of
-setup uncertainty, and ``ring_clk`` runs at 10 ns, asynchronous to ``clk``.
-The block's own trees start at the pins. The clock arrival at the register
-nearest the mean arrival, which the port budgets count from, midway between
-its early and late arrival, is:
+``clk`` must reach the pin with the period of 841.7 ps (769.2 ps for the
+grade) and at most 25 ps of setup uncertainty, and ``ring_clk`` runs at 10 ns,
+asynchronous to ``clk``. The block's own trees start at the pins. The clock
+arrival at the register nearest the mean arrival, which the port budgets count
+from, midway between its early and late arrival, is:
 
-========== ========= ========= =========
-clock      SS        TT        FF
-========== ========= ========= =========
-``clk``    239.5 ps  179.0 ps  144.8 ps
-``ring``   160.6 ps  118.0 ps  94.4 ps
-========== ========= ========= =========
+===================== ========= ========= =========
+clock                 SS        TT        FF
+===================== ========= ========= =========
+``clk``, 1.188 GHz    261.1 ps  195.8 ps  158.8 ps
+``ring``, 1.188 GHz   115.2 ps  84.1 ps   66.7 ps
+``clk``, 1.3 GHz      260.5 ps  195.2 ps  158.0 ps
+``ring``, 1.3 GHz     165.1 ps  120.7 ps  96.1 ps
+===================== ========= ========= =========
+
+Each memory takes its clock through a buffer of its own beside the driver of
+its leaf, so its clock pin sees the arrival of the leaf's flip-flops plus one
+buffer.
 
 The timing views include these insertion delays, and the chip balances its own
 clock against them. Both resets may be asserted at any time and must stay low
@@ -108,19 +127,24 @@ for ``-max`` and the early arrival at FF for ``-min``. They source nothing.
 ``scripts/check_sdc`` reads each in a timing session of the delivered netlist
 and parasitics with nothing else loaded, and the worst setup slack at SS and
 hold slack at FF, and the slack at each of the 25,657 ports and register data
-pins, equal those of the project's own constraints within 0.001 ps
-(``runs/12-release.rst``). Setup at FF and hold at SS do not match, because
+pins, equal those of the project's own constraints within 0.001 ps, in both
+grades (``runs/14-release.rst``). Setup at FF and hold at SS do not match, because
 the file holds one number for each side.
 
 The timing views are written without the driving cells of the constraints,
-which would otherwise count into every arc. ``scripts/compare_liberty``
-compares each view's setup and hold at sample inputs of every interface and
-its clock-to-output at the result and vector ports with the block's own timing
-at that corner; ``runs/12-release.rst`` holds the tables. No arc is more than
-1 ps optimistic. Some setup and hold arcs of the input interfaces are up to
-7.1 ps pessimistic at SS (5.0 ps at TT, 4.0 ps at FF), where the model writer's
-timer reads some cells slower than the block's. No sampled path starts or ends
-at a memory.
+which would otherwise count into every arc. The model writer leaves out arcs
+between two outputs of a cell (the full adder's ``CON`` to ``SN``), which on
+one working layout made an input's setup 12 ps optimistic, so every arc of
+every view is then compared with the block's own timing in the same timer and
+raised wherever the view reads the block faster (``scripts/align_liberty``).
+In the release runs that moved 62 arcs of the 1.188 GHz SS view and 99 of the
+grade's, by 0.4 ps at most. ``scripts/compare_liberty`` then compares each
+view's setup and hold at sample inputs of every interface and its
+clock-to-output at the result and vector ports with the block's own timing in
+OpenSTA. No arc is more than 1 ps optimistic. Some setup and hold arcs of the
+input interfaces are up to 11.8 ps pessimistic at SS (7.6 ps at TT, 5.4 ps at
+FF; 9.8, 7.0 and 5.1 ps in the grade), where the layout tool's timer reads
+some cells slower than OpenSTA. No sampled path starts or ends at a memory.
 
 Scan
 ----
@@ -133,17 +157,37 @@ chain's length and end registers to ``build/ame/scan_chains.csv``; the chains ar
 stitched again after the clock tree in the order of its leaves. In shift mode
 both clocks run at 10 ns with ``scan_en`` high.
 
+Both modes hold ``scan_en`` by case analysis, so sign-off does not time it.
+``scripts/scan_enable_budget`` times it on the routed layout with the case
+analysis lifted, from the same reference register as the port budgets. Before
+a capture edge, ``scan_en`` must have settled at the pin for:
+
+=================== ============== ============== ================================
+clock               1.188 GHz      1.3 GHz        hold after the last shift edge
+=================== ============== ============== ================================
+``clk``             1,702.0 ps     1,499.5 ps     none (32.7 and 49.7 ps to spare)
+``ring_clk``        1,192.5 ps     1,227.0 ps     none (43.9 and 87.4 ps to spare)
+=================== ============== ============== ================================
+
+The figures are at SS for the settling time and at FF for the hold, and count
+from the clock at the reference register, as the port budgets do. The
+``scan_en`` tree reaches 7,864 flip-flop and clock-gate enables in the core
+domain and 242 in the ring domain, and the flow builds it for slew and load
+only, so the test controller must drop ``scan_en`` two core cycles ahead of
+the capture edge in either grade.
+
 Power and drop
 --------------
 
 At the workload of the testbench (``test=workload``), sign-off reports
-59.6 mW for the block at TT, of which 48.9 mW are the memories, with 3 mW for
+59.9 mW for the block at TT, of which 49.0 mW are the memories, with 3 mW for
 each 256x128 memory and 2 mW for each 256x64 memory added to what their views
-give (``runs/11-power.rst`` gives the split). The block's static drop at that
-power, with every M9 strap fed from above, is 17.7 mV (2.53% of 0.7 V) on
-``VDD`` and 11.9 mV (1.70%) on ``VSS``. The specification allows 3% on each rail
-for the block and the chip together, so the chip grid down to the M9 straps
-has 0.47% of the supply (3.3 mV) left on ``VDD`` and 1.30% (9.1 mV) on ``VSS``.
+give (``runs/14-release.rst`` gives the split by group). The block's static
+drop at that power, with every M9 strap fed from above, is 17.7 mV (2.53% of
+0.7 V) on ``VDD`` and 11.9 mV (1.70%) on ``VSS``. The specification allows 3%
+on each rail for the block and the chip together, so the chip grid down to the
+M9 straps has 0.47% of the supply (3.3 mV) left on ``VDD`` and 1.30% (9.1 mV)
+on ``VSS``.
 
 Bit slices
 ----------
@@ -162,3 +206,35 @@ It lists every slice register outside its slice and exits non-zero when one is
 outside, when a prefix matches no register, or when a count differs from the
 table. A change to the macro's layout must keep every slice register inside its
 slice.
+
+The 1.3 GHz grade
+-----------------
+
+The grade is the same RTL, floorplan and flow closed with ``clk`` at 769.2 ps.
+Its constraints differ from the 1.188 GHz ones only in that period, and the
+port budgets are the same absolute times, so the block's part of each
+interface path is 72.5 ps shorter. Everything above holds for it, with these differences, all
+from the release run of ``runs/14-release.rst``:
+
+================================== ====================== ======================
+figure                             1.188 GHz              1.3 GHz
+================================== ====================== ======================
+views                              ``ame_*``              ``ame_1300_*``
+setup slack, SS, at its period     +28.9 ps               +27.8 ps
+clock insertion, ``clk``, SS       261.1 ps               260.5 ps
+reference arrival, SS late         274.0 ps               272.0 ps
+reference arrival, FF early        144.8 ps               143.8 ps
+power at the workload, TT          59.9 mW                65.4 mW
+memories' power, specification     22.0 mW                24.2 mW
+static drop, ``VDD`` and ``VSS``   2.53%, 1.70%           2.77%, 1.85%
+chip's share of 3%                 0.47%, 1.30%           0.23%, 1.15%
+SLVT share                         5.9%                   5.1%
+``scan_en`` before capture         1,702.0 ps             1,499.5 ps
+================================== ====================== ======================
+
+The reference arrivals are those that the delivered constraints write into
+their port budgets. The grade's timing views hold the grade's own arcs; those
+of the two grades differ by a few picoseconds at each port, since each comes
+from its own layout. The grade drops 0.24 points more on ``VDD``, which leaves
+the chip grid 1.6 mV where the 1.188 GHz macro leaves it 3.3 mV.
+

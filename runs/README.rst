@@ -23,18 +23,27 @@ run record                    commit    stage reached    timing from WNS      TN
 10  ``10-closure.rst``        c2196c0   sign-off slack   sign-off    +29.9 ps 0        +11.2 ps FF  5     0, 56%
 12a ``12-release.rst``        3555166   sign-off (fail)  sign-off    +29.9 ps 0        +11.2 ps FF  5     0, 56%
 12  ``12-release.rst``        4f6ec80   sign-off, pass   sign-off    +34.4 ps 0        +11.1 ps FF  3     0, 56%
+13  ``13-grade-1300.rst``     2bf7e47   sign-off (fail)  sign-off    +13.1 ps 0        +10.7 ps FF  n/a   0, 57%
+14  ``14-release.rst``        8fcf875   sign-off, pass   sign-off    +28.9 ps 0        +10.7 ps FF  1     0, 57%
+14g ``14-release.rst``        8fcf875   sign-off, pass   sign-off    +27.8 ps 0        +10.8 ps FF  6     0, 57%
 === ========================= ========= ================ =========== ======== ======== ============ ===== ===========
 
 Run 03 stands for its three trials; the row gives the one with the lower
 placement density, the worst of them. Runs 02 and 03 ran the stages that were
 committed later in ``66c6788``.
 
+Run 13 stands for the working layouts of the 1.3 GHz grade; its row gives the
+first one that sign-off judged, with pins fixed, which failed the clock slew
+at TT. Runs 13 and 14g are the 1.3 GHz grade, whose slacks are at 769.2 ps; run
+14 is the 1.188 GHz macro of release 1.1.
+
 ``00-column-count.rst`` records the cell counts at 4 and 3 columns against the
 planned size, and ``11-power.rst`` the power of run 12 at the workload by group
 and by Vt. Run 10 stands for the working layouts of the closure, of which the
 row gives the one that sign-off judged; run 12a is the first clean sign-off,
-which failed the clock slew at TT. ``signoff.csv`` holds run 12's main figures
-for the record check.
+which failed the clock slew at TT. ``signoff.csv`` holds the main figures of
+runs 14 and 14g for the record check.
 
-Pictures: ``ame-placed.png`` (detailed placement) and ``ame-routed.png``
-(the layout of run 12, without the supply grid and blockages).
+Pictures: ``ame-placed.png`` (detailed placement of run 12), ``ame-routed.png``
+and ``ame_1300-routed.png`` (the layouts of runs 14 and 14g, without the supply
+grid and blockages).
