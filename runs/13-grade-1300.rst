@@ -20,19 +20,20 @@ synthesized netlist is timed in the floorplan with no wires and ideal clocks,
 the placed one with estimated wires and ideal clocks, and the routed one with
 the extracted parasitics and the built tree:
 
-======================== ============ ============ =========
-unit                     synthesis    placement    routed
-======================== ============ ============ =========
-``u_estimator``          -15.9 ps     above 20     +27.8 ps
-``u_datapath.u_column``  +6.3 ps (3)  -7.5 ps (3)  +31.2 ps (1)
-``u_sequencer``          +9.2 ps      above 20     +35.8 ps
-``u_datapath.u_residual`` +18.9 ps    +13.1 ps     +36.7 ps
-======================== ============ ============ =========
+========================= ============ ============ ============
+unit                      synthesis    placement    routed
+========================= ============ ============ ============
+``u_estimator``           -15.9 ps     above 20     +27.8 ps
+``u_datapath.u_column``   +6.3 ps (3)  -7.5 ps (3)  +31.2 ps (1)
+``u_sequencer``           +9.2 ps      above 20     +35.8 ps
+``u_datapath.u_residual`` +18.9 ps     +13.1 ps     +36.7 ps
+========================= ============ ============ ============
 
 The estimator's worst paths run from the sequencer's predictor and vector
 registers into the MVD differences, and the columns' from the horizontal and
 vertical products into their sums, as in the 1.188 GHz macro; the number in
-parentheses is the column of the worst one. Synthesis estimated the layout at
+parentheses is the column of the worst one, and "above 20" means no
+endpoint of the unit within 20 ps. Synthesis estimated the layout at
 17 ps to spare at 769 ps (33,200 cells, 14,730 um2, against 33,071 cells and
 29 ps at 842 ps). Placement left the sums of columns 3 and 1 below zero with
 ideal clocks (-7.5 and -2.2 ps), and the repair after the tree and the ECO
