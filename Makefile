@@ -61,7 +61,7 @@ define stamp
 endef
 
 FLOORPLAN_SCRIPTS = flow/config.mk $(addprefix flow/scripts/,floorplan_start.tcl scan_swap.tcl macros.tcl pdn.tcl floorplan_finish.tcl reserve_m7.tcl slices.tcl export.tcl)
-PLACE_SCRIPTS = flow/config.mk flow/pin_placement.tcl $(addprefix flow/scripts/,pins.tcl scan_stitch.tcl export.tcl)
+PLACE_SCRIPTS = flow/config.mk flow/pin_placement.tcl flow/spare_cells.csv $(addprefix flow/scripts/,pins.tcl scan_stitch.tcl spares.tcl export.tcl)
 CTS_SCRIPTS = flow/config.mk flow/route.mk $(addprefix flow/scripts/,cts_start.tcl cts_finish.tcl scan_reorder.tcl port_buffers.tcl)
 ROUTE_SCRIPTS = flow/config.mk flow/route.mk flow/scripts/global_route_finish.tcl
 ECO_SCRIPTS = flow/config.mk flow/route.mk $(addprefix flow/scripts/,eco.tcl port_buffers.tcl extract.tcl export.tcl)

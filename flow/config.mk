@@ -70,6 +70,15 @@ export SCAN_CHAINS_CLK = 16
 export SCAN_CHAINS_RING_CLK = 1
 export SCAN_CHAIN_FILE = $(EXPORTS_DIR)/scan_chains.csv
 
+# spare cells: the mix of a cluster, a grid of clusters over the core, and one
+# cluster at the centre of each control unit
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/spares.tcl
+export SPARE_CELLS = $(FLOW_DIR)/spare_cells.csv
+export SPARE_GRID = 8 6
+export SPARE_UNITS = u_ring u_sequencer
+export SPARE_MACRO_SPACING = 5
+export SPARE_REACH_UM = 30
+
 
 # clock tree, routing and finish, kept apart so that their changes leave placement standing
 include $(FLOW_DIR)/route.mk
