@@ -89,8 +89,16 @@ each was settled in the specification and given a test.
 Found sound in the same review: the macro areas (9,832 um2) and the 214 x 143
 um outline at 52%; pins per edge against the edge lengths; the memory depths;
 the SRAM read path (218 ps with the 10% typical-only derate, about 530 ps with
-the shifter); the latency counts; a vector queue of about three entries; one
+the shifter); the latency counts; one
 access a cycle on every single-port memory in steady state; the H.266 shifts for
 10-bit video and the separable filter at integer phases; the width of the
 result beat; room for the bit-sliced register stacks; hold buffers in the pin
 channels; the memories' share of static drop.
+
+The review also accepted the plan's vector queue of about three entries. The
+design has eight. A pass's vectors wait in the queue until the previous pass
+has been compared and a free area is known, and job issue stalls while the
+queue is full, so the depth sets how long that wait may last before a stall
+cycle. The queue fills to its eighth entry before it stalls job issue, and a
+proof over the pass sequencer and the vector store (``make formal-queue``)
+shows that it never overflows.
