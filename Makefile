@@ -260,6 +260,7 @@ signoff:
 	status=0; \
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(NAME) || status=1; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
+	$(MAKE) --no-print-directory check-spares || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory check-sdc || status=1; \

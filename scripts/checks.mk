@@ -4,13 +4,17 @@ FINAL_DEF ?= $(EXPORTS)/final.def
 SIGNOFF_CONFIG := signoff/$(NAME).toml
 SIGNOFF_JOBS ?= 2
 
-.PHONY: check-floorplan check-layout slvt early bench mutants bench-columns3 scan-shift four-state compare-liberty check-sdc compare-lef check-constraints scan-enable-budget formal-queue
+.PHONY: check-floorplan check-layout check-spares slvt early bench mutants bench-columns3 scan-shift four-state compare-liberty check-sdc compare-lef check-constraints scan-enable-budget formal-queue
 
 check-floorplan:
 	scripts/check_floorplan $(PLACED_DEF)
 
 check-layout:
 	scripts/check_layout $(FINAL_DEF)
+
+# SPARES_USED lists the spare instances that an ECO connects
+check-spares:
+	scripts/check_spares $(if $(SPARES_USED),--used "$(SPARES_USED)") $(FINAL_DEF)
 
 slvt:
 	scripts/slvt_share $(PLACED_DEF)
