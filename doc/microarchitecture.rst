@@ -129,3 +129,121 @@ Ring counts
 ``ring_node`` takes four one-cycle count pulses on ``clk``: ``count_candidate``
 (a result queued), ``count_subblock`` (a job issued), ``count_clamped`` (a result
 with the clamp flag) and ``count_stall`` (a stall cycle).
+
+Spare cells
+-----------
+
+The layout carries clusters of unused cells for metal-only fixes. A cluster
+holds the seventeen LVT cells below in two abutting rows, 3.4 um wide and
+1.74 um2 in all. Its instances are named ``spare_cNN_KIND_INDEX``
+(``spare_c07_nand2_1``), and the mix is read from ``flow/spare_cells.csv``.
+
+===== ======== ===== =======================================================
+kind  cell     count use in a fix
+===== ======== ===== =======================================================
+nand2 NAND2x1  2     a term added to or taken from a condition
+nor2  NOR2x1   2
+and2  AND2x2   2
+or2   OR2x2    2
+inv   INVx2    2     an inverted condition
+xor2  XOR2x2   1     a parity, count or compare bit
+aoi21 AOI21x1  1     with ``oai21``, a two-input multiplexer or a gated term
+oai21 OAI21x1  1
+buf   BUFx2    1     drive for a long or heavily loaded net
+flop  SDFHx1   1     a missing state bit
+tielo TIELOx1  1     holds the cluster's inputs low
+tiehi TIEHIx1  1     a constant one
+===== ======== ===== =======================================================
+
+The mix follows the fixes that a control unit needs most often. Every
+two-input function is at hand in both polarities, so a fix rarely needs an
+inverter of its own. A fix that spans more than a few datapath bits is beyond
+the spares and needs a new layout.
+
+Share
+~~~~~
+
+The clusters take 1 to 2% of the standard-cell area. That leaves a few small
+fixes within reach of every register, and it is small against the 52%
+starting utilization and the block's leakage. The first layouts with spares
+hold 40 clusters (680 cells, 69.4 um2) in both grades, which is 1.1% of
+release 1.1's standard-cell area (about 6,200 um2) and 0.24% of the core.
+
+Placement
+~~~~~~~~~
+
+The clusters are placed and fixed on free sites after global placement, and
+detailed placement then moves the logic off them:
+
+- An 8 x 6 grid of targets (``SPARE_GRID``) covers the core at a pitch of
+  25.9 x 23.0 um. Each cluster takes the free place nearest its target within
+  half a pitch. A target with no room there (inside a memory) is dropped, and
+  so is a target whose cluster would land within half a pitch of one already
+  placed.
+- Memories keep 5 um (``SPARE_MACRO_SPACING``) free on every side, because
+  the pin faces need that room for hold buffers. No cluster stands in the
+  first 5 um of a pin channel.
+- One more cluster is placed at the centroid of the cells of each control
+  unit (``u_ring`` and ``u_sequencer``, from ``SPARE_UNITS``) as global
+  placement left them, because those units are where fixes are most likely.
+
+The slice registers are fixed before global placement, so clusters fall into
+the free rows inside and beside the bit slices. In the first layouts of both
+grades 38 grid targets were placed, six lay inside memories and four at the
+east edge fell beside a cluster already placed.
+
+Every register must lie within 30 um (``SPARE_REACH_UM`` in
+``flow/config.mk``) of the centre of a complete cluster, one that holds a cell
+of each kind. The distance is Manhattan, from the register's centre, and a
+register is any flip-flop that is not a spare. The first routed layouts
+reach 25.2 um at 1.188 GHz (``u_store.beat[34]`` from ``spare_c14``) and
+25.0 um at 1.3 GHz (``u_store.beat[5]`` from ``spare_c21``), and the limit
+leaves about 5 um for placement to change between runs. ``make check-spares``
+measures this and the clusters' contents on every routed layout.
+
+Tie-off and fixing
+~~~~~~~~~~~~~~~~~~
+
+Every input of a cluster, the flip-flop's ``D``, ``SI`` and ``SE`` included, is
+on the cluster's net ``spare_cNN_low``, which its TIELO drives. The TIEHI output
+is left open for a fix that needs a constant one, and so is every other
+output. The gates and the tie net are marked dont_touch, so repair neither
+sizes nor buffers them. The flip-flop is not marked, because a dont_touch sink
+stops the clock tree builder. Every spare is FIRM (FIXED in the DEF), so
+neither placement nor repair moves or removes it.
+
+Scan
+~~~~
+
+The spare flip-flops stay outside the scan chains. The chains are stitched
+before the spares are inserted, so their lengths, their balance, the chain file
+and the scan shift check are the same with or without spares. A spare in a
+chain would bring a scan hop and a ``scan_en`` load to every cluster, wire
+that serves nothing while the spare is unused, and its ``QN`` would carry both
+the shift path and the loads of a fix. The price is that a used spare
+flip-flop is not tested until it is spliced into a chain.
+
+An ECO that uses a spare flip-flop moves ``D`` from the tie net to its logic
+and connects ``QN`` to the loads, inverted where they need the true value,
+since the kit's scan flip-flop has no ``Q``. With ``SI`` and ``SE`` left on the
+tie net the flip-flop works but is not tested. If it must be tested, it is
+spliced into a nearby chain by metal: its ``SI`` takes the ``QN`` of the chain
+flip-flop before it, its own ``QN`` goes to the ``SI`` of the one after, and
+``SE`` moves to ``scan_en``. The chain then grows by one flip-flop and one
+inversion, and the chain file must be written again for the scan shift check.
+
+Clock
+~~~~~
+
+The spare flip-flops' ``CLK`` is on ``clk``, so the clock tree takes each one
+as an ungated sink. A fix that uses one needs no clock rewiring, and the clock
+arrives at it balanced with the other leaves. The flip-flop captures ``D`` at
+every edge, so a fix that needs an enable builds the hold path from gates (the
+``aoi21`` and ``oai21`` pair as multiplexer).
+
+No spare is on ``ring_clk``, because the ring clock serves the ring node alone
+and a sink in every cluster would stretch its tree over the whole core. A fix
+in the ring node that needs a new state bit must therefore move a spare
+flip-flop's ``CLK`` from its ``clk`` leaf to a nearby ``ring_clk`` net by new
+metal. The tree did not balance that flip-flop, so it is timed again at both
+corners. The cluster at the ring node's centroid is the nearest to choose.
