@@ -345,10 +345,35 @@ or raises a clear. A clear is raised only between snapshots, and the core sends
 no snapshot while its clear acknowledge is high. Because each side waits for the other's level, no transfer is
 lost or repeated.
 
+A core reset ends at the fourth rising edge of ``clk`` after ``rst_n`` rises, and
+the 64 quiet cycles follow. By their end the ring has dropped the acknowledge
+of any earlier snapshot, so the core acts at the 68th rising edge after
+``rst_n`` rises. If the ring's clear request has reached the core by then, for
+example from a clear written during the reset, the core takes the clear at that
+edge. Otherwise it sends its first snapshot, which holds the counts as they
+stood before that edge.
+
 After a clear, the core zeroes its counts and marks the next snapshot as the
 first after a clear. The ring keeps its clear-pending status until a snapshot
-so marked has arrived. A count event in the same core cycle as the clear is
-lost.
+so marked has arrived.
+
+Counts and clears
+~~~~~~~~~~~~~~~~~
+
+Each count event adds one to its count at a rising edge of ``clk``, and a clear
+taken at an edge zeroes the counts at that edge. Release 1.2 has two revisions
+of the macro, which differ only in an event at the edge of a clear:
+
+======================== ===================================================
+revision                 count event at the edge of a clear
+======================== ===================================================
+base                     lost, so its count is 0 after the clear
+metal-only revision      counted as the first event after the clear, so its
+                         count is 1
+======================== ===================================================
+
+A core reset zeroes the counts in both revisions, whatever events fall in its
+cycles. The reference model has no counts and serves both revisions.
 
 Scan and clock gating
 ---------------------
