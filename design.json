@@ -38,7 +38,7 @@
       "+test=workload",
       "+test=latency",
       "+test=edges",
-      "+test=sizes",
+      "+test=sizes +full_queue",
       "+test=lambda",
       "+test=backpressure",
       "+test=core_reset",

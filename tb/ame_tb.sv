@@ -1374,6 +1374,58 @@ module ame_tb;
     vector_end = repeats * vector_total;
   endtask
 
+  // a further case on the idle unit, every source and expected stream from its start
+  task automatic next_case(input string name);
+    sources_enabled = 1'b0;
+    wait_core_cycles(8);
+    case_name = name;
+    load_case();
+    index_case();
+    repeat_case(1);
+    cand_next = 0;
+    ref_next = 0;
+    org_next = 0;
+    cand_allow = 0;
+    ref_allow = 0;
+    org_allow = 0;
+    cand_gap = 0;
+    ref_gap = 0;
+    org_gap = 0;
+    result_next = 0;
+    vector_next = 0;
+    vector_fired_cu = -1;
+    $display("cycle %0d: case %s from its start", cycle, case_name);
+  endtask
+
+  // The read-out of the 64x8 cu is held while the 64x64 cu after it runs. That cu's second pass then finds no whole vector
+  // memory and queues its first vectors up to the full mark, and it is the pass read out, so the eighth entry's load shows. The
+  // stall count read on the ring confirms that issue stopped for the queue while the read-out was held.
+  task automatic run_full_queue();
+    int hold_cycles;
+    logic [31:0] stalls_before;
+    logic [31:0] stalls_held;
+    if (errors > 0) begin
+      return;
+    end
+    hold_cycles = (256 + 112) * SUBBLOCK_CYCLES;
+    next_case("queue");
+    gap_percent = 0;
+    free_run();
+    while (!(vector_fired_position == 0 && vector_fired_cu == 0)) begin
+      wait_for("start of the 64x8 vector read-out", 1);
+    end
+    vector_hold = 1'b1;
+    read_count(REG_STALLS, stalls_before);
+    wait_core_cycles(hold_cycles);
+    read_count(REG_STALLS, stalls_held);
+    vector_hold = 1'b0;
+    $display("cycle %0d: %0d stall cycles in a vector read-out held for %0d cycles", cycle, stalls_held - stalls_before, hold_cycles);
+    if (stalls_held - stalls_before < 32'd500) begin
+      fail($sformatf("%0d stall cycles in the held read-out, so the 64x64 cu did not fill the vector queue", stalls_held - stalls_before));
+    end
+    wait_all();
+  endtask
+
   task automatic check_idle_ring();
     logic [15:0] value;
     bit answered;
@@ -1767,6 +1819,9 @@ module ame_tb;
         gap_longest = 12;
         free_run();
         wait_all();
+        if ($test$plusargs("full_queue")) begin
+          run_full_queue();
+        end
       end
       "lambda": begin
         free_run();

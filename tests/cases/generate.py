@@ -187,6 +187,19 @@ def reset_case():
     return cus
 
 
+# the read-out of a 64x8 cu is held while the 64x64 cu after it runs, so that the cu's second pass finds no whole vector
+# memory and fills the vector queue; that pass must be the one read out
+def queue_case():
+    rng = random.Random(1808)
+    held = natural_cu(rng, 0, 64, 8, 700, [False], identifier=0)
+    while True:
+        cu = natural_cu(rng, 1, 64, 64, 1500, [rng.random() < 0.5], identifier=16)
+        results, _ = model.evaluate_cu(cu.header, cu.candidates, cu.window, cu.original)
+        costs = results[0].costs
+        if results[0].best == 1 and 10 * costs[1] < 9 * min(costs[0], costs[2]):
+            return [held, cu]
+
+
 def lambda_case():
     lambdas = (0, 40, 300, 900, 2500, 7000, 20000, 65535)
     for seed in range(1500, 1600):
@@ -392,6 +405,7 @@ def main():
         ("stream", stream_case()),
         ("lambda", lambda_case()),
         ("resets", reset_case()),
+        ("queue", queue_case()),
     ]
     for name, cus in cases:
         for number, cu in enumerate(cus):
