@@ -47,6 +47,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .DEFAULT_GOAL := help
 -include scripts/checks.mk
+-include flow/metal_eco.mk
 -include eco/eco.mk
 
 .PHONY: constraints help synth floorplan place cts route eco final gds views signoff picture ci-flow equiv core-size FORCE
