@@ -424,13 +424,19 @@ foreach entry [lsort -integer -index 0 $scan_inputs] {
   lappend chains [list $index $length [lindex $clocks 0]]
 }
 
-# every flip-flop a scan flip-flop on a chain, its enable on scan_en
+# every flip-flop a scan flip-flop on a chain, its enable on scan_en; spare
+# flip-flops stay off the chains with their inputs tied until a fix uses them
 set plain 0
 set off_chain 0
 set enables 0
+set spare_flops 0
 foreach inst $cells {
   set master [$inst getMaster]
   if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+  if {[string match spare_c* [$inst getName]] && ![dict exists $on_chain $inst]} {
+    incr spare_flops
+    continue
+  }
   if {[$inst findITerm SI] eq "NULL"} {
     incr plain
     continue
@@ -441,7 +447,7 @@ foreach inst $cells {
 }
 foreach inst $cells {
   set enable [$inst findITerm SE]
-  if {$enable eq "NULL"} continue
+  if {$enable eq "NULL" || ([string match spare_c* [$inst getName]] && ![dict exists $on_chain $inst])} continue
   if {[source_port $enable] ne "scan_en"} {
     incr enables
   }
@@ -474,7 +480,7 @@ if {[llength $core_lengths] != 16 || $ring_count != 1 || $setting(SCAN_CHAINS_CL
 if {[llength $problems] > 4} {
   set problems [concat [lrange $problems 0 3] [list "[expr {[llength $problems] - 4}] more"]]
 }
-report [expr {[llength $problems] == 0}] scan-chains [expr {[llength $problems] ? [join $problems "; "] : "16 chains on clk ($balance) and 1 on ring_clk, [dict size $on_chain] flip-flops"}]
+report [expr {[llength $problems] == 0}] scan-chains [expr {[llength $problems] ? [join $problems "; "] : "16 chains on clk ($balance) and 1 on ring_clk, [dict size $on_chain] flip-flops, $spare_flops spare flip-flops off the chains"}]
 
 # routing layers
 set top_layer [$tech findLayer M7]
