@@ -4,7 +4,7 @@ FINAL_DEF ?= $(EXPORTS)/final.def
 SIGNOFF_CONFIG := signoff/$(NAME).toml
 SIGNOFF_JOBS ?= 2
 
-.PHONY: check-floorplan check-layout check-spares slvt early bench mutants bench-columns3 scan-shift four-state compare-liberty check-sdc compare-lef check-constraints scan-enable-budget formal-queue
+.PHONY: check-base base-digest check-floorplan check-layout check-spares slvt early bench mutants bench-columns3 scan-shift four-state compare-liberty check-sdc compare-lef check-constraints scan-enable-budget formal-queue
 
 check-floorplan:
 	scripts/check_floorplan $(PLACED_DEF)
@@ -115,3 +115,11 @@ check-constraints:
 # the arrival of scan_en that the layout needs before a capture edge
 scan-enable-budget:
 	scripts/scan_enable_budget $(FINAL_DEF)
+
+# the base layout that a metal-only revision starts from, against its record at sign-off
+BASE_DIGEST := runs/base_digest.csv
+check-base:
+	scripts/layout_digest $(FINAL_DEF) --name $(NAME) --record $(BASE_DIGEST)
+
+base-digest:
+	scripts/layout_digest $(FINAL_DEF) --name $(NAME) --write $(BASE_DIGEST)
