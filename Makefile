@@ -198,36 +198,42 @@ view_liberty = $(foreach vt,$(SYNTH_VT),\
 views: $(VIEWS)/$(NAME).lef
 VIEW_MODES := func shift
 mode_sdc = constraints/$(1)$(if $(GRADE),_$(GRADE)).sdc
-$(VIEWS)/$(NAME).lef: $(EXPORTS)/final.gds flow/scripts/views.tcl scripts/align_liberty scripts/compare_liberty.tcl flow/scripts/abstract.tcl \
+VIEW_SCRIPTS := flow/scripts/views.tcl scripts/align_liberty scripts/compare_liberty.tcl flow/scripts/abstract.tcl \
   flow/scripts/slice_view.tcl flow/scripts/slice_check.tcl flow/scripts/delivered_sdc.tcl $(foreach mode,$(VIEW_MODES),$(call mode_sdc,$(mode)))
-	rm -rf $(VIEWS) $(BUILD)/delivered_sdc_*.log
-	mkdir -p $(VIEWS)
+# views of the layout in the exports folder $(1), with the logs in $(2)
+define write_views
+	rm -rf $(1)/views $(2)/delivered_sdc_*.log
+	mkdir -p $(1)/views
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,slow:SS fast:FF,\
-	DELIVERED_SDC_SOURCE=$(call mode_sdc,$(mode)) DELIVERED_SDC_FILE=$(VIEWS)/$(NAME)_$(mode).sdc \
+	DELIVERED_SDC_SOURCE=$(call mode_sdc,$(mode)) DELIVERED_SDC_FILE=$(1)/views/$(NAME)_$(mode).sdc \
 	DELIVERED_SDC_CORNER=$(word 1,$(subst :, ,$(corner))) DELIVERED_SDC_LIBERTY="$(call view_liberty,$(word 2,$(subst :, ,$(corner))))" \
-	DELIVERED_SDC_LEFS="$(TECH_LEF) $(RC_LEFS)" DELIVERED_SDC_DEF=$(EXPORTS)/final.def DELIVERED_SDC_SPEF=$(EXPORTS)/final.spef \
+	DELIVERED_SDC_LEFS="$(TECH_LEF) $(RC_LEFS)" DELIVERED_SDC_DEF=$(1)/final.def DELIVERED_SDC_SPEF=$(1)/final.spef \
 	openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/delivered_sdc.tcl \
-	  >> $(BUILD)/delivered_sdc_$(mode).log 2>&1 || { tail $(BUILD)/delivered_sdc_$(mode).log; exit 1; };))
-	grep -v "^ *set_driving_cell" $(SDC) > $(BUILD)/view.sdc
+	  >> $(2)/delivered_sdc_$(mode).log 2>&1 || { tail $(2)/delivered_sdc_$(mode).log; exit 1; };))
+	grep -v "^ *set_driving_cell" $(SDC) > $(2)/view.sdc
 	$(foreach corner,$(VIEW_CORNERS),\
-	VIEW_LIBERTY="$(call view_liberty,$(corner))" VIEW_ODB=$(EXPORTS)/final.odb VIEW_SDC=$(BUILD)/view.sdc \
-	VIEW_SPEF=$(EXPORTS)/final.spef VIEW_LIBRARY=$(NAME)_$(corner) VIEW_FILE=$(VIEWS)/$(NAME)_$(corner).lib \
-	DESIGN_NAME=$(DESIGN_NAME) $(pnr) flow/scripts/views.tcl > $(BUILD)/views_$(corner).log 2>&1 || { tail $(BUILD)/views_$(corner).log; exit 1; }; \
-	ALIGN_TIMER="$(pnr)" scripts/align_liberty $(corner) $(VIEWS)/$(NAME)_$(corner).lib $(EXPORTS)/final.v $(EXPORTS)/final.spef \
-	  $(BUILD)/align_$(corner) > $(BUILD)/align_$(corner).log 2>&1 || { tail $(BUILD)/align_$(corner).log; exit 1; }; \
-	tail -1 $(BUILD)/align_$(corner).log; \
-	cp $(EXPORTS)/final.spef $(VIEWS)/$(NAME)_$(corner).spef;)
-	cp $(EXPORTS)/final.gds $(VIEWS)/$(NAME).gds
-	cp $(EXPORTS)/final.v $(VIEWS)/$(NAME).v
+	VIEW_LIBERTY="$(call view_liberty,$(corner))" VIEW_ODB=$(1)/final.odb VIEW_SDC=$(2)/view.sdc \
+	VIEW_SPEF=$(1)/final.spef VIEW_LIBRARY=$(NAME)_$(corner) VIEW_FILE=$(1)/views/$(NAME)_$(corner).lib \
+	DESIGN_NAME=$(DESIGN_NAME) $(pnr) flow/scripts/views.tcl > $(2)/views_$(corner).log 2>&1 || { tail $(2)/views_$(corner).log; exit 1; }; \
+	ALIGN_TIMER="$(pnr)" scripts/align_liberty $(corner) $(1)/views/$(NAME)_$(corner).lib $(1)/final.v $(1)/final.spef \
+	  $(2)/align_$(corner) > $(2)/align_$(corner).log 2>&1 || { tail $(2)/align_$(corner).log; exit 1; }; \
+	tail -1 $(2)/align_$(corner).log; \
+	cp $(1)/final.spef $(1)/views/$(NAME)_$(corner).spef;)
+	cp $(1)/final.gds $(1)/views/$(NAME).gds
+	cp $(1)/final.v $(1)/views/$(NAME).v
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/slice_view.tcl RUN_LOG_NAME_STEM=slice_view \
-	  VIEW_SLICES=$(CURDIR)/$(VIEWS)/$(NAME)_slices.csv VIEW_SLICE_CHECK=$(CURDIR)/$(VIEWS)/$(NAME)_slices.tcl \
-	  > $(BUILD)/slice_view.log 2>&1 || { tail $(BUILD)/slice_view.log; exit 1; }
-	SLICE_DB=$(EXPORTS)/final.odb $(pnr) $(VIEWS)/$(NAME)_slices.tcl > $(BUILD)/slice_check.log 2>&1 || { tail $(BUILD)/slice_check.log; exit 1; }
-	tail -1 $(BUILD)/slice_check.log
-	VIEW_ODB=$(EXPORTS)/final.odb VIEW_LEF=$@.new $(pnr) flow/scripts/abstract.tcl > $(BUILD)/abstract.log 2>&1 || { tail $(BUILD)/abstract.log; exit 1; }
-	grep "^abstract:" $(BUILD)/abstract.log
-	TECH_LEF=$(TECH_LEF) scripts/check_lef.py $@.new $(EXPORTS)/final.def
-	mv $@.new $@
+	  VIEW_SLICES=$(CURDIR)/$(1)/views/$(NAME)_slices.csv VIEW_SLICE_CHECK=$(CURDIR)/$(1)/views/$(NAME)_slices.tcl \
+	  > $(2)/slice_view.log 2>&1 || { tail $(2)/slice_view.log; exit 1; }
+	SLICE_DB=$(1)/final.odb $(pnr) $(1)/views/$(NAME)_slices.tcl > $(2)/slice_check.log 2>&1 || { tail $(2)/slice_check.log; exit 1; }
+	tail -1 $(2)/slice_check.log
+	VIEW_ODB=$(1)/final.odb VIEW_LEF=$(1)/views/$(NAME).lef.new $(pnr) flow/scripts/abstract.tcl > $(2)/abstract.log 2>&1 || { tail $(2)/abstract.log; exit 1; }
+	grep "^abstract:" $(2)/abstract.log
+	TECH_LEF=$(TECH_LEF) scripts/check_lef.py $(1)/views/$(NAME).lef.new $(1)/final.def
+	mv $(1)/views/$(NAME).lef.new $(1)/views/$(NAME).lef
+endef
+
+$(VIEWS)/$(NAME).lef: $(EXPORTS)/final.gds $(VIEW_SCRIPTS)
+	$(call write_views,$(EXPORTS),$(BUILD))
 
 # through detailed placement, so that the placed checks and the early sign-off have a legal layout
 ci-flow: $(EXPORTS)/placed.def
