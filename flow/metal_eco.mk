@@ -9,7 +9,7 @@ METAL_ECO_RECIPE := flow/eco/$(NAME).tcl
 METAL_ECO_SCRIPTS := $(addprefix flow/scripts/,metal_eco.tcl metal_eco_splice.py metal_eco_check.tcl)
 METAL_ECO_RESULTS = $(METAL_ECO)/flow/results/asap7/$(DESIGN_NAME)/base
 METAL_ECO_LOGS = $(METAL_ECO)/flow/logs/asap7/$(DESIGN_NAME)/base
-METAL_ECO_OUTPUTS := final.def final.v final.spef final.gds routed.def nets.txt route_drc.rpt final_drc.rpt \
+METAL_ECO_OUTPUTS := final.def final.v final.odb final.spef final.gds routed.def nets.txt route_drc.rpt final_drc.rpt \
 	metal_eco.log route.log check.log extract.log gds.log
 metal_eco_lefs = ECO_TECH_LEF=$(TECH_LEF) ECO_LEFS="$(RC_LEFS)"
 
@@ -19,7 +19,7 @@ metal-eco: $(METAL_ECO)/final.gds $(METAL_ECO)/final.v $(METAL_ECO)/final.spef
 
 # Every other net is held while the changed ones are routed in a scratch session,
 # and only their entries are spliced into the base DEF. The router's checker then
-# reads the whole patched layout, and the netlist is written from it.
+# reads the whole patched layout, and the netlist and database are written from it.
 $(METAL_ECO)/final.def: $(METAL_ECO_BASE) $(METAL_ECO_RECIPE) $(METAL_ECO_SCRIPTS)
 	mkdir -p $(METAL_ECO)
 	rm -f $(addprefix $(METAL_ECO)/,$(METAL_ECO_OUTPUTS))
@@ -33,13 +33,13 @@ $(METAL_ECO)/final.def: $(METAL_ECO_BASE) $(METAL_ECO_RECIPE) $(METAL_ECO_SCRIPT
 	start=$$(date +%s); \
 	python3 flow/scripts/metal_eco_splice.py $(TECH_LEF) $< $(METAL_ECO)/routed.def $(METAL_ECO)/nets.txt $@.new \
 	  >> $(METAL_ECO)/metal_eco.log || { tail $(METAL_ECO)/metal_eco.log; exit 1; }; \
-	$(metal_eco_lefs) ECO_DEF=$@.new ECO_DRC=$(METAL_ECO)/final_drc.rpt ECO_NETLIST=$(METAL_ECO)/final.v \
+	$(metal_eco_lefs) ECO_DEF=$@.new ECO_DRC=$(METAL_ECO)/final_drc.rpt ECO_NETLIST=$(METAL_ECO)/final.v ECO_ODB=$(METAL_ECO)/final.odb \
 	$(pnr) flow/scripts/metal_eco_check.tcl > $(METAL_ECO)/check.log 2>&1 || { tail -5 $(METAL_ECO)/check.log; exit 1; }; \
 	grep "^metal eco check:" $(METAL_ECO)/check.log >> $(METAL_ECO)/metal_eco.log; \
 	echo "metal eco: splice and check $$(( $$(date +%s) - start )) s" >> $(METAL_ECO)/metal_eco.log
 	mv $@.new $@
 
-$(METAL_ECO)/final.v: $(METAL_ECO)/final.def ;
+$(METAL_ECO)/final.v $(METAL_ECO)/final.odb: $(METAL_ECO)/final.def ;
 
 $(METAL_ECO)/final.spef: $(METAL_ECO)/final.def
 	start=$$(date +%s); \

@@ -27,6 +27,7 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical $::env(ECO_NETLIST)
+write_db $::env(ECO_ODB)
 
 if { $markers > 0 } {
   error "metal eco check: the patched layout has $markers markers, listed in $::env(ECO_DRC)"
