@@ -54,6 +54,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 help:
 	@echo "make synth | floorplan | place | cts | route | eco | final | gds | views | signoff"
 	@echo "make picture | ci-flow | equiv | core-size"
+	@echo "make eco-source | eco-synth | metal-eco | eco-views | eco-picture | eco-layout | eco-checks"
 
 # content stamps: a stamp file changes only when the inputs' content or settings change
 define stamp
@@ -235,6 +236,46 @@ endef
 $(VIEWS)/$(NAME).lef: $(EXPORTS)/final.gds $(VIEW_SCRIPTS)
 	$(call write_views,$(EXPORTS),$(BUILD))
 
+# metal-only revision of the grade's base: the patched sources and their
+# synthesis, the ECO on the routed base (flow/metal_eco.mk), and its views
+ECO_NAME := $(NAME)_eco
+ECO_EXPORTS := build/$(ECO_NAME)
+ECO_BUILD := build/flow$(if $(GRADE),_$(GRADE))_eco
+ECO_RTL_SOURCES = $(ECO_SOURCE)/rtl/ame_pkg.sv $(filter-out $(ECO_SOURCE)/rtl/ame_pkg.sv,$(sort $(wildcard $(ECO_SOURCE)/rtl/*.sv)))
+
+.PHONY: eco-synth eco-views eco-picture eco-layout
+eco-synth: $(ECO_EXPORTS)/synth.v
+$(ECO_EXPORTS)/synth.v: SYNTH_DIR = $(ECO_BUILD)/synth
+$(ECO_EXPORTS)/synth.v: RTL_SOURCES = $(ECO_RTL_SOURCES)
+$(ECO_EXPORTS)/synth.v: $(ECO_SOURCE)/design.json $(SDC) tools/synth.tcl tools/flow.mk
+	$(synthesize)
+	mkdir -p $(ECO_EXPORTS)
+	cp $(ECO_BUILD)/synth/$(DESIGN_NAME).v $@
+
+# the patched copy, made again whenever a source or a patch changes
+$(ECO_SOURCE)/design.json: $(ECO_PATCHES) eco/eco.mk $(RTL_SOURCES) $(wildcard tb/* tb/macros/* model/*) design.json
+	$(MAKE) --no-print-directory eco-source
+
+eco-views: $(ECO_EXPORTS)/views/$(NAME).lef
+$(ECO_EXPORTS)/views/$(NAME).lef: $(ECO_EXPORTS)/final.gds $(ECO_EXPORTS)/final.odb $(ECO_EXPORTS)/final.v $(ECO_EXPORTS)/final.spef $(VIEW_SCRIPTS)
+	mkdir -p $(ECO_BUILD)
+	$(call write_views,$(ECO_EXPORTS),$(ECO_BUILD))
+
+# the whole layout, and the patch area with the rewired nets and the spares they use
+ECO_SPARES = $(shell sed -n 's/^expect_spare \([^ ]*\) .*/\1/p' $(METAL_ECO_RECIPE))
+ECO_NETS = $(shell sed -n 's/^connect [^ ]* [^ ]* \([^ ]*\)$$/\1/p' $(METAL_ECO_RECIPE) | sort -u)
+eco-picture: $(ECO_EXPORTS)/routed.png $(ECO_EXPORTS)/patch.png
+$(ECO_EXPORTS)/routed.png: $(ECO_EXPORTS)/final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=520 PICTURE_FILE=$@ \
+	openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/picture.tcl > $(ECO_EXPORTS)/routed_picture.log 2>&1 || { tail $(ECO_EXPORTS)/routed_picture.log; exit 1; }
+
+$(ECO_EXPORTS)/patch.png: $(ECO_EXPORTS)/final.def flow/scripts/patch_picture.tcl $(METAL_ECO_RECIPE)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=520 PICTURE_FILE=$@ \
+	PICTURE_CELLS="$(ECO_SPARES)" PICTURE_NETS="$(ECO_NETS)" PICTURE_NEW_NETS="eco_*" \
+	openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/patch_picture.tcl > $(ECO_EXPORTS)/patch_picture.log 2>&1 || { tail $(ECO_EXPORTS)/patch_picture.log; exit 1; }
+
+eco-layout: eco-synth metal-eco eco-views eco-picture
+
 # through detailed placement, so that the placed checks and the early sign-off have a legal layout
 ci-flow: $(EXPORTS)/placed.def
 	CHECK_LIBERTY="$(SYNTH_LIBERTY)" CHECK_SDC=$(SDC) CHECK_ODB=$(EXPORTS)/placed.odb \
@@ -257,13 +298,16 @@ $(EXPORTS)/routed.png: $(EXPORTS)/final.def
 	openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/picture.tcl > $(BUILD)/routed_picture.log 2>&1 || { tail $(BUILD)/routed_picture.log; exit 1; }
 
 # Sign-off starts from nothing, as a clean checkout would, and runs the project's
-# checks on the layout beside it: the layout check, the scan shift through every
-# chain, the four-state run, and the delivered constraints and timing views against
-# the block. Each runs even if another fails. A release run adds
-# SIGNOFF_FLAGS=--record, which writes runs/signoff.csv.
+# checks on the layout beside it: the layout check, the spare cells, the scan
+# shift through every chain, the four-state run, and the delivered constraints
+# and timing views against the block. Each runs even if another fails. Then the
+# metal-only revision is made on that base and signed off with its own
+# configuration and the same checks. A release run adds SIGNOFF_FLAGS=--record,
+# which writes runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_CONFIG := signoff/$(ECO_NAME).toml
 signoff:
-	rm -rf $(BUILD) $(EXPORTS)
+	rm -rf $(BUILD) $(EXPORTS) $(ECO_BUILD) $(ECO_EXPORTS) build/eco
 	$(MAKE) --no-print-directory views picture
 	status=0; \
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(NAME) || status=1; \
@@ -275,7 +319,15 @@ signoff:
 	$(MAKE) --no-print-directory compare-liberty || status=1; \
 	$(MAKE) --no-print-directory scan-enable-budget || status=1; \
 	$(if $(GRADE),$(MAKE) --no-print-directory compare-lef || status=1;) \
-	echo "project checks and sign-off: $$(test $$status -eq 0 && echo passed || echo failed)"; \
+	echo "base: project checks and sign-off $$(test $$status -eq 0 && echo passed || echo failed)"; \
+	if $(MAKE) --no-print-directory eco-layout; then \
+	  signoff run -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(ECO_NAME) || status=1; \
+	  $(MAKE) --no-print-directory eco-checks || status=1; \
+	else \
+	  echo "metal-only revision: its layout could not be built"; \
+	  status=1; \
+	fi; \
+	echo "base and metal-only revision, project checks and sign-off: $$(test $$status -eq 0 && echo passed || echo failed)"; \
 	exit $$status
 
 # figures for CORE_WIDTH and CORE_HEIGHT in flow/config.mk, taken at the first synthesis

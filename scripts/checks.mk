@@ -4,7 +4,7 @@ FINAL_DEF ?= $(EXPORTS)/final.def
 SIGNOFF_CONFIG := signoff/$(NAME).toml
 SIGNOFF_JOBS ?= 2
 
-.PHONY: check-base base-digest check-floorplan check-layout check-spares slvt early bench mutants bench-columns3 scan-shift four-state compare-liberty check-sdc compare-lef check-constraints scan-enable-budget formal-queue
+.PHONY: check-base base-digest eco-checks check-floorplan check-layout check-spares slvt early bench mutants bench-columns3 scan-shift four-state compare-liberty check-sdc compare-lef check-constraints scan-enable-budget formal-queue
 
 check-floorplan:
 	scripts/check_floorplan $(PLACED_DEF)
@@ -123,3 +123,25 @@ check-base:
 
 base-digest:
 	scripts/layout_digest $(FINAL_DEF) --name $(NAME) --write $(BASE_DIGEST)
+
+# the metal-only revision: every layout check of its base on the patched layout,
+# the spares that its recipe names and no other, and its abstract and slices
+# against the base's
+ECO_LAYOUT = build/$(NAME)_eco
+ECO_CHECKS = build/checks/$(NAME)_eco
+eco-checks:
+	status=0; \
+	$(MAKE) --no-print-directory check-base || status=1; \
+	LAYOUT_SPEF=$(ECO_LAYOUT)/final.spef LAYOUT_REPORT=build/signoff/$(NAME)_eco/report.json LAYOUT_LEF=$(ECO_LAYOUT)/views/$(NAME).lef \
+	  $(MAKE) --no-print-directory check-layout FINAL_DEF=$(ECO_LAYOUT)/final.def || status=1; \
+	$(MAKE) --no-print-directory check-spares FINAL_DEF=$(ECO_LAYOUT)/final.def SPARES_USED="$(ECO_SPARES)" || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_ODB=$(ECO_LAYOUT)/final.odb CHECKS=$(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory four-state RTL_SOURCES="$(ECO_RTL_SOURCES)" CHECKS=$(ECO_CHECKS) || status=1; \
+	CHECK_SDC_DIR=$(ECO_CHECKS)/sdc $(MAKE) --no-print-directory check-sdc SDC_VIEWS=$(ECO_LAYOUT)/views || status=1; \
+	scripts/compare_liberty --views $(ECO_LAYOUT)/views --netlist $(ECO_LAYOUT)/final.v --spef $(ECO_LAYOUT)/final.spef \
+	  --logs $(ECO_CHECKS)/liberty || status=1; \
+	LAYOUT_SPEF=$(ECO_LAYOUT)/final.spef $(MAKE) --no-print-directory scan-enable-budget FINAL_DEF=$(ECO_LAYOUT)/final.def || status=1; \
+	scripts/compare_lef $(EXPORTS)/views/$(NAME).lef $(ECO_LAYOUT)/views/$(NAME).lef \
+	  $(EXPORTS)/views/$(NAME)_slices.csv $(ECO_LAYOUT)/views/$(NAME)_slices.csv || status=1; \
+	echo "metal-only revision checks: $$(test $$status -eq 0 && echo passed || echo failed)"; \
+	exit $$status
