@@ -16,3 +16,15 @@ module toggling_clock (
   input logic clk
 );
 endmodule
+
+// outputs of the window memories are free, since no fill property reads them
+(* blackbox *)
+module sram_256x128 (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+endmodule

@@ -40,7 +40,7 @@ bench-columns3: $(PLACED_DEF)
 
 # vector queue occupancy, proven on the sequencer and the vector store
 FORMAL_DIR := $(CHECKS)/formal
-FORMAL_TASKS ?= prove_columns4 prove_columns3 deep_columns4 fill_columns4
+FORMAL_TASKS ?= prove_columns4 prove_columns3 deep_columns4 fill_columns4 word_last word_last_cover
 
 formal-queue:
 	mkdir -p $(FORMAL_DIR)
