@@ -2,36 +2,36 @@ name,figure,value
 ame,bench_columns,4
 ame,bench_latency_8x8_cycles,133
 ame,bench_subblock_cycles,9
-ame,cell_area_um2,6200.19
+ame,cell_area_um2,6261.61
 ame,core_area_um2,28549.9
 ame,die_area_um2,29910.4
 ame,excepted_endpoints,540
 ame,exceptions,18
-ame,hold_slack_ns,0.010693
+ame,hold_slack_ns,0.011043
 ame,latency_8x8,293
 ame,max_delays_ns,0.8417
 ame,period_ns,0.8417
-ame,power_mw,59.9262
-ame,setup_slack_ns,0.028875
+ame,power_mw,60.1273
+ame,setup_slack_ns,0.033108
 ame,subblock_interval,36
 ame,synth_cells,33063
 ame,timed_endpoints,34160
-ame,wire_length_um,297656
+ame,wire_length_um,299722
 ame_1300,bench_columns,4
 ame_1300,bench_latency_8x8_cycles,133
 ame_1300,bench_subblock_cycles,9
-ame_1300,cell_area_um2,6218.21
+ame_1300,cell_area_um2,6322.22
 ame_1300,core_area_um2,28549.9
 ame_1300,die_area_um2,29910.4
 ame_1300,excepted_endpoints,540
 ame_1300,exceptions,18
-ame_1300,hold_slack_ns,0.010774
+ame_1300,hold_slack_ns,0.010902
 ame_1300,latency_8x8,293
 ame_1300,max_delays_ns,0.7692
 ame_1300,period_ns,0.7692
-ame_1300,power_mw,65.4414
-ame_1300,setup_slack_ns,0.027788
+ame_1300,power_mw,65.8202
+ame_1300,setup_slack_ns,0.025613
 ame_1300,subblock_interval,36
 ame_1300,synth_cells,33192
 ame_1300,timed_endpoints,34160
-ame_1300,wire_length_um,309223
+ame_1300,wire_length_um,310696
