@@ -20,10 +20,11 @@ metal-eco: $(METAL_ECO)/final.gds $(METAL_ECO)/final.v $(METAL_ECO)/final.spef
 # Every other net is held while the changed ones are routed in a scratch session,
 # and only their entries are spliced into the base DEF. The router's checker then
 # reads the whole patched layout, and the netlist and database are written from it.
-$(METAL_ECO)/final.def: $(METAL_ECO_BASE) $(METAL_ECO_RECIPE) $(METAL_ECO_SCRIPTS)
+$(METAL_ECO)/final.def: $(METAL_ECO_BASE) $(METAL_ECO_RECIPE) $(METAL_ECO_SCRIPTS) $(BASE_DIGEST) scripts/layout_digest
 	mkdir -p $(METAL_ECO)
 	rm -f $(addprefix $(METAL_ECO)/,$(METAL_ECO_OUTPUTS))
 	echo "metal eco of $< by $(METAL_ECO_RECIPE)" > $(METAL_ECO)/metal_eco.log
+	scripts/layout_digest $< --name $(NAME) --record $(BASE_DIGEST) | tail -1 | tee -a $(METAL_ECO)/metal_eco.log | grep -q "^layout-digest: PASS"
 	start=$$(date +%s); \
 	$(metal_eco_lefs) ECO_BASE_DEF=$< ECO_RECIPE=$(METAL_ECO_RECIPE) ECO_DRC=$(METAL_ECO)/route_drc.rpt \
 	ECO_ROUTED_DEF=$(METAL_ECO)/routed.def ECO_NETS=$(METAL_ECO)/nets.txt \
