@@ -1,7 +1,3 @@
-// The fill's last word is loaded on the arm. A register loaded in every cycle
-// instead must hold the same value at every beat that the fill takes, because
-// the sequencer changes the word count only in the cycle before an arm and
-// never while a fill is armed.
 module fill_properties (
   input logic       clk,
   input logic       reset,
@@ -21,6 +17,7 @@ module fill_properties (
     end
   end
 
+  // the mutant loads the last word in every cycle, and must agree at every beat taken
   always_ff @(posedge clk) begin
     every_cycle_word_last <= ref_arm_words - 10'd1;
   end

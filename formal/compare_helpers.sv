@@ -1,0 +1,169 @@
+module compare_helpers
+  import ame_pkg::*;
+(
+  input logic                            clk,
+  input logic                            reset,
+  input logic                            reset_done,
+  input logic                            open,
+  input logic [PASS_TAG_BITS-1:0]        open_tag,
+  input logic [PASS_TAG_BITS-1:0]        next_tag,
+  input logic [(1 << PASS_TAG_BITS)-1:0] ended,
+  input logic [4:0]                      since_end [1 << PASS_TAG_BITS],
+  input logic [2:0]                      credits_left,
+  input logic                            returned,
+  input logic                            credit_return,
+  input logic                            jobs [23],
+  input logic                            lasts [23],
+  input logic [PASS_TAG_BITS-1:0]        passes [23],
+  input logic                            pass_keep,
+  input logic                            pass_drop,
+  input logic [PASS_TAG_BITS-1:0]        decided_tag,
+  input logic                            readout_release,
+  input logic                            candidate_last,
+  input logic [3:0]                      since_job,
+  input logic [7:0]                      next_index,
+  input logic [7:0]                      last_index
+);
+
+  localparam int TAGS = 1 << PASS_TAG_BITS;
+
+  // candidates issued and not yet sent, counted from the credits
+  logic [2:0] outstanding;
+  logic [1:0] next_slot;
+
+  assign outstanding = 3'd4 - credits_left - 3'(credit_return) - 3'(returned);
+  assign next_slot = (next_tag[1:0] == 2'd0) ? next_tag[3:2] : next_tag[3:2] + 2'd1;
+
+  always_comb begin
+    logic [1:0] slot;
+    logic [1:0] newest;
+    logic       in_flight;
+    logic [1:0] issued;
+    logic       complete;
+    int         ends;
+    logic [31:0] stage;
+    if (reset_done && !reset) begin
+      // the last job of at most one pass is in the pipeline, and the pipeline follows it
+      ends = 0;
+      stage = '0;
+      for (int t = 0; t < TAGS; t++) begin
+        ends = ends + int'(ended[t]);
+        if (ended[t]) begin
+          stage[since_end[t]] = 1'b1;
+        end
+        if (ended[t]) begin
+          assert (since_end[t] <= 5'd26);
+          assert (!(open && open_tag == PASS_TAG_BITS'(t)));
+          if (open) begin
+            assert (following(PASS_TAG_BITS'(t)) == open_tag);
+            assert (int'(since_end[t]) >= int'(since_job) + 9 * int'(next_index));
+          end else begin
+            assert (following(PASS_TAG_BITS'(t)) == next_tag);
+            assert (since_job == ((since_end[t] > 5'd15) ? 4'd15 : 4'(since_end[t])));
+          end
+        end
+        for (int d = 1; d <= 22; d++) begin
+          if (jobs[d] && lasts[d] && passes[d] == PASS_TAG_BITS'(t)) begin
+            assert (ended[t] && since_end[t] == 5'(d - 1));
+          end
+        end
+        if (ended[t] && since_end[t] <= 5'd21) begin
+          assert (jobs[since_end[t] + 1] && lasts[since_end[t] + 1] && passes[since_end[t] + 1] == PASS_TAG_BITS'(t));
+        end
+        if (ended[t] && since_end[t] == 5'd22) begin
+          assert (u_compare.satd_valid && u_compare.satd_tag == PASS_TAG_BITS'(t));
+        end
+        if (ended[t] && since_end[t] == 5'd23) begin
+          assert (u_compare.cost_valid && u_compare.cost_tag == PASS_TAG_BITS'(t));
+        end
+        if (ended[t] && since_end[t] == 5'd24) begin
+          assert (u_compare.ranked_valid && u_compare.ranked_tag == PASS_TAG_BITS'(t));
+        end
+        if (ended[t] && since_end[t] == 5'd25) begin
+          assert ((pass_keep || pass_drop) && decided_tag == PASS_TAG_BITS'(t));
+        end
+        // a pass is in flight from its first job until its decision is seen
+        assert (u_cu_tracker.pending[t] == ((open && open_tag == PASS_TAG_BITS'(t)) || (ended[t] && since_end[t] <= 5'd25)));
+      end
+      assert (ends <= 1);
+      assert (u_compare.satd_valid == stage[22]);
+      assert (u_compare.cost_valid == stage[23]);
+      assert (u_compare.ranked_valid == stage[24]);
+      assert ((pass_keep || pass_drop) == stage[25]);
+      for (int d = 1; d <= 22; d++) begin
+        if (jobs[d] && lasts[d]) begin
+          assert (ends == 1);
+        end
+      end
+      if (open) begin
+        assert (next_tag == following(open_tag));
+        assert (next_index <= last_index && last_index >= 8'd3);
+      end
+
+      // credits, and the candidates held from the head on
+      assert (next_tag[1:0] != 2'd3);
+      if (next_tag[1:0] != 2'd0) begin
+        assert (outstanding != 3'd0);
+      end
+      assert (3'(credits_left) + 3'(credit_return) + 3'(returned) <= 3'd4);
+      assert (2'(u_compare.head + 2'(outstanding)) == next_slot);
+      if (outstanding == 3'd0) begin
+        assert (!u_compare.beat_valid);
+        assert (3'(u_cu_tracker.release_generation + 3'(readout_release)) == 3'(u_cu_tracker.generation + 3'(u_cu_tracker.final_issued)));
+      end else begin
+        assert (3'(u_cu_tracker.release_generation + 3'(readout_release)) == u_cu_tracker.tag_generation[{u_compare.head, 2'd0}]);
+      end
+      if (readout_release) begin
+        assert (credit_return);
+      end
+      newest = 2'(next_slot - 2'd1);
+      for (int e = 0; e < 4; e++) begin
+        slot = 2'(e);
+        in_flight = 3'(2'(slot - u_compare.head)) < outstanding;
+        issued = (slot == newest && next_tag[1:0] != 2'd0) ? next_tag[1:0] - 2'd1 : 2'd2;
+        if (in_flight) begin
+          assert (u_compare.entry[e].cu_number == u_cu_tracker.tag_generation[{slot, 2'd0}][1:0]);
+          assert (u_compare.entry[e].cu_first == u_cu_tracker.tag_opens[{slot, 2'd0}]);
+          for (int p = 1; p < 3; p++) begin
+            if (2'(p) <= issued) begin
+              assert (!u_cu_tracker.tag_opens[{slot, 2'(p)}]);
+              assert (u_cu_tracker.tag_generation[{slot, 2'(p)}] == u_cu_tracker.tag_generation[{slot, 2'd0}]);
+            end
+          end
+          if (slot != newest) begin
+            assert (u_cu_tracker.tag_opens[{slot + 2'd1, 2'd0}] == u_compare.entry[e].last);
+            assert (u_cu_tracker.tag_generation[{slot + 2'd1, 2'd0}] == u_cu_tracker.tag_generation[{slot, 2'd0}] + 3'(u_compare.entry[e].last));
+            assert (!u_cu_tracker.pending[{slot, 2'd0}] && !u_cu_tracker.pending[{slot, 2'd1}]);
+          end else begin
+            assert (u_cu_tracker.tag_generation[{slot, 2'd0}] == u_cu_tracker.generation);
+            assert (u_compare.entry[e].last == candidate_last);
+            assert (u_cu_tracker.final_issued == (next_tag[1:0] == 2'd0 && u_compare.entry[e].last));
+          end
+          complete = issued == 2'd2 && (!u_cu_tracker.pending[{slot, 2'd2}] || ((pass_keep || pass_drop) && decided_tag == {slot, 2'd2}));
+          assert (u_compare.entry_complete[e] == complete);
+          if (u_compare.entry_complete[e] && slot != u_compare.head) begin
+            assert (u_compare.entry_complete[2'(slot - 2'd1)]);
+          end
+        end else begin
+          assert (!u_compare.entry_complete[e]);
+          for (int p = 0; p < 3; p++) begin
+            assert (!u_cu_tracker.pending[{slot, 2'(p)}]);
+          end
+        end
+      end
+      if (u_compare.beat_valid) begin
+        assert (outstanding != 3'd0 && u_compare.entry_complete[u_compare.head]);
+      end
+      for (int e = 0; e < 4; e++) begin
+        assert (!u_cu_tracker.pending[{2'(e), 2'd3}]);
+      end
+    end
+  end
+
+  function automatic logic [3:0] following(input logic [3:0] tag);
+    return (tag[1:0] == 2'd2) ? {tag[3:2] + 2'd1, 2'd0} : tag + 4'd1;
+  endfunction
+
+endmodule
+
+bind compare_harness compare_helpers u_compare_helpers (.*);

@@ -1,0 +1,250 @@
+// store_memory takes these as assumptions, proven by store_cu
+`ifdef CU_ASSUMED
+`define CU_CHECK assume
+`else
+`define CU_CHECK assert
+`endif
+
+module cu_helpers
+  import ame_pkg::*;
+(
+  input logic                            clk,
+  input logic                            reset,
+  input logic                            reset_done,
+  input logic [(1 << PASS_TAG_BITS)-1:0] finished,
+  input logic                            open,
+  input logic [7:0]                      next_index,
+  input logic [7:0]                      last_index,
+  input logic [PASS_TAG_BITS-1:0]        open_tag
+);
+
+  localparam int TAGS = 1 << PASS_TAG_BITS;
+  localparam logic [1:0] PENDING = 2'd1;
+  localparam logic [1:0] BEST = 2'd2;
+  localparam logic [1:0] READ = 2'd3;
+
+  // the cu count of each area's pass, of the latest pass placed and of the next read-out
+  logic [2:0] area_generation [4];
+  logic [2:0] place_generation;
+  logic [2:0] read_generation;
+  logic [2:0] head_generation;
+
+  assign head_generation = u_cu_tracker.tag_generation[u_store.head_entry.tag];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      place_generation <= 3'd7;
+      read_generation <= 3'd0;
+    end else begin
+      if (u_store.place) begin
+        place_generation <= head_generation;
+      end
+      if (u_store.read_start) begin
+        read_generation <= read_generation + 3'd1;
+      end
+    end
+    for (int a = 0; a < 4; a++) begin
+      if (u_store.area_taken[a]) begin
+        area_generation[a] <= head_generation;
+      end
+    end
+  end
+
+  logic [2:0] generation;
+  logic [2:0] released;
+  logic [2:0] oldest;
+  logic [2:0] live;
+  logic [2:0] ahead;
+
+  assign generation = u_cu_tracker.generation;
+  assign released = u_cu_tracker.release_generation;
+  assign oldest = read_generation - 3'(u_store.reading);
+  assign live = place_generation + 3'd1 - oldest;
+  assign ahead = released - read_generation;
+
+  always_comb begin
+    logic       found;
+    logic       hit;
+    logic [7:0] pass_last;
+    if (reset_done && !reset) begin
+      // cus from the oldest still held to the latest placed, each holding an area
+      `CU_CHECK (u_store.read_cu == read_generation[1:0]);
+      `CU_CHECK (live <= 3'd4);
+      for (int k = 0; k < 4; k++) begin
+        if (3'(k) < live) begin
+          found = 1'b0;
+          for (int a = 0; a < 4; a++) begin
+            if (u_store.area_state[a] != 2'd0 && area_generation[a] == oldest + 3'(k)
+                && (u_store.area_state[a] != PENDING || u_cu_tracker.tag_opens[u_store.area[a].tag])) begin
+              found = 1'b1;
+            end
+          end
+          `CU_CHECK (found);
+        end
+      end
+
+      for (int a = 0; a < 4; a++) begin
+        if (u_store.area_state[a] != 2'd0) begin
+          `CU_CHECK (u_store.area[a].cu == area_generation[a][1:0]);
+          `CU_CHECK (3'(area_generation[a] - oldest) < live);
+          if (u_store.area_state[a] == READ) begin
+            `CU_CHECK (u_store.reading && area_generation[a] == oldest);
+          end else if (u_store.reading) begin
+            `CU_CHECK (area_generation[a] != oldest);
+          end
+          if (u_store.area_state[a] == PENDING) begin
+            for (int b = 0; b < 4; b++) begin
+              if (b != a && u_store.area_state[b] == PENDING && u_store.area[b].tag == u_store.area[a].tag) begin
+                `CU_CHECK (b == (a ^ 1) && u_store.area[a].big && u_store.area[b].big);
+              end
+            end
+            for (int e = 0; e < 8; e++) begin
+              if (4'(e) < u_store.count && u_store.entry[e].first && !(e == 0 && u_store.placed)) begin
+                `CU_CHECK (u_store.entry[e].tag != u_store.area[a].tag);
+              end
+            end
+            `CU_CHECK (u_cu_tracker.pending[u_store.area[a].tag]);
+            `CU_CHECK (u_cu_tracker.tag_generation[u_store.area[a].tag] == area_generation[a]);
+          end
+        end
+      end
+
+      // releases run ahead of the read-out by at most the cus held
+      `CU_CHECK (ahead <= 3'd4);
+      `CU_CHECK (3'(released - oldest) <= live);
+      for (int c = 0; c < 4; c++) begin
+        hit = 1'b0;
+        for (int k = 0; k < 4; k++) begin
+          if (3'(k) < ahead && 2'(read_generation + 3'(k)) == 2'(c)) begin
+            hit = 1'b1;
+          end
+        end
+        `CU_CHECK (u_store.release_cu[c] == hit);
+      end
+
+      // passes in flight belong to cus started and not yet released
+      `CU_CHECK (3'(generation + 3'd1 - released) <= 3'd5);
+      if (released == generation + 3'd1) begin
+        `CU_CHECK (u_cu_tracker.final_issued);
+      end
+      for (int t = 0; t < TAGS; t++) begin
+        if (u_cu_tracker.pending[t]) begin
+          `CU_CHECK (3'(u_cu_tracker.tag_generation[t] - released) < 3'(generation + 3'd1 - released));
+        end
+      end
+
+      // pass sizes
+      if (open) begin
+        `CU_CHECK (pass_end(last_index));
+      end
+      for (int a = 0; a < 4; a++) begin
+        if (u_store.area_state[a] != 2'd0) begin
+          `CU_CHECK (pass_end(u_store.area[a].last_index) && u_store.area[a].big == (u_store.area[a].last_index == 8'd255));
+          if (open && u_store.area_state[a] == PENDING && u_store.area[a].tag == open_tag) begin
+            `CU_CHECK (u_store.area[a].last_index == last_index);
+          end
+        end
+      end
+      for (int e = 0; e < 8; e++) begin
+        if (4'(e) < u_store.count && u_store.entry[e].first) begin
+          `CU_CHECK (u_store.entry[e].size <= 3'd6);
+          if (open && u_store.entry[e].tag == open_tag) begin
+            `CU_CHECK (8'((9'd4 << u_store.entry[e].size) - 9'd1) == last_index);
+          end
+        end
+      end
+
+      // the write target is the area of the pass at the head, or of the open pass once placed
+      if ((u_store.count != 4'd0 && (!u_store.head_entry.first || u_store.placed))
+          || (u_store.count == 4'd0 && open)) begin
+        `CU_CHECK (u_store.area_state[u_store.write_area] == PENDING);
+        `CU_CHECK (u_store.area[u_store.write_area].tag == (u_store.count != 4'd0 ? u_store.head_entry.tag : open_tag));
+        `CU_CHECK (u_store.area[u_store.write_area].big == u_store.write_big);
+        if (u_store.count != 4'd0 && u_store.head_entry.first) begin
+          `CU_CHECK (u_store.area[u_store.write_area].last_index == 8'((9'd4 << u_store.head_entry.size) - 9'd1));
+        end
+        if (u_store.write_big) begin
+          `CU_CHECK (u_store.write_area[0] == 1'b0);
+          `CU_CHECK (u_store.area_state[u_store.write_area + 2'd1] == PENDING);
+          `CU_CHECK (u_store.area[u_store.write_area + 2'd1].tag == u_store.area[u_store.write_area].tag);
+        end
+      end
+      if (open && u_store.unplaced_count == 4'd0) begin
+        `CU_CHECK (u_store.area_state[u_store.write_area] == PENDING && u_store.area[u_store.write_area].tag == open_tag);
+      end
+
+      // the queue holds whole passes in order, each from index 0
+      for (int e = 0; e < 8; e++) begin
+        if (4'(e) < u_store.count) begin
+          if (u_store.entry[e].first) begin
+            `CU_CHECK (u_store.entry[e].index == 8'd0);
+            for (int f = 0; f < e; f++) begin
+              `CU_CHECK (u_store.entry[f].tag != u_store.entry[e].tag);
+            end
+          end else if (e > 0) begin
+            `CU_CHECK (u_store.entry[e].tag == u_store.entry[e - 1].tag && u_store.entry[e].index == u_store.entry[e - 1].index + 8'd1);
+          end
+          if (e > 0 && u_store.entry[e].first) begin
+            `CU_CHECK (finished[u_store.entry[e - 1].tag]);
+          end
+          if (4'(e + 1) == u_store.count) begin
+            if (open) begin
+              `CU_CHECK (u_store.entry[e].tag == open_tag && u_store.entry[e].index + 8'd1 == next_index);
+            end else begin
+              `CU_CHECK (finished[u_store.entry[e].tag]);
+            end
+          end
+        end
+      end
+
+      // each queued vector lies within its pass, and the last one queued of a finished pass ends it
+      if (open) begin
+        `CU_CHECK (next_index <= last_index && !finished[open_tag]);
+      end
+      for (int e = 0; e < 8; e++) begin
+        if (4'(e) < u_store.count) begin
+          pass_last = 8'd0;
+          for (int a = 0; a < 4; a++) begin
+            if (u_store.area_state[a] == PENDING && u_store.area[a].tag == u_store.entry[e].tag
+                && !(u_store.entry[0].first && !u_store.placed && u_store.entry[0].tag == u_store.entry[e].tag)) begin
+              pass_last = u_store.area[a].last_index;
+            end
+          end
+          for (int f = 0; f <= e; f++) begin
+            if (u_store.entry[f].first && u_store.entry[f].tag == u_store.entry[e].tag) begin
+              pass_last = 8'((9'd4 << u_store.entry[f].size) - 9'd1);
+            end
+          end
+          `CU_CHECK (u_store.entry[e].index <= pass_last);
+          `CU_CHECK (((e < 7 && 4'(e + 1) < u_store.count) ? u_store.entry[e + 1].first : !open) == (u_store.entry[e].index == pass_last));
+        end
+      end
+
+      // every queued vector is of a pass in flight, and an unplaced first is of the latest cu
+      for (int e = 0; e < 8; e++) begin
+        if (4'(e) < u_store.count) begin
+          `CU_CHECK (u_cu_tracker.pending[u_store.entry[e].tag]);
+          if (u_store.entry[e].first) begin
+            `CU_CHECK (u_store.entry[e].cu == u_cu_tracker.tag_generation[u_store.entry[e].tag][1:0]);
+          end
+          if (u_store.entry[e].first && !(e == 0 && u_store.placed)) begin
+            `CU_CHECK (u_cu_tracker.tag_generation[u_store.entry[e].tag] == generation);
+            `CU_CHECK (u_cu_tracker.tag_opens[u_store.entry[e].tag] == (place_generation != generation));
+          end
+        end
+      end
+      if (u_store.unplaced_count != 4'd0) begin
+        `CU_CHECK (place_generation == generation || place_generation + 3'd1 == generation);
+      end else begin
+        `CU_CHECK (place_generation == generation);
+      end
+    end
+  end
+
+  function automatic logic pass_end(input logic [7:0] index);
+    return index == 8'd3 || index == 8'd7 || index == 8'd15 || index == 8'd31 || index == 8'd63 || index == 8'd127 || index == 8'd255;
+  endfunction
+
+endmodule
+
+bind store_harness cu_helpers u_cu_helpers (.*);

@@ -1,0 +1,201 @@
+module store_harness
+  import ame_pkg::*;
+#(
+  parameter int SETTLE = 12
+) (
+  input  logic         clk,
+  input  logic         reset,
+
+  input  logic         vec_valid,
+  input  logic         vec_first,
+  input  logic [7:0]   vec_index,
+  input  logic [17:0]  vec_mvx,
+  input  logic [17:0]  vec_mvy,
+  input  logic [PASS_TAG_BITS-1:0] vec_tag,
+  input  logic [1:0]   vec_cu,
+  input  logic [3:0]   vec_cu_tag,
+  input  logic [2:0]   vec_size,
+  input  logic         pass_keep,
+  input  logic         pass_drop,
+  input  logic [PASS_TAG_BITS-1:0] decided_tag,
+  input  logic         readout_release,
+  input  logic [1:0]   readout_cu,
+  input  logic         vector_ready,
+  input  logic         pass_cu_first,
+  input  logic         pass_cand_last
+);
+
+  logic        vec_full;
+  logic        vec_unplaced;
+  logic        vector_valid;
+  logic [63:0] vector_data;
+
+  vector_store u_store (
+    .scan_en (1'b0),
+    .*
+  );
+
+  // the clock toggles at every step, and the run starts in reset
+  toggling_clock u_clock (.clk(clk));
+
+  logic reset_done = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (!reset_done) begin
+      assume (reset);
+    end
+  end
+
+  // the vectors as the sequencer issues them: each pass from index 0 in order,
+  // one vector at most every other cycle, none into a full queue, and the last
+  // of a pass only while every first in the queue is placed
+  logic                     open;
+  logic [7:0]               next_index;
+  logic [7:0]               last_index;
+  logic [PASS_TAG_BITS-1:0] open_tag;
+  logic                     vec_last;
+  logic                     previous_valid;
+  logic                     previous_full;
+  logic                     previous_unplaced;
+
+  assign vec_last = vec_valid && !vec_first && vec_index == last_index;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      open <= 1'b0;
+    end else if (vec_valid && vec_first) begin
+      open <= 1'b1;
+    end else if (vec_last) begin
+      open <= 1'b0;
+    end
+    if (vec_valid) begin
+      next_index <= vec_index + 8'd1;
+    end
+    if (vec_valid && vec_first) begin
+      last_index <= 8'((9'd4 << vec_size) - 9'd1);
+      open_tag <= vec_tag;
+    end
+    previous_valid <= vec_valid && !reset;
+    previous_full <= vec_full;
+    previous_unplaced <= vec_unplaced;
+  end
+
+  always_comb begin
+    if (reset_done && vec_valid) begin
+      assume (!previous_valid);
+      assume (!previous_full);
+      if (vec_first) begin
+        assume (!open && vec_index == 8'd0 && vec_size <= 3'd6);
+      end else begin
+        assume (open && vec_index == next_index && vec_tag == open_tag);
+      end
+      if (vec_last) begin
+        assume (!previous_unplaced);
+      end
+    end
+  end
+
+  // per pass tag, whether its latest vector was the last of its pass, the cycles
+  // since, and whether the queue still holds a vector with that tag
+  localparam int TAGS = 1 << PASS_TAG_BITS;
+
+  logic [TAGS-1:0] finished;
+  logic [4:0]      since_last [TAGS];
+  logic [TAGS-1:0] queued;
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TAGS; t++) begin
+      if (reset) begin
+        finished[t] <= 1'b0;
+        since_last[t] <= 5'd0;
+      end else if (vec_valid && vec_tag == PASS_TAG_BITS'(t)) begin
+        finished[t] <= vec_last;
+        since_last[t] <= 5'd0;
+      end else if (since_last[t] != 5'd31) begin
+        since_last[t] <= since_last[t] + 5'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    queued = '0;
+    for (int e = 0; e < 8; e++) begin
+      if (4'(e) < u_store.count) begin
+        queued[u_store.entry[e].tag] = 1'b1;
+      end
+    end
+  end
+
+  // no vector of a pass tag within 26 cycles of the last vector with that tag
+  always_comb begin
+    if (reset_done && vec_valid && finished[vec_tag]) begin
+      assume (since_last[vec_tag] >= 5'd27);
+    end
+  end
+
+`ifdef STORE_DRAIN
+  // the last vector of a pass leaves the queue within SETTLE cycles
+  always_comb begin
+    if (reset_done && !reset) begin
+      for (int t = 0; t < TAGS; t++) begin
+        if (finished[t] && since_last[t] >= 5'(SETTLE)) begin
+          assert (!queued[t]);
+        end
+      end
+    end
+  end
+`else
+  // a pass is decided only once its last vector has left the queue
+  always_comb begin
+    if (reset_done && !reset && (pass_keep || pass_drop)) begin
+      assume (finished[decided_tag] && !queued[decided_tag]);
+    end
+  end
+
+  // cu order, decisions and releases as the sequencer and the cost compare give them
+  logic       cu_first_ok;
+  logic       cu_first_free;
+  logic       cu_decide_ok;
+  logic       cu_release_ok;
+
+  cu_tracker u_cu_tracker (
+    .clk           (clk),
+    .reset         (reset),
+    .first         (vec_valid && vec_first),
+    .tag           (vec_tag),
+    .cu_first      (pass_cu_first),
+    .cand_last     (pass_cand_last),
+    .cu_number     (vec_cu),
+    .decide        (pass_keep || pass_drop),
+    .keep          (pass_keep),
+    .decided_tag   (decided_tag),
+    .release_valid (readout_release),
+    .release_cu    (readout_cu),
+    .first_ok      (cu_first_ok),
+    .first_free    (cu_first_free),
+    .decide_ok     (cu_decide_ok),
+    .release_ok    (cu_release_ok)
+  );
+
+  always_comb begin
+    if (reset_done && !reset) begin
+      if (vec_valid && vec_first) begin
+        assume (cu_first_ok && cu_first_free);
+      end
+      if (pass_keep || pass_drop) begin
+        assume (cu_decide_ok);
+      end
+      if (readout_release) begin
+        assume (cu_release_ok);
+      end
+    end
+  end
+`endif
+
+endmodule

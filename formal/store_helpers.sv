@@ -1,0 +1,51 @@
+module store_helpers
+  import ame_pkg::*;
+(
+  input logic                            clk,
+  input logic                            reset,
+  input logic                            reset_done,
+  input logic [(1 << PASS_TAG_BITS)-1:0] finished,
+  input logic [4:0]                      since_last [1 << PASS_TAG_BITS]
+);
+
+  localparam int TAGS = 1 << PASS_TAG_BITS;
+
+  int firsts;
+
+  always_comb begin
+    firsts = 0;
+    for (int e = 0; e < 8; e++) begin
+      if (4'(e) < u_store.count && u_store.entry[e].first) begin
+        firsts = firsts + 1;
+      end
+    end
+  end
+
+  always_comb begin
+    if (reset_done && !reset) begin
+      // occupancy and placement
+      assert (u_store.count <= 4'd8);
+      assert (u_store.tail_at == 9'(9'd1 << u_store.count));
+      assert (u_store.vec_full == (u_store.count == 4'd8));
+      assert (int'(u_store.unplaced_count) == firsts - int'(u_store.placed));
+      if (u_store.placed) begin
+        assert (u_store.count != 4'd0 && u_store.entry[0].first);
+      end
+
+      // the vectors of a finished pass move to the head a place a cycle, with no unplaced first ahead
+      for (int t = 0; t < TAGS; t++) begin
+        for (int e = 0; e < 8; e++) begin
+          if (finished[t] && 4'(e) < u_store.count && u_store.entry[e].tag == PASS_TAG_BITS'(t)) begin
+            assert (e + int'(since_last[t]) <= 7);
+            for (int f = 0; f <= e; f++) begin
+              assert (!u_store.entry[f].first || (f == 0 && u_store.placed));
+            end
+          end
+        end
+      end
+    end
+  end
+
+endmodule
+
+bind store_harness store_helpers u_store_helpers (.*);
