@@ -4,7 +4,7 @@ FINAL_DEF ?= $(EXPORTS)/final.def
 SIGNOFF_CONFIG := signoff/$(NAME).toml
 SIGNOFF_JOBS ?= 2
 
-.PHONY: check-base base-digest eco-checks check-floorplan check-layout check-spares slvt early bench mutants bench-columns3 scan-shift four-state compare-liberty check-sdc compare-lef check-constraints scan-enable-budget formal-queue
+.PHONY: check-base base-digest eco-checks check-floorplan check-layout check-spares slvt early bench mutants bench-columns3 scan-shift four-state compare-liberty check-sdc compare-lef check-constraints scan-enable-budget formal-queue formal-store
 
 check-floorplan:
 	scripts/check_floorplan $(PLACED_DEF)
@@ -38,17 +38,28 @@ bench-columns3: $(PLACED_DEF)
 	mkdir -p $(CHECKS)
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) -D design=designs/ame_3_columns.json -D def=$(PLACED_DEF) --only lock,design,bench,goals,placement --out $(CHECKS)/signoff-bench-columns3
 
-# vector queue occupancy, proven on the sequencer and the vector store
+# vector queue occupancy and the fill control mutant that no port tells apart
 FORMAL_DIR := $(CHECKS)/formal
 FORMAL_TASKS ?= prove_columns4 prove_columns3 deep_columns4 fill_columns4 word_last word_last_cover
 
-formal-queue:
+# the lemmas by which the stuck write enable of vector memory 1 changes no port,
+# about 25 minutes, so they stay out of the list above
+FORMAL_STORE_TASKS ?= stream cu_order timing cu_compare store_drain store_memory store_cu
+
+define run_formal
 	mkdir -p $(FORMAL_DIR)
-	for task in $(FORMAL_TASKS); do \
+	for task in $(1); do \
 	  (cd formal && sby -f -d $(CURDIR)/$(FORMAL_DIR)/$$task queue.sby $$task) > $(FORMAL_DIR)/$$task.log 2>&1; status=$$?; \
-	  grep "summary: *\(engine\|successful\|failed\|counterexample\)\|DONE" $(FORMAL_DIR)/$$task.log; \
+	  grep "summary: *\(engine\|successful\|failed\|counterexample\|Elapsed clock\)\|DONE" $(FORMAL_DIR)/$$task.log; \
 	  test $$status -eq 0 || exit 1; \
 	done
+endef
+
+formal-queue:
+	$(call run_formal,$(FORMAL_TASKS))
+
+formal-store:
+	$(call run_formal,$(FORMAL_STORE_TASKS))
 
 # simulations
 # The cell models come in RVT only, so the netlist's LVT and SLVT cells are
