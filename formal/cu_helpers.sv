@@ -1,8 +1,10 @@
-// store_memory takes these as assumptions, proven by store_cu
+// store_memory takes these as assumptions. Otherwise the checks of group
+// CU_GROUP are proven, and those of the other groups are taken as given up to
+// the last clock edge only, which their own tasks prove in the same way.
 `ifdef CU_ASSUMED
-`define CU_CHECK assume
+`define CU_CHECK(group, condition) assume (condition)
 `else
-`define CU_CHECK assert
+`define CU_CHECK(group, condition) begin if (group == `CU_GROUP) assert (condition); else if (!(condition)) others_broken = 1'b1; end
 `endif
 
 module cu_helpers
@@ -62,14 +64,29 @@ module cu_helpers
   assign live = place_generation + 3'd1 - oldest;
   assign ahead = released - read_generation;
 
+  // the other groups, as of the last clock edge
+  logic others_broken;
+  logic others_were_broken;
+
+  always_ff @(posedge clk) begin
+    others_were_broken <= others_broken;
+  end
+
+  always_comb begin
+    if (reset_done && !reset) begin
+      assume (!others_were_broken);
+    end
+  end
+
   always_comb begin
     logic       found;
     logic       hit;
     logic [7:0] pass_last;
+    others_broken = 1'b0;
     if (reset_done && !reset) begin
       // cus from the oldest still held to the latest placed, each holding an area
-      `CU_CHECK (u_store.read_cu == read_generation[1:0]);
-      `CU_CHECK (live <= 3'd4);
+      `CU_CHECK(1, u_store.read_cu == read_generation[1:0]);
+      `CU_CHECK(1, live <= 3'd4);
       for (int k = 0; k < 4; k++) begin
         if (3'(k) < live) begin
           found = 1'b0;
@@ -79,39 +96,39 @@ module cu_helpers
               found = 1'b1;
             end
           end
-          `CU_CHECK (found);
+          `CU_CHECK(1, found);
         end
       end
 
       for (int a = 0; a < 4; a++) begin
         if (u_store.area_state[a] != 2'd0) begin
-          `CU_CHECK (u_store.area[a].cu == area_generation[a][1:0]);
-          `CU_CHECK (3'(area_generation[a] - oldest) < live);
+          `CU_CHECK(2, u_store.area[a].cu == area_generation[a][1:0]);
+          `CU_CHECK(2, 3'(area_generation[a] - oldest) < live);
           if (u_store.area_state[a] == READ) begin
-            `CU_CHECK (u_store.reading && area_generation[a] == oldest);
+            `CU_CHECK(2, u_store.reading && area_generation[a] == oldest);
           end else if (u_store.reading) begin
-            `CU_CHECK (area_generation[a] != oldest);
+            `CU_CHECK(2, area_generation[a] != oldest);
           end
           if (u_store.area_state[a] == PENDING) begin
             for (int b = 0; b < 4; b++) begin
               if (b != a && u_store.area_state[b] == PENDING && u_store.area[b].tag == u_store.area[a].tag) begin
-                `CU_CHECK (b == (a ^ 1) && u_store.area[a].big && u_store.area[b].big);
+                `CU_CHECK(2, b == (a ^ 1) && u_store.area[a].big && u_store.area[b].big);
               end
             end
             for (int e = 0; e < 8; e++) begin
               if (4'(e) < u_store.count && u_store.entry[e].first && !(e == 0 && u_store.placed)) begin
-                `CU_CHECK (u_store.entry[e].tag != u_store.area[a].tag);
+                `CU_CHECK(2, u_store.entry[e].tag != u_store.area[a].tag);
               end
             end
-            `CU_CHECK (u_cu_tracker.pending[u_store.area[a].tag]);
-            `CU_CHECK (u_cu_tracker.tag_generation[u_store.area[a].tag] == area_generation[a]);
+            `CU_CHECK(2, u_cu_tracker.pending[u_store.area[a].tag]);
+            `CU_CHECK(2, u_cu_tracker.tag_generation[u_store.area[a].tag] == area_generation[a]);
           end
         end
       end
 
       // releases run ahead of the read-out by at most the cus held
-      `CU_CHECK (ahead <= 3'd4);
-      `CU_CHECK (3'(released - oldest) <= live);
+      `CU_CHECK(3, ahead <= 3'd4);
+      `CU_CHECK(3, 3'(released - oldest) <= live);
       for (int c = 0; c < 4; c++) begin
         hit = 1'b0;
         for (int k = 0; k < 4; k++) begin
@@ -119,37 +136,37 @@ module cu_helpers
             hit = 1'b1;
           end
         end
-        `CU_CHECK (u_store.release_cu[c] == hit);
+        `CU_CHECK(3, u_store.release_cu[c] == hit);
       end
 
       // passes in flight belong to cus started and not yet released
-      `CU_CHECK (3'(generation + 3'd1 - released) <= 3'd5);
+      `CU_CHECK(4, 3'(generation + 3'd1 - released) <= 3'd5);
       if (released == generation + 3'd1) begin
-        `CU_CHECK (u_cu_tracker.final_issued);
+        `CU_CHECK(4, u_cu_tracker.final_issued);
       end
       for (int t = 0; t < TAGS; t++) begin
         if (u_cu_tracker.pending[t]) begin
-          `CU_CHECK (3'(u_cu_tracker.tag_generation[t] - released) < 3'(generation + 3'd1 - released));
+          `CU_CHECK(4, 3'(u_cu_tracker.tag_generation[t] - released) < 3'(generation + 3'd1 - released));
         end
       end
 
       // pass sizes
       if (open) begin
-        `CU_CHECK (pass_end(last_index));
+        `CU_CHECK(5, pass_end(last_index));
       end
       for (int a = 0; a < 4; a++) begin
         if (u_store.area_state[a] != 2'd0) begin
-          `CU_CHECK (pass_end(u_store.area[a].last_index) && u_store.area[a].big == (u_store.area[a].last_index == 8'd255));
+          `CU_CHECK(5, pass_end(u_store.area[a].last_index) && u_store.area[a].big == (u_store.area[a].last_index == 8'd255));
           if (open && u_store.area_state[a] == PENDING && u_store.area[a].tag == open_tag) begin
-            `CU_CHECK (u_store.area[a].last_index == last_index);
+            `CU_CHECK(5, u_store.area[a].last_index == last_index);
           end
         end
       end
       for (int e = 0; e < 8; e++) begin
         if (4'(e) < u_store.count && u_store.entry[e].first) begin
-          `CU_CHECK (u_store.entry[e].size <= 3'd6);
+          `CU_CHECK(5, u_store.entry[e].size <= 3'd6);
           if (open && u_store.entry[e].tag == open_tag) begin
-            `CU_CHECK (8'((9'd4 << u_store.entry[e].size) - 9'd1) == last_index);
+            `CU_CHECK(5, 8'((9'd4 << u_store.entry[e].size) - 9'd1) == last_index);
           end
         end
       end
@@ -157,41 +174,41 @@ module cu_helpers
       // the write target is the area of the pass at the head, or of the open pass once placed
       if ((u_store.count != 4'd0 && (!u_store.head_entry.first || u_store.placed))
           || (u_store.count == 4'd0 && open)) begin
-        `CU_CHECK (u_store.area_state[u_store.write_area] == PENDING);
-        `CU_CHECK (u_store.area[u_store.write_area].tag == (u_store.count != 4'd0 ? u_store.head_entry.tag : open_tag));
-        `CU_CHECK (u_store.area[u_store.write_area].big == u_store.write_big);
+        `CU_CHECK(6, u_store.area_state[u_store.write_area] == PENDING);
+        `CU_CHECK(6, u_store.area[u_store.write_area].tag == (u_store.count != 4'd0 ? u_store.head_entry.tag : open_tag));
+        `CU_CHECK(6, u_store.area[u_store.write_area].big == u_store.write_big);
         if (u_store.count != 4'd0 && u_store.head_entry.first) begin
-          `CU_CHECK (u_store.area[u_store.write_area].last_index == 8'((9'd4 << u_store.head_entry.size) - 9'd1));
+          `CU_CHECK(6, u_store.area[u_store.write_area].last_index == 8'((9'd4 << u_store.head_entry.size) - 9'd1));
         end
         if (u_store.write_big) begin
-          `CU_CHECK (u_store.write_area[0] == 1'b0);
-          `CU_CHECK (u_store.area_state[u_store.write_area + 2'd1] == PENDING);
-          `CU_CHECK (u_store.area[u_store.write_area + 2'd1].tag == u_store.area[u_store.write_area].tag);
+          `CU_CHECK(6, u_store.write_area[0] == 1'b0);
+          `CU_CHECK(6, u_store.area_state[u_store.write_area + 2'd1] == PENDING);
+          `CU_CHECK(6, u_store.area[u_store.write_area + 2'd1].tag == u_store.area[u_store.write_area].tag);
         end
       end
       if (open && u_store.unplaced_count == 4'd0) begin
-        `CU_CHECK (u_store.area_state[u_store.write_area] == PENDING && u_store.area[u_store.write_area].tag == open_tag);
+        `CU_CHECK(6, u_store.area_state[u_store.write_area] == PENDING && u_store.area[u_store.write_area].tag == open_tag);
       end
 
       // the queue holds whole passes in order, each from index 0
       for (int e = 0; e < 8; e++) begin
         if (4'(e) < u_store.count) begin
           if (u_store.entry[e].first) begin
-            `CU_CHECK (u_store.entry[e].index == 8'd0);
+            `CU_CHECK(7, u_store.entry[e].index == 8'd0);
             for (int f = 0; f < e; f++) begin
-              `CU_CHECK (u_store.entry[f].tag != u_store.entry[e].tag);
+              `CU_CHECK(7, u_store.entry[f].tag != u_store.entry[e].tag);
             end
           end else if (e > 0) begin
-            `CU_CHECK (u_store.entry[e].tag == u_store.entry[e - 1].tag && u_store.entry[e].index == u_store.entry[e - 1].index + 8'd1);
+            `CU_CHECK(7, u_store.entry[e].tag == u_store.entry[e - 1].tag && u_store.entry[e].index == u_store.entry[e - 1].index + 8'd1);
           end
           if (e > 0 && u_store.entry[e].first) begin
-            `CU_CHECK (finished[u_store.entry[e - 1].tag]);
+            `CU_CHECK(7, finished[u_store.entry[e - 1].tag]);
           end
           if (4'(e + 1) == u_store.count) begin
             if (open) begin
-              `CU_CHECK (u_store.entry[e].tag == open_tag && u_store.entry[e].index + 8'd1 == next_index);
+              `CU_CHECK(7, u_store.entry[e].tag == open_tag && u_store.entry[e].index + 8'd1 == next_index);
             end else begin
-              `CU_CHECK (finished[u_store.entry[e].tag]);
+              `CU_CHECK(7, finished[u_store.entry[e].tag]);
             end
           end
         end
@@ -199,7 +216,7 @@ module cu_helpers
 
       // each queued vector lies within its pass, and the last one queued of a finished pass ends it
       if (open) begin
-        `CU_CHECK (next_index <= last_index && !finished[open_tag]);
+        `CU_CHECK(8, next_index <= last_index && !finished[open_tag]);
       end
       for (int e = 0; e < 8; e++) begin
         if (4'(e) < u_store.count) begin
@@ -215,28 +232,28 @@ module cu_helpers
               pass_last = 8'((9'd4 << u_store.entry[f].size) - 9'd1);
             end
           end
-          `CU_CHECK (u_store.entry[e].index <= pass_last);
-          `CU_CHECK (((e < 7 && 4'(e + 1) < u_store.count) ? u_store.entry[e + 1].first : !open) == (u_store.entry[e].index == pass_last));
+          `CU_CHECK(8, u_store.entry[e].index <= pass_last);
+          `CU_CHECK(8, ((e < 7 && 4'(e + 1) < u_store.count) ? u_store.entry[e + 1].first : !open) == (u_store.entry[e].index == pass_last));
         end
       end
 
       // every queued vector is of a pass in flight, and an unplaced first is of the latest cu
       for (int e = 0; e < 8; e++) begin
         if (4'(e) < u_store.count) begin
-          `CU_CHECK (u_cu_tracker.pending[u_store.entry[e].tag]);
+          `CU_CHECK(9, u_cu_tracker.pending[u_store.entry[e].tag]);
           if (u_store.entry[e].first) begin
-            `CU_CHECK (u_store.entry[e].cu == u_cu_tracker.tag_generation[u_store.entry[e].tag][1:0]);
+            `CU_CHECK(9, u_store.entry[e].cu == u_cu_tracker.tag_generation[u_store.entry[e].tag][1:0]);
           end
           if (u_store.entry[e].first && !(e == 0 && u_store.placed)) begin
-            `CU_CHECK (u_cu_tracker.tag_generation[u_store.entry[e].tag] == generation);
-            `CU_CHECK (u_cu_tracker.tag_opens[u_store.entry[e].tag] == (place_generation != generation));
+            `CU_CHECK(9, u_cu_tracker.tag_generation[u_store.entry[e].tag] == generation);
+            `CU_CHECK(9, u_cu_tracker.tag_opens[u_store.entry[e].tag] == (place_generation != generation));
           end
         end
       end
       if (u_store.unplaced_count != 4'd0) begin
-        `CU_CHECK (place_generation == generation || place_generation + 3'd1 == generation);
+        `CU_CHECK(9, place_generation == generation || place_generation + 3'd1 == generation);
       end else begin
-        `CU_CHECK (place_generation == generation);
+        `CU_CHECK(9, place_generation == generation);
       end
     end
   end
