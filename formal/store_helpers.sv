@@ -1,10 +1,3 @@
-// store_cu_* take these and the drain lemma as assumptions, proven by store_drain
-`ifdef DRAIN_ASSUMED
-`define DRAIN_CHECK assume
-`else
-`define DRAIN_CHECK assert
-`endif
-
 module store_helpers
   import ame_pkg::*;
 (
@@ -12,8 +5,7 @@ module store_helpers
   input logic                            reset,
   input logic                            reset_done,
   input logic [(1 << PASS_TAG_BITS)-1:0] finished,
-  input logic [4:0]                      since_last [1 << PASS_TAG_BITS],
-  input logic [(1 << PASS_TAG_BITS)-1:0] queued
+  input logic [4:0]                      since_last [1 << PASS_TAG_BITS]
 );
 
   localparam int TAGS = 1 << PASS_TAG_BITS;
@@ -31,31 +23,30 @@ module store_helpers
 
   always_comb begin
     if (reset_done && !reset) begin
-`ifdef DRAIN_ASSUMED
-      // queue drain
-      for (int t = 0; t < TAGS; t++) begin
-        if (finished[t] && since_last[t] >= 5'd12) begin
-          assume (!queued[t]);
-        end
-      end
-`endif
-
       // occupancy and placement
-      `DRAIN_CHECK (u_store.count <= 4'd8);
-      `DRAIN_CHECK (u_store.tail_at == 9'(9'd1 << u_store.count));
-      `DRAIN_CHECK (u_store.vec_full == (u_store.count == 4'd8));
-      `DRAIN_CHECK (int'(u_store.unplaced_count) == firsts - int'(u_store.placed));
+      assert (u_store.count <= 4'd8);
+      assert (u_store.tail_at == 9'(9'd1 << u_store.count));
+      assert (u_store.vec_full == (u_store.count == 4'd8));
+      assert (int'(u_store.unplaced_count) == firsts - int'(u_store.placed));
       if (u_store.placed) begin
-        `DRAIN_CHECK (u_store.count != 4'd0 && u_store.entry[0].first);
+        assert (u_store.count != 4'd0 && u_store.entry[0].first);
+      end
+
+      // the harness's registers of the cycle before, against the queue
+      if (u_store.count == 4'd8) begin
+        assert (store_harness.previous_full || store_harness.previous_valid);
+      end
+      if (u_store.unplaced_count != 4'd0 && !store_harness.previous_unplaced) begin
+        assert (store_harness.previous_valid && u_store.unplaced_count == 4'd1 && u_store.entry[u_store.count - 4'd1].first);
       end
 
       // the vectors of a finished pass move to the head a place a cycle, with no unplaced first ahead
       for (int t = 0; t < TAGS; t++) begin
         for (int e = 0; e < 8; e++) begin
           if (finished[t] && 4'(e) < u_store.count && u_store.entry[e].tag == PASS_TAG_BITS'(t)) begin
-            `DRAIN_CHECK (e + int'(since_last[t]) <= 7);
+            assert (e + int'(since_last[t]) <= 7);
             for (int f = 0; f <= e; f++) begin
-              `DRAIN_CHECK (!u_store.entry[f].first || (f == 0 && u_store.placed));
+              assert (!u_store.entry[f].first || (f == 0 && u_store.placed));
             end
           end
         end
