@@ -99,8 +99,9 @@ the open link. Its base case passes, and its induction step gave no answer
 within the 15-minute time-out. Beside it, a copy with an induction depth of 4
 ran into a 20-minute time-out. Before that, a run of ``store_cu`` alone waited
 25 minutes on its fourth induction step, and a run with these invariants and
-``store_memory`` in one task waited 20 minutes, and both were stopped. Until ``store_cu`` is proven, the assumptions of
-``store_memory`` are not proven, so mutant 14 stays a survivor without a proof.
+``store_memory`` in one task waited 20 minutes, and both were stopped. With
+``store_cu`` open, the assumptions of ``store_memory`` were not proven at
+``4a99de2``, so mutant 14 stayed a survivor without a proof there.
 
 Each task was seen to fail on a bad input, a copy of the RTL or of a property
 with one change, run as a bounded check (``abc bmc3``) with the helper
@@ -126,6 +127,95 @@ task             bad input                                      fails at
                  twice
 ================ ============================================== ==================
 
+The CU count proven
+-------------------
+
+``store_cu`` was held up twice. Its induction step failed on the queue
+invariants of ``formal/store_helpers.sv`` at short depths, and once those held,
+the one task was too large for the solver.
+
+The counterexamples came from a run at depth 2, one clock edge, with the queue
+invariants asserted. The first failed in 9 s on ``count <= 8``. Its start state
+is a full queue behind an unplaced first, with ``previous_full`` and
+``previous_valid`` both low, so the harness lets a ninth vector in. No trace
+reaches it, because a queue is full only if it was full a cycle before or has
+just taken a vector. With that invariant added, the step failed on a queue of
+six with one unplaced first, ``previous_unplaced`` and ``previous_valid`` low,
+and the last vector of a four-vector pass arriving, which the harness allows
+only with every first placed. A first that is unplaced now but was not a cycle
+before has just arrived, so it is the only unplaced first and the tail entry.
+With these two invariants, which tie the harness's registers of the cycle
+before to the queue, the queue invariants hold at depth 2 in every task below
+(``store_drain`` proves them at depth 16 as before).
+
+The one task still gave no answer. With the queue invariants assumed and the
+area arrays mapped to registers, its step at depth 2 waited 15 minutes on the
+solver and was stopped, and PDR on the same model gave no answer in 6 minutes.
+Checked group by group instead, the CU invariants prove in seconds, so they are
+now nine tasks, ``store_cu_live`` to ``store_cu_queued``, one per group of
+``formal/cu_helpers.sv``. A task asserts its group and the queue invariants and
+assumes the other eight groups up to the last clock edge, through a registered
+flag, but not at the step being checked. On a trace where some group fails
+first, that group's task fails, so the nine together prove every group. Tasks
+of four and of five groups waited more than 2 minutes and were stopped, which
+is why there is one group a task. A bounded check of 40 steps (``abc bmc3``)
+with all nine groups in the flag and the flag asserted low passed, so the
+assumption removes no state that a trace reaches in that depth.
+
+``make formal-store`` at ``c762025``, one task after the other:
+
+===================== ==================== ======================= =========
+task                  units                result                  time
+===================== ==================== ======================= =========
+``stream``            sequencer, vectors   proven                  100 s
+``cu_order``          sequencer            proven                  5 s
+``timing``            datapath, compare    proven                  246 s
+``cu_compare``        compare              proven                  51 s
+``store_drain``       vector store         proven                  29 s
+``store_cu_live``     vector store         proven                  46 s
+``store_cu_areas``    vector store         proven                  93 s
+``store_cu_releases`` vector store         proven                  22 s
+``store_cu_flight``   vector store         proven                  107 s
+``store_cu_sizes``    vector store         proven                  25 s
+``store_cu_target``   vector store         proven                  30 s
+``store_cu_passes``   vector store         proven                  25 s
+``store_cu_bounds``   vector store         proven                  94 s
+``store_cu_queued``   vector store         proven                  51 s
+``store_memory``      vector store         proven, groups assumed  59 s
+===================== ==================== ======================= =========
+
+The whole run took 16 minutes 35 seconds and passed, so mutant 14 is proven to
+change no port, with ``scan_en`` low and four columns. The step from a read-out
+read that never finds a stale word to an unchanged vector port still rests on
+the memory model's read of the old word and is not proven. A run of the first form, with
+the queue invariants taken from ``store_drain`` instead of proven in each task,
+passed at ``eecdd3d`` in 11 minutes 30 seconds.
+
+Each new task and invariant was seen to fail on a bad input, a copy of the RTL
+or of a property with one change. An induction step that fails leaves the task
+undecided (``UNKNOWN``), which ``make formal-store`` counts as a failure:
+
+======================= =============================================== ===================
+task                    bad input                                       fails at
+======================= =============================================== ===================
+``store_cu_live``       at most three live CUs                          induction step
+``store_cu_areas``      the CU number of an area inverted in            induction step, and
+                        ``vector_store``                                step 5 bounded
+``store_cu_releases``   releases ahead of the oldest CU fewer than the  step 1, base case
+                        live CUs
+``store_cu_flight``     at most four CUs started and not released       induction step
+``store_cu_sizes``      a queued first of size 5 at most                induction step
+``store_cu_target``     the write area of a whole memory odd            induction step
+``store_cu_passes``     a queued first at index 1                       induction step
+``store_cu_bounds``     the open pass's next index below its last       induction step
+``store_cu_queued``     the latest placed CU the latest started, even   induction step
+                        with a first unplaced
+``store_drain``         a full queue only if it was full a cycle before induction step, on
+                                                                        the changed line
+``store_drain``         the unplaced first that has just arrived at the induction step, on
+                        head instead of the tail                        the changed line
+======================= =============================================== ===================
+
 Figures
 -------
 
@@ -145,3 +235,7 @@ The bench also passed in ``signoff run signoff/ame_1300.toml --only
 design,bench``, at three columns with ``+full_queue`` added to a copy of
 ``designs/ame_3_columns.json`` (whose own list lacks it), and in the
 four-state simulator on the RTL.
+
+The RTL is the same at ``c762025`` as at ``8e315ff``, so the proof of mutant 14
+in "The CU count proven" adds it to the mutants proven equal at the ports,
+within the limits given there.

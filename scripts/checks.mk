@@ -43,7 +43,7 @@ FORMAL_DIR := $(CHECKS)/formal
 FORMAL_TASKS ?= prove_columns4 prove_columns3 deep_columns4 fill_columns4 word_last word_last_cover
 
 # the lemmas by which the stuck write enable of vector memory 1 changes no port,
-# about 12 minutes, so they stay out of the list above
+# about 17 minutes, so they stay out of the list above
 FORMAL_STORE_CU_TASKS := $(addprefix store_cu_,live areas releases flight sizes target passes bounds queued)
 FORMAL_STORE_TASKS ?= stream cu_order timing cu_compare store_drain $(FORMAL_STORE_CU_TASKS) store_memory
 
