@@ -8,10 +8,13 @@ to ``build/ame/views/`` and ``make views GRADE=1300`` the grade's to
 ``build/ame_1300/views/``; ``make signoff`` rebuilds them from a clean checkout
 together with the sign-off run that judges them. Both macros have the same
 outline, pins, supply straps, M7 reservation and bit slices, and the cell in
-each view is ``ame``, so either fills the same instance. Figures below come
-from the release runs recorded in ``runs/14-release.rst`` unless another run
-is named, and are the 1.188 GHz macro's unless the grade is named; the last
-section gives what differs in the grade.
+each view is ``ame``, so either fills the same instance. Each grade also has a
+metal-only revision, whose views ``make eco-views`` writes to
+``build/ame_eco/views/`` and ``build/ame_1300_eco/views/`` under the same file
+names. Figures below come from the base layouts of release 1.2 in the release
+runs recorded in ``runs/19-release.rst`` unless another run is named, and are
+the 1.188 GHz macro's unless the grade is named; the last sections give what
+differs in the grade and in the revisions.
 
 Views
 -----
@@ -61,7 +64,7 @@ south   M5    ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, `
 
 Every grade places its pins from one table (``flow/pin_placement.tcl``),
 written from the layout of release 1.0, so the pins of release 1.0 and of both
-grades of release 1.1 coincide. ``scripts/compare_lef`` compares the grade's
+grades of releases 1.1 and 1.2, revisions included, coincide. ``scripts/compare_lef`` compares the grade's
 abstract and slice table with the 1.188 GHz macro's and fails on any
 difference (``make compare-lef``).
 
@@ -98,10 +101,10 @@ from, midway between its early and late arrival, is:
 ===================== ========= ========= =========
 clock                 SS        TT        FF
 ===================== ========= ========= =========
-``clk``, 1.188 GHz    261.1 ps  195.8 ps  158.8 ps
-``ring``, 1.188 GHz   115.2 ps  84.1 ps   66.7 ps
-``clk``, 1.3 GHz      260.5 ps  195.2 ps  158.0 ps
-``ring``, 1.3 GHz     165.1 ps  120.7 ps  96.1 ps
+``clk``, 1.188 GHz    266.6 ps  199.9 ps  161.8 ps
+``ring``, 1.188 GHz   114.6 ps  83.1 ps   65.6 ps
+``clk``, 1.3 GHz      262.9 ps  197.3 ps  159.6 ps
+``ring``, 1.3 GHz     165.8 ps  121.2 ps  96.6 ps
 ===================== ========= ========= =========
 
 Each memory takes its clock through a buffer of its own beside the driver of
@@ -126,9 +129,9 @@ with their reference arrival written out as numbers: the late arrival at SS
 for ``-max`` and the early arrival at FF for ``-min``. They source nothing.
 ``scripts/check_sdc`` reads each in a timing session of the delivered netlist
 and parasitics with nothing else loaded, and the worst setup slack at SS and
-hold slack at FF, and the slack at each of the 25,657 ports and register data
+hold slack at FF, and the slack at each of the 25,777 ports and register data
 pins, equal those of the project's own constraints within 0.001 ps, in both
-grades (``runs/14-release.rst``). Setup at FF and hold at SS do not match, because
+grades and their revisions (``runs/19-release.rst``). Setup at FF and hold at SS do not match, because
 the file holds one number for each side.
 
 The timing views are written without the driving cells of the constraints,
@@ -137,21 +140,22 @@ between two outputs of a cell (the full adder's ``CON`` to ``SN``), which on
 one working layout made an input's setup 12 ps optimistic, so every arc of
 every view is then compared with the block's own timing in the same timer and
 raised wherever the view reads the block faster (``scripts/align_liberty``).
-In the release runs that moved 62 arcs of the 1.188 GHz SS view and 99 of the
-grade's, by 0.4 ps at most. ``scripts/compare_liberty`` then compares each
+In the release runs that moved 37 arcs of the 1.188 GHz SS view and 87 of the
+grade's, by 0.43 ps at most. ``scripts/compare_liberty`` then compares each
 view's setup and hold at sample inputs of every interface and its
 clock-to-output at the result and vector ports with the block's own timing in
 OpenSTA. No arc is more than 1 ps optimistic. Some setup and hold arcs of the
-input interfaces are up to 11.8 ps pessimistic at SS (7.6 ps at TT, 5.4 ps at
-FF; 9.8, 7.0 and 5.1 ps in the grade), where the layout tool's timer reads
+input interfaces are up to 6.0 ps pessimistic at SS (3.5 ps at TT, 2.9 ps at
+FF; 11.8, 7.5 and 5.4 ps in the grade), where the layout tool's timer reads
 some cells slower than OpenSTA. No sampled path starts or ends at a memory.
 
 Scan
 ----
 
 The block has seventeen scan chains: ``scan_in[15:0]`` to ``scan_out[15:0]``
-on ``clk``, 483 to 485 flip-flops each, and ``scan_in[16]`` to ``scan_out[16]``
-on ``ring_clk``, 239 flip-flops. The scan flip-flop of the kit has only an
+on ``clk``, 483 to 485 flip-flops each (up to 487 in the grade), and
+``scan_in[16]`` to ``scan_out[16]`` on ``ring_clk``, 239 flip-flops. The 40
+spare flip-flops stand off the chains. The scan flip-flop of the kit has only an
 inverted output, so a chain inverts at every stage. The flow writes each
 chain's length and end registers to ``build/ame/scan_chains.csv``; the chains are
 stitched again after the clock tree in the order of its leaves. In shift mode
@@ -165,29 +169,31 @@ a capture edge, ``scan_en`` must have settled at the pin for:
 =================== ============== ============== ================================
 clock               1.188 GHz      1.3 GHz        hold after the last shift edge
 =================== ============== ============== ================================
-``clk``             1,702.0 ps     1,499.5 ps     none (32.7 and 49.7 ps to spare)
-``ring_clk``        1,192.5 ps     1,227.0 ps     none (43.9 and 87.4 ps to spare)
+``clk``             1,857.7 ps     1,407.4 ps     none (2.9 and 59.7 ps to spare)
+``ring_clk``        1,291.0 ps     1,230.9 ps     none (25.7 and 103.4 ps to spare)
 =================== ============== ============== ================================
 
 The figures are at SS for the settling time and at FF for the hold, and count
 from the clock at the reference register, as the port budgets do. The
 ``scan_en`` tree reaches 7,864 flip-flop and clock-gate enables in the core
 domain and 242 in the ring domain, and the flow builds it for slew and load
-only, so the test controller must drop ``scan_en`` two core cycles ahead of
-the capture edge in either grade.
+only, so the test controller must drop ``scan_en`` three core cycles ahead of
+the capture edge at 1.188 GHz and two in the grade. In release 1.1 the
+1.188 GHz macro needed 1,702.0 ps; the base of release 1.2 was placed anew
+with its spares, and its need came out 155.7 ps longer.
 
 Power and drop
 --------------
 
 At the workload of the testbench (``test=workload``), sign-off reports
-59.9 mW for the block at TT, of which 49.0 mW are the memories, with 3 mW for
+60.1 mW for the block at TT, of which 48.9 mW are the memories, with 3 mW for
 each 256x128 memory and 2 mW for each 256x64 memory added to what their views
-give (``runs/14-release.rst`` gives the split by group). The block's static
-drop at that power, with every M9 strap fed from above, is 17.7 mV (2.53% of
-0.7 V) on ``VDD`` and 11.9 mV (1.70%) on ``VSS``. The specification allows 3%
-on each rail for the block and the chip together, so the chip grid down to the
-M9 straps has 0.47% of the supply (3.3 mV) left on ``VDD`` and 1.30% (9.1 mV)
-on ``VSS``.
+give (``runs/14-release.rst`` gives the split by group for release 1.1). The
+block's static drop at that power, with every M9 strap fed from above, is
+17.7 mV (2.54% of 0.7 V) on ``VDD`` and 11.9 mV (1.70%) on ``VSS``. The
+specification allows 3% on each rail for the block and the chip together, so
+the chip grid down to the M9 straps has 0.46% of the supply (3.2 mV) left on
+``VDD`` and 1.30% (9.1 mV) on ``VSS``.
 
 Bit slices
 ----------
@@ -213,28 +219,66 @@ The 1.3 GHz grade
 The grade is the same RTL, floorplan and flow closed with ``clk`` at 769.2 ps.
 Its constraints differ from the 1.188 GHz ones only in that period, and the
 port budgets are the same absolute times, so the block's part of each
-interface path is 72.5 ps shorter. Everything above holds for it, with these differences, all
-from the release run of ``runs/14-release.rst``:
+interface path is 72.5 ps shorter. Everything above holds for it, with these
+differences, all from the release runs of ``runs/19-release.rst``:
 
 ================================== ====================== ======================
 figure                             1.188 GHz              1.3 GHz
 ================================== ====================== ======================
 views                              ``ame_*``              ``ame_1300_*``
-setup slack, SS, at its period     +28.9 ps               +27.8 ps
-clock insertion, ``clk``, SS       261.1 ps               260.5 ps
-reference arrival, SS late         274.0 ps               272.0 ps
-reference arrival, FF early        144.8 ps               143.8 ps
-power at the workload, TT          59.9 mW                65.4 mW
+setup slack, SS, at its period     +33.1 ps               +25.6 ps
+clock insertion, ``clk``, SS       266.6 ps               262.9 ps
+reference arrival, SS late         278.5 ps               275.6 ps
+reference arrival, FF early        146.1 ps               145.7 ps
+power at the workload, TT          60.1 mW                65.8 mW
 memories' power, specification     22.0 mW                24.2 mW
-static drop, ``VDD`` and ``VSS``   2.53%, 1.70%           2.77%, 1.85%
-chip's share of 3%                 0.47%, 1.30%           0.23%, 1.15%
-SLVT share                         5.9%                   5.1%
-``scan_en`` before capture         1,702.0 ps             1,499.5 ps
+static drop, ``VDD`` and ``VSS``   2.54%, 1.70%           2.77%, 1.85%
+chip's share of 3%                 0.46%, 1.30%           0.23%, 1.15%
+SLVT share                         8.5%                   5.2%
+``scan_en`` before capture         1,857.7 ps             1,407.4 ps
 ================================== ====================== ======================
 
 The reference arrivals are those that the delivered constraints write into
 their port budgets. The grade's timing views hold the grade's own arcs; those
 of the two grades differ by a few picoseconds at each port, since each comes
-from its own layout. The grade drops 0.24 points more on ``VDD``, which leaves
-the chip grid 1.6 mV where the 1.188 GHz macro leaves it 3.3 mV.
+from its own layout. The grade drops 0.23 points more on ``VDD``, which leaves
+the chip grid 1.6 mV where the 1.188 GHz macro leaves it 3.2 mV.
 
+The metal-only revision
+-----------------------
+
+Release 1.2 has a metal-only revision of each grade, which counts an event in
+the cycle of a ring clear as the first event after it
+(``doc/specification.rst``, section "Counts and clears"). It was made
+from nine spare cells of the base by rewiring on M1 to M4, and sign-off's
+``frozen`` check found no change to any cell, pin, the outline or any layer
+from V4 up (``runs/18-metal-eco.rst``). For the chip this means:
+
+- New masks M1, V1, M2, V2, M3, V3 and M4. The others are those of the base.
+- The abstract (``ame.lef``), the pins and the slice table are unchanged:
+  ``make eco-checks`` compares the revision's abstract and slices with the
+  base's, and they are equal. The chip's floorplan, routing and M7 tracks
+  stay.
+- The chip must take again the GDS, the netlist, the parasitics, the three
+  timing views and both delivered constraint files. The netlist has the same
+  cells and 21 changed nets. The reference arrivals in the delivered
+  constraints moved by at most 1.3 ps on ``clk`` and 4.4 ps on ``ring_clk``,
+  whose budget is 5 ns, because the register nearest the mean arrival is
+  chosen again on each layout.
+
+Every figure of the base above holds for the revision to the digit given,
+except these:
+
+==================================== ====================== ======================
+figure                               1.188 GHz revision     1.3 GHz revision
+==================================== ====================== ======================
+reference arrival, ``clk``, SS late  278.1 ps               275.6 ps
+reference arrival, ``clk``, FF early 147.4 ps               145.6 ps
+``ring`` arrival at SS, TT, FF       114.9, 83.3, 65.7 ps   166.0, 121.3, 96.7 ps
+``scan_en`` before capture, ``clk``  1,857.3 ps             1,407.4 ps
+``scan_en`` before capture, ring     1,295.3 ps             1,233.4 ps
+``scan_en`` hold to spare, ``clk``   4.1 ps                 59.7 ps
+==================================== ====================== ======================
+
+Setup and hold at the changed endpoints lie far from the block's worst, which
+did not move: +33.1 and +11.0 ps at 1.188 GHz, +25.6 and +10.9 ps in the grade.
