@@ -26,6 +26,13 @@ run record                    commit    stage reached    timing from WNS      TN
 13  ``13-grade-1300.rst``     2bf7e47   sign-off (fail)  sign-off    +13.1 ps 0        +10.7 ps FF  n/a   0, 57%
 14  ``14-release.rst``        8fcf875   sign-off, pass   sign-off    +28.9 ps 0        +10.7 ps FF  1     0, 57%
 14g ``14-release.rst``        8fcf875   sign-off, pass   sign-off    +27.8 ps 0        +10.8 ps FF  6     0, 57%
+15  ``15-mutants.rst``        8e315ff   bench, mutants   n/a         n/a      n/a      n/a          n/a   n/a
+16  ``16-clear-event.rst``    b59fbe2   bench            n/a         n/a      n/a      n/a          n/a   n/a
+17  ``17-spares.rst``         445e3c6   sign-off, pass   sign-off    +33.1 ps 0        +11.0 ps FF  4     0, 57%
+17g ``17-spares.rst``         445e3c6   sign-off, pass   sign-off    +25.6 ps 0        +10.9 ps FF  5     0, 57%
+18  ``18-metal-eco.rst``      24621e7   ECO sign-off     sign-off    +33.1 ps 0        +11.0 ps FF  n/a   0, 57%
+18g ``18-metal-eco.rst``      24621e7   ECO sign-off     sign-off    +25.6 ps 0        +10.9 ps FF  n/a   0, 57%
+19  ``19-release.rst``        1bf900b   release, pass    sign-off    as above 0        as above     n/a   0, 57%
 === ========================= ========= ================ =========== ======== ======== ============ ===== ===========
 
 Run 03 stands for its three trials; the row gives the one with the lower
@@ -37,13 +44,22 @@ first one that sign-off judged, with pins fixed, which failed the clock slew
 at TT. Runs 13 and 14g are the 1.3 GHz grade, whose slacks are at 769.2 ps; run
 14 is the 1.188 GHz macro of release 1.1.
 
+Runs 17 and 17g are the bases of release 1.2 with spare cells, and 18 and 18g
+their metal-only revisions, made and signed off in the record runs of release
+1.2; run 19 is the release runs of all four on the recorded build. Runs 15 and
+16 decided the bench: the cases for the mutants of the review of release 1.1,
+and the case that tells the revision from the base.
+
 ``00-column-count.rst`` records the cell counts at 4 and 3 columns against the
 planned size, and ``11-power.rst`` the power of run 12 at the workload by group
 and by Vt. Run 10 stands for the working layouts of the closure, of which the
 row gives the one that sign-off judged; run 12a is the first clean sign-off,
 which failed the clock slew at TT. ``signoff.csv`` holds the main figures of
-runs 14 and 14g for the record check.
+runs 17, 17g, 18 and 18g for the record check, and ``base_digest.csv`` the
+digests of the routed bases of runs 17 and 17g.
 
 Pictures: ``ame-placed.png`` (detailed placement of run 12), ``ame-routed.png``
-and ``ame_1300-routed.png`` (the layouts of runs 14 and 14g, without the supply
-grid and blockages).
+and ``ame_1300-routed.png`` (the bases of runs 17 and 17g as the release runs
+rebuilt them, without the supply grid and blockages), ``ame_eco-patch.png`` and
+``ame_1300_eco-patch.png`` (the patch areas of runs 18 and 18g, with the changed
+nets and the spares used).
