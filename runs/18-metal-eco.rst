@@ -163,19 +163,19 @@ so they hold only for the recorded bases. A new base needs new recipes.
 
 Sign-off's deck runs on 66 of the die's 330 windows, which need not hold the
 patch. The kit's KLayout deck was therefore run on a window of each base and
-revision around the patch (95 to 135 um by 5 to 45 um at 1.188 GHz, 150 to
-200 um by 85 to 120 um at 1.3 GHz), clipped from the release runs' GDS, and
-the markers of each rule were compared. At 1.188 GHz the revision adds one
+revision around the patch (95 to 135 um by 5 to 45 um at 1.188 GHz),
+clipped from the record runs' GDS, and the markers were compared by rule and
+place. At 1.188 GHz the revision adds one
 M4.S.5 error, a run of two M4 wires on adjacent tracks shorter than 44 nm, at
-(110.93, 24.23) um, marked by its two edges; every other rule's count is
-equal::
+(110.93, 24.23) um, marked by its two edges; no other marker differs::
 
   M4.S.5   base 24   revision 26 (edges (110.917,24.216;110.945,24.216) and (110.945,24.24;110.917,24.24))
 
 Sign-off counts M4.S.5 among the rules that stock blocks break and does not
 judge it (896 such markers in its sampled windows of the revision), and the
 base breaks it 24 times in the same window, so the marker was left as it is.
-At 1.3 GHz the same run on its window did not finish within an hour (it had
-reached the M3 rules), and a run on a smaller window (156 to 190 um by 88 to
-115 um) was still running when this record was written, so the 1.3 GHz patch
-has no deck check beyond sign-off's sampled windows.
+At 1.3 GHz a run on 150 to 200 um by 85 to 120 um did not finish within an
+hour (it had reached the M3 rules) and was stopped. On a smaller window, 156
+to 190 um by 88 to 115 um, which holds the spares used, the taps and every
+new or rerouted wire of the patch, it took 26 minutes, and the base and the
+revision have the same 6,938 markers, equal in rule and place.
