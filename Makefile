@@ -300,12 +300,11 @@ $(EXPORTS)/routed.png: $(EXPORTS)/final.def
 # Sign-off starts from nothing, as a clean checkout would, and runs the project's
 # checks on the layout beside it: the layout check, the spare cells, the scan
 # shift through every chain, the four-state run, and the delivered constraints
-# and timing views against the block. Each runs even if another fails. Then the
-# metal-only revision is made on that base and signed off with its own
-# configuration and the same checks. A release run adds SIGNOFF_FLAGS=--record,
-# which writes runs/signoff.csv.
+# and timing views against the block. Each runs even if another fails. A release
+# run adds SIGNOFF_FLAGS=--record, which writes runs/signoff.csv. A metal-only
+# revision is made on the signed-off base with make eco-layout, and signed off
+# with a configuration of its own.
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_CONFIG := signoff/$(ECO_NAME).toml
 signoff:
 	rm -rf $(BUILD) $(EXPORTS) $(ECO_BUILD) $(ECO_EXPORTS) build/eco
 	$(MAKE) --no-print-directory views picture
@@ -319,15 +318,7 @@ signoff:
 	$(MAKE) --no-print-directory compare-liberty || status=1; \
 	$(MAKE) --no-print-directory scan-enable-budget || status=1; \
 	$(if $(GRADE),$(MAKE) --no-print-directory compare-lef || status=1;) \
-	echo "base: project checks and sign-off $$(test $$status -eq 0 && echo passed || echo failed)"; \
-	if $(MAKE) --no-print-directory eco-layout; then \
-	  signoff run -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(ECO_NAME) || status=1; \
-	  $(MAKE) --no-print-directory eco-checks || status=1; \
-	else \
-	  echo "metal-only revision: its layout could not be built"; \
-	  status=1; \
-	fi; \
-	echo "base and metal-only revision, project checks and sign-off: $$(test $$status -eq 0 && echo passed || echo failed)"; \
+	echo "project checks and sign-off: $$(test $$status -eq 0 && echo passed || echo failed)"; \
 	exit $$status
 
 # figures for CORE_WIDTH and CORE_HEIGHT in flow/config.mk, taken at the first synthesis

@@ -64,7 +64,7 @@
       "+test=core_reset",
       "+test=ring",
       "+test=ring_reset",
-      "+test=core_reset_handshake",
+      "+test=core_reset_handshake +clear_event",
       "+test=readout_reset",
       "+test=reset_sweep"
     ]

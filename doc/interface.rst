@@ -231,9 +231,9 @@ next CU's pass reaches subblock k not yet filled waits (a stall cycle)
 vector write against read-out of the same area   cannot happen: a pass writes only to a free area, and waits for one
 result port held low                             results queue; once the queue is full, the next candidate waits
 vector port held low                             the read-out waits; the CU after next can then wait for a free area
-ring clear in the same cycle as a count event    the base macro of release 1.2 loses the event, and the metal-only revision
-                                                 counts it as the first event after the clear (the count is 1)
-core reset in the same cycle as a count event    the counts are zero after the reset in both revisions
+ring clear in the same cycle as a count event    counted as the first event after the clear (the count is 1); the base macros
+                                                 of releases 1.0 to 1.2 lose the event
+core reset in the same cycle as a count event    the counts are zero after the reset
 ring read of a high half                         returns the value latched at the last read of the low half
 core reset, first cycle after it ends            the reset ends at the fourth rising edge of ``clk`` after ``rst_n`` rises; a beat can
                                                  transfer from the fifth edge on; candidates are dropped until a header, fills until a matching marked beat

@@ -360,20 +360,15 @@ so marked has arrived.
 Counts and clears
 ~~~~~~~~~~~~~~~~~
 
-Each count event adds one to its count at a rising edge of ``clk``, and a clear
-taken at an edge zeroes the counts at that edge. Release 1.2 has two revisions
-of the macro, which differ only in an event at the edge of a clear:
+Each count event adds one to its count at a rising edge of ``clk``. A clear
+taken at an edge zeroes the counts at that edge, and an event that falls at the
+same edge counts as the first event after the clear, so its count is 1. The
+base macros of releases 1.0 to 1.2 lose such an event, so their count is 0
+after the clear. The metal-only revisions of release 1.2 and every later release
+count it.
 
-======================== ===================================================
-revision                 count event at the edge of a clear
-======================== ===================================================
-base                     lost, so its count is 0 after the clear
-metal-only revision      counted as the first event after the clear, so its
-                         count is 1
-======================== ===================================================
-
-A core reset zeroes the counts in both revisions, whatever events fall in its
-cycles. The reference model has no counts and serves both revisions.
+A core reset zeroes the counts, whatever events fall in its cycles. The
+reference model has no counts.
 
 Scan and clock gating
 ---------------------

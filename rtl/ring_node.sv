@@ -100,7 +100,7 @@ module ring_node (
     end
   end
 
-  // counts; a count pulse in the cycle of a clear is lost
+  // counts; a count pulse in the cycle of a clear is the first after it
   logic [COUNTS-1:0] count_event;
   logic [31:0]       count [COUNTS];
 
@@ -118,8 +118,10 @@ module ring_node (
     );
 
     always_ff @(posedge count_clock) begin
-      if (reset || clear_now) begin
-        value <= 32'd0;
+      if (reset) begin
+        value <= '0;
+      end else if (clear_now) begin
+        value <= 32'(count_event[n]);
       end else begin
         value <= value + 32'd1;
       end
