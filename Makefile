@@ -329,7 +329,11 @@ core-size: $(EXPORTS)/synth.v
 # the speed grades' functional constraints, derived from the 1.188 GHz ones
 GRADES := 1300
 GRADE_SDC = $(foreach grade,$(GRADES),$(foreach mode,$(VIEW_MODES),constraints/$(mode)_$(grade).sdc))
-constraints: $(GRADE_SDC)
+GRADE_DESIGNS = $(foreach grade,$(GRADES),designs/ame_$(grade).json)
+constraints: $(GRADE_SDC) $(GRADE_DESIGNS)
+$(GRADE_DESIGNS): designs/ame_%.json: design.json scripts/grade_design
+	scripts/grade_design $* $@
+
 $(GRADE_SDC): constraints/%.sdc: $(GRADES:%=signoff/ame_%.limits.toml) $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) scripts/grade_constraints
 	scripts/grade_constraints signoff/ame_$(lastword $(subst _, ,$*)).limits.toml constraints/$(firstword $(subst _, ,$*)).sdc $@
 

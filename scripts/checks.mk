@@ -123,6 +123,7 @@ compare-lef:
 check-constraints:
 	$(foreach grade,$(GRADES),$(foreach mode,$(VIEW_MODES),\
 	scripts/grade_constraints signoff/ame_$(grade).limits.toml constraints/$(mode).sdc constraints/$(mode)_$(grade).sdc --check &&)) true
+	$(foreach grade,$(GRADES),scripts/grade_design $(grade) designs/ame_$(grade).json --check &&) true
 
 # the arrival of scan_en that the layout needs before a capture edge
 scan-enable-budget:

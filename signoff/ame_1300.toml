@@ -3,7 +3,7 @@ design = "$design"
 
 # the 3-column variant: -D design=designs/ame_3_columns.json
 [vars]
-design = "design.json"
+design = "designs/ame_1300.json"
 layout = "build/ame_1300"
 # the layout that the checks read: the routed one, or -D def=build/ame_1300/placed.def
 def = "build/ame_1300/final.def"
