@@ -107,9 +107,10 @@ clock                 SS        TT        FF
 ``ring``, 1.3 GHz     165.8 ps  121.2 ps  96.6 ps
 ===================== ========= ========= =========
 
-Each memory takes its clock through a buffer of its own beside the driver of
-its leaf, so its clock pin sees the arrival of the leaf's flip-flops plus one
-buffer.
+Each memory takes its clock through a clock gate of its own, which passes an
+edge only in a cycle that reads or writes the memory. The gate is a sink of the
+register tree, so the memory's clock pin sees the arrival of the registers plus
+one gate.
 
 The timing views include these insertion delays, and the chip balances its own
 clock against them. Both resets may be asserted at any time and must stay low

@@ -22,8 +22,8 @@ original_store       the original memories, the original fill and its write-behi
 cost_compare         cost per pass, best precision, best pass of the CU, result queue
 vector_store         vector queue, area allocation, vector memories and read-out
 ring_node            ring protocol, registers, counts and the two handshakes
-sram_256x128         wrapper of fakeram_256x128
-sram_256x64          wrapper of fakeram_256x64
+sram_256x128         wrapper of fakeram_256x128 and the clock gate in front of it
+sram_256x64          wrapper of fakeram_256x64 and the clock gate in front of it
 clock_gate           wrapper of ICGx1_ASAP7_75t_R, swapped to its LVT twin in the layout
 sync_two_flop        two-flop synchronizer
 ==================== ================================================================
@@ -32,6 +32,13 @@ Every module takes ``clk`` and an active-high synchronous ``reset`` from the
 reset tree of its domain. ``ring_node`` takes both clocks and both resets.
 Every unit with clock gates, ``mvd_estimator`` included, takes ``scan_en`` for
 their test enables.
+
+Each memory wrapper gates the memory's clock with the memory's own enable, so
+the memory sees a clock edge only in a cycle that reads or writes it. Its read
+data therefore holds the last word read through idle cycles, where an ungated
+memory would give an unknown word, and no reader may rely on either. With
+``scan_en`` high the gate is open, so that the memories see every shift edge as
+before.
 
 Subblock job
 ------------

@@ -2,6 +2,7 @@
 (* blackbox *)
 module sram_256x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -21,6 +22,7 @@ endmodule
 (* blackbox *)
 module sram_256x128 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,

@@ -138,6 +138,7 @@ module original_store
 
     sram_256x128 u_sram (
       .clk(clk),
+      .test_enable(scan_en),
       .enable(read_request || write_here),
       .write(write_here),
       .address(read_request ? read_address : hold_address),

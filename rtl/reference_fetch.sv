@@ -370,6 +370,7 @@ module reference_fetch
 
     sram_256x128 u_sram (
       .clk(clk),
+      .test_enable(scan_en),
       .enable(write_here || read_here),
       .write(write_here),
       .address(write_here ? write_address : read_address[m % 2]),

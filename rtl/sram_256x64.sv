@@ -1,5 +1,6 @@
 module sram_256x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -7,8 +8,19 @@ module sram_256x64 (
   output logic [63:0] read_data
 );
 
+  // The memory's clock stops in cycles that neither read nor write it, since the
+  // clock pin draws its energy at every edge whatever the enable.
+  logic memory_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (memory_clk)
+  );
+
   fakeram_256x64 memory (
-    .clk     (clk),
+    .clk     (memory_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -349,12 +349,13 @@ module vector_store
     assign read_here = read_issue && read_area[1] == 1'(m);
 
     sram_256x64 u_memory (
-      .clk        (clk),
-      .enable     (write_here || read_here),
-      .write      (write_here),
-      .address    (write_here ? write_address : read_address),
-      .write_data ({28'd0, head_entry.mvy, head_entry.mvx}),
-      .read_data  (read_data[m])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable      (write_here || read_here),
+      .write       (write_here),
+      .address     (write_here ? write_address : read_address),
+      .write_data  ({28'd0, head_entry.mvy, head_entry.mvx}),
+      .read_data   (read_data[m])
     );
   end
 
