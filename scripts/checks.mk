@@ -28,15 +28,21 @@ bench:
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CHECKS)/signoff-bench
 
 # The goals include the die area, which is measured on a layout, so every run that
-# judges goals reads the placed layout of the four-column design.
-mutants: $(PLACED_DEF)
+# judges goals reads the placed layout of the four-column design. A placed layout
+# gives no power figure, so these runs take the grade's configuration without its
+# power goal, which sign-off of the routed layout judges.
+PLACED_CONFIG := $(CHECKS)/$(NAME)_placed.toml
+$(PLACED_CONFIG): $(SIGNOFF_CONFIG)
 	mkdir -p $(CHECKS)
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) -D def=$(PLACED_DEF) --only lock,design,bench,goals,placement,coverage,mutants --out $(CHECKS)/signoff-mutants
+	sed '/^# power at the workload/,/^max = /d; s/^include = /name = "$(NAME)"\ninclude = /' $< > $@
+	! grep -q power_mw $@
+
+mutants: $(PLACED_DEF) $(PLACED_CONFIG)
+	signoff run -j $(SIGNOFF_JOBS) $(PLACED_CONFIG) -D def=$(PLACED_DEF) --only lock,design,bench,goals,placement,coverage,mutants --out $(CHECKS)/signoff-mutants
 
 # the same bench with three interpolation columns, on the same placed layout
-bench-columns3: $(PLACED_DEF)
-	mkdir -p $(CHECKS)
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) -D design=designs/ame_3_columns.json -D def=$(PLACED_DEF) --only lock,design,bench,goals,placement --out $(CHECKS)/signoff-bench-columns3
+bench-columns3: $(PLACED_DEF) $(PLACED_CONFIG)
+	signoff run -j $(SIGNOFF_JOBS) $(PLACED_CONFIG) -D design=designs/ame_3_columns.json -D def=$(PLACED_DEF) --only lock,design,bench,goals,placement --out $(CHECKS)/signoff-bench-columns3
 
 # vector queue occupancy and the fill control mutant that no port tells apart
 FORMAL_DIR := $(CHECKS)/formal

@@ -14,3 +14,8 @@ shift_sdc = "constraints/shift.sdc"
 # M9 straps are the block's supply pins, and the level above feeds every one.
 [power]
 workload = "test=workload"
+
+# power at the workload, at most 85% of release 1.2's base (60.1 mW)
+[[goal]]
+figure = "power_mw"
+max = 51.1

@@ -14,3 +14,8 @@ shift_sdc = "constraints/shift_1300.sdc"
 # M9 straps are the block's supply pins, and the level above feeds every one.
 [power]
 workload = "+test=workload +period_ns=0.7692"
+
+# power at the workload, at most 85% of release 1.2's base (65.8 mW)
+[[goal]]
+figure = "power_mw"
+max = 55.9
