@@ -63,7 +63,7 @@ define stamp
 	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 endef
 
-FLOORPLAN_SCRIPTS = flow/config.mk $(addprefix flow/scripts/,floorplan_start.tcl scan_swap.tcl macros.tcl pdn.tcl floorplan_finish.tcl reserve_m7.tcl slices.tcl export.tcl)
+FLOORPLAN_SCRIPTS = flow/config.mk flow/scan_enable.sdc $(addprefix flow/scripts/,floorplan_start.tcl scan_swap.tcl macros.tcl pdn.tcl floorplan_finish.tcl reserve_m7.tcl slices.tcl export.tcl)
 PLACE_SCRIPTS = flow/config.mk flow/pin_placement.tcl flow/spare_cells.csv $(addprefix flow/scripts/,pins.tcl scan_stitch.tcl spares.tcl export.tcl)
 CTS_SCRIPTS = flow/config.mk flow/route.mk $(addprefix flow/scripts/,cts_start.tcl cts_finish.tcl scan_reorder.tcl port_buffers.tcl)
 ROUTE_SCRIPTS = flow/config.mk flow/route.mk flow/scripts/global_route_finish.tcl
@@ -77,13 +77,13 @@ $(STAMPS)/floorplan: $(EXPORTS)/synth.v FORCE
 	$(call stamp,$(EXPORTS)/synth.v $(SDC) $(FLOORPLAN_SCRIPTS) tools/flow.mk,$(DONT_USE_CELLS) $(LAYOUT_SDC_EDIT))
 
 $(STAMPS)/global_place: $(EXPORTS)/floorplan.def FORCE
-	$(call stamp,$(EXPORTS)/floorplan.def $(PLACE_SCRIPTS))
+	$(call stamp,$(EXPORTS)/floorplan.def $(LAYOUT_SDC) $(PLACE_SCRIPTS))
 
 $(STAMPS)/place: $(STAMPS)/global_place.done FORCE
 	$(call stamp,$(STAMPS)/global_place.done $(PLACE_SCRIPTS))
 
 $(STAMPS)/cts: $(EXPORTS)/placed.def FORCE
-	$(call stamp,$(EXPORTS)/placed.def $(SDC) $(CTS_SCRIPTS) tools/flow.mk)
+	$(call stamp,$(EXPORTS)/placed.def $(LAYOUT_SDC) $(CTS_SCRIPTS) tools/flow.mk)
 
 $(STAMPS)/route: $(STAMPS)/cts.done FORCE
 	$(call stamp,$(STAMPS)/cts.done $(ROUTE_SCRIPTS))
@@ -97,12 +97,13 @@ $(STAMPS)/final: $(STAMPS)/eco.done FORCE
 # Both modes hold scan_en by case analysis. The layout tool gives a net that is held
 # constant no slew, so its repair and the ECO would leave the slew and load of the
 # scan-enable tree unchecked, which sign-off checks in both modes. The layout flow
-# therefore reads the functional constraints with scan_en left free.
+# therefore reads the functional constraints with scan_en timed to its budget
+# (flow/scan_enable.sdc) instead.
 LAYOUT_SDC := $(BUILD)/layout.sdc
-LAYOUT_SDC_EDIT := s/^set_case_analysis 0 \[get_ports scan_en\]$$/\# scan_en is left free in the layout flow/
+LAYOUT_SDC_EDIT := s/^set_case_analysis 0 \[get_ports scan_en\]$$/\# scan_en is timed to its budget at the end of the file/
 $(LAYOUT_SDC): $(STAMPS)/floorplan
 	grep -q "^set_case_analysis 0 \[get_ports scan_en\]$$" $(SDC)
-	sed '$(LAYOUT_SDC_EDIT)' $(SDC) > $@
+	{ sed '$(LAYOUT_SDC_EDIT)' $(SDC); cat flow/scan_enable.sdc; } > $@
 
 synth: $(EXPORTS)/synth.v
 $(EXPORTS)/synth.v: $(STAMPS)/synth
