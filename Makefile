@@ -77,19 +77,19 @@ $(STAMPS)/floorplan: $(EXPORTS)/synth.v FORCE
 	$(call stamp,$(EXPORTS)/synth.v $(SDC) $(FLOORPLAN_SCRIPTS) tools/flow.mk,$(DONT_USE_CELLS) $(LAYOUT_SDC_EDIT))
 
 $(STAMPS)/global_place: $(EXPORTS)/floorplan.def FORCE
-	$(call stamp,$(EXPORTS)/floorplan.def $(LAYOUT_SDC) $(PLACE_SCRIPTS))
+	$(call stamp,$(EXPORTS)/floorplan.def $(LAYOUT_SDC) $(PLACE_SCRIPTS) tools/flow.mk,$(DONT_USE_CELLS))
 
 $(STAMPS)/place: $(STAMPS)/global_place.done FORCE
-	$(call stamp,$(STAMPS)/global_place.done $(PLACE_SCRIPTS))
+	$(call stamp,$(STAMPS)/global_place.done $(PLACE_SCRIPTS) tools/flow.mk,$(DONT_USE_CELLS))
 
 $(STAMPS)/cts: $(EXPORTS)/placed.def FORCE
-	$(call stamp,$(EXPORTS)/placed.def $(LAYOUT_SDC) $(CTS_SCRIPTS) tools/flow.mk)
+	$(call stamp,$(EXPORTS)/placed.def $(LAYOUT_SDC) $(CTS_SCRIPTS) tools/flow.mk,$(DONT_USE_CELLS))
 
 $(STAMPS)/route: $(STAMPS)/cts.done FORCE
-	$(call stamp,$(STAMPS)/cts.done $(ROUTE_SCRIPTS))
+	$(call stamp,$(STAMPS)/cts.done $(ROUTE_SCRIPTS) tools/flow.mk,$(DONT_USE_CELLS))
 
 $(STAMPS)/eco: $(STAMPS)/route.done FORCE
-	$(call stamp,$(STAMPS)/route.done $(ECO_SCRIPTS),$(ECO_HOLD_LIMIT) $(ECO_ROUNDS))
+	$(call stamp,$(STAMPS)/route.done $(ECO_SCRIPTS) tools/flow.mk,$(ECO_HOLD_LIMIT) $(ECO_ROUNDS) $(DONT_USE_CELLS))
 
 $(STAMPS)/final: $(STAMPS)/eco.done FORCE
 	$(call stamp,$(STAMPS)/eco.done $(FINAL_SCRIPTS))

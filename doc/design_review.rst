@@ -102,3 +102,69 @@ queue is full, so the depth sets how long that wait may last before a stall
 cycle. The queue fills to its eighth entry before it stalls job issue, and a
 proof over the pass sequencer and the vector store (``make formal-queue``)
 shows that it never overflows.
+
+Release 1.3
+-----------
+
+The two changes of release 1.3 that touch the architecture, the clock gate in
+front of each memory and the budget of the ``scan_en`` tree, were reviewed in
+the same way before the release layouts were built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - T1
+     - The memory model gives an unknown word after an edge without a read or write, so that no reader can rely on the word holding. With the gate, each memory sees such an edge only five times in the workload (before reset), so a reader that takes the original one cycle late passes three bench runs where the ungated design fails all twelve.
+     - medium
+     - None yet. The memory models are the locked bench's, and a bench-side module that makes the word unknown on every idle edge was not written for this release. Every reader takes its word in the cycle after the read (found sound below).
+     - listed in the README as a weakness
+   * - T2
+     - The integration notes said that a memory's clock pin sees the registers' arrival plus one gate, and the gate had the x4 drive for the memory's 25 fF. The tree builder puts a buffer behind each gate, so the memory pin is balanced with the registers and the gate drives only that buffer.
+     - low
+     - The x4 swap is dropped and the notes describe the gate and its buffer.
+     - ``runs/22-release.rst`` (arrivals at the gates and memories)
+   * - T3
+     - The ``ring_clk`` side of the ``scan_en`` budget was two ring cycles (20 ns), so a layout that needed 1,857.1 ps on ``ring_clk`` at 1.3 GHz passed, although ``scan_en`` is one port with one budget.
+     - medium
+     - The budget is two core cycles before a capture edge of either clock, in the layout constraints and in the check.
+     - ``make scan-enable-budget``, seen to fail on that layout
+   * - T4
+     - With the clock running at speed, a flip-flop whose ``SE`` pin is reached 1,221.6 ps after ``scan_en`` changes sees its next edge at 1,078.2 ps with the old value while others already see the new one, so the pattern is corrupted. The notes did not say that no edge may come while ``scan_en`` settles.
+     - medium
+     - The integration notes state the test controller's part: ``scan_en`` changes after the last edge that must see its old value, and no edge of either clock comes until it has settled.
+     - ``doc/integration.rst``, section "Scan"
+   * - T5
+     - The budget's hold side was worded as ``scan_en`` held 8 ps past the edge, while the constraints and the check let it change as early as 8 ps before the last edge that must see its old value.
+     - low
+     - Reworded everywhere as the constraints and the check have it.
+     - ``make scan-enable-budget`` (fails under 8 ps, seen on release 1.2's layout)
+   * - T6
+     - The check's reference arrivals differ from those in the delivered constraints on the same layout by 3.2 to 27.2 ps, although both name the same registers.
+     - low
+     - None. The cause was not found; the budget has 20 ps to spare in the flow, and the release layouts stay hundreds of picoseconds inside it.
+     - listed in the README as a weakness
+   * - T7
+     - The cells barred from use and the tool settings were hashed only by the floorplan stage, whose output does not depend on them, so a change there reran no later stage that reads them.
+     - low
+     - Every stage from global placement to the ECO hashes them.
+     - the stage stamps in the Makefile
+   * - T8
+     - The ECO's hold repair inserted 210 fractional-drive hold buffers (``HB1xp67``, ``HB2xp67``) that every other stage bars, because its session never read the list of barred cells.
+     - low
+     - The ECO reads the list.
+     - ``runs/22-release.rst`` (cell kinds of the release layouts)
+
+Found sound in the same review: every reader of a memory takes its word in the
+cycle after the read, so none relies on a word held through an idle cycle; the
+bench, gate-level and four-state runs pass with the gates, the resets included;
+the gate's enable meets its setup at SS (111.2 ps worst at 1.188 GHz) and hold
+at FF (93.4 ps); the multicycle path of two cycles checks setup at the second
+edge and hold at the first; sign-off's equivalence check matches every memory
+input and register clock; and the stage stamps now rerun every stage that
+reads the layout constraints.

@@ -1,5 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+# the loader leaves free the cells that the other stages bar
+set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] port_buffers.tcl]
 set_propagated_clock [all_clocks]
 

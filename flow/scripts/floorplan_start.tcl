@@ -12,21 +12,3 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "clock gates in LVT: $gates"
-
-# memory clock gates
-# Each memory's clock pin loads its gate with 25 fF, forty times a flip-flop's, so
-# the gate in front of a memory takes the x4 drive.
-set memory_gates 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [[$inst getMaster] getType] != "BLOCK" } {
-    continue
-  }
-  set net [[$inst findITerm clk] getNet]
-  foreach iterm [$net getITerms] {
-    if { [[$iterm getMTerm] getIoType] == "OUTPUT" && [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
-      [$iterm getInst] swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
-      incr memory_gates
-    }
-  }
-}
-puts "memory clock gates in x4: $memory_gates"
