@@ -8,13 +8,11 @@ to ``build/ame/views/`` and ``make views GRADE=1300`` the grade's to
 ``build/ame_1300/views/``; ``make signoff`` rebuilds them from a clean checkout
 together with the sign-off run that judges them. Both macros have the same
 outline, pins, supply straps, M7 reservation and bit slices, and the cell in
-each view is ``ame``, so either fills the same instance. Each grade also has a
-metal-only revision, whose views ``make eco-views`` writes to
-``build/ame_eco/views/`` and ``build/ame_1300_eco/views/`` under the same file
-names. Figures below come from the base layouts of release 1.2 in the release
-runs recorded in ``runs/19-release.rst`` unless another run is named, and are
-the 1.188 GHz macro's unless the grade is named; the last sections give what
-differs in the grade and in the revisions.
+each view is ``ame``, so either fills the same instance. Figures below come
+from the layouts of release 1.3 in the record runs of ``runs/22-release.rst``
+unless another run is named, and are the 1.188 GHz macro's unless the grade is
+named; the last sections give what differs in the grade and what release 1.3
+changes for the chip.
 
 Views
 -----
@@ -63,8 +61,8 @@ south   M5    ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, `
 ======= ===== ===========================================================================
 
 Every grade places its pins from one table (``flow/pin_placement.tcl``),
-written from the layout of release 1.0, so the pins of release 1.0 and of both
-grades of releases 1.1 and 1.2, revisions included, coincide. ``scripts/compare_lef`` compares the grade's
+written from the layout of release 1.0, so the pins of every release and grade
+since, revisions included, coincide. ``scripts/compare_lef`` compares the grade's
 abstract and slice table with the 1.188 GHz macro's and fails on any
 difference (``make compare-lef``).
 
@@ -101,16 +99,16 @@ from, midway between its early and late arrival, is:
 ===================== ========= ========= =========
 clock                 SS        TT        FF
 ===================== ========= ========= =========
-``clk``, 1.188 GHz    266.6 ps  199.9 ps  161.8 ps
-``ring``, 1.188 GHz   114.6 ps  83.1 ps   65.6 ps
-``clk``, 1.3 GHz      262.9 ps  197.3 ps  159.6 ps
-``ring``, 1.3 GHz     165.8 ps  121.2 ps  96.6 ps
+``clk``, 1.188 GHz    277.4 ps  208.9 ps  169.9 ps
+``ring``, 1.188 GHz   170.3 ps  127.5 ps  103.4 ps
+``clk``, 1.3 GHz      273.3 ps  205.3 ps  166.6 ps
+``ring``, 1.3 GHz     166.7 ps  124.6 ps  101.0 ps
 ===================== ========= ========= =========
 
 Each memory takes its clock through a clock gate of its own, which passes an
 edge only in a cycle that reads or writes the memory. The gate is a sink of the
-register tree, so the memory's clock pin sees the arrival of the registers plus
-one gate.
+register tree, and the tree builder drives the memory's clock pin from a buffer
+behind the gate, so that the pin's arrival lies among the registers'.
 
 The timing views include these insertion delays, and the chip balances its own
 clock against them. Both resets may be asserted at any time and must stay low
@@ -132,7 +130,7 @@ for ``-max`` and the early arrival at FF for ``-min``. They source nothing.
 and parasitics with nothing else loaded, and the worst setup slack at SS and
 hold slack at FF, and the slack at each of the 25,777 ports and register data
 pins, equal those of the project's own constraints within 0.001 ps, in both
-grades and their revisions (``runs/19-release.rst``). Setup at FF and hold at SS do not match, because
+grades (``runs/22-release.rst``). Setup at FF and hold at SS do not match, because
 the file holds one number for each side.
 
 The timing views are written without the driving cells of the constraints,
@@ -141,20 +139,20 @@ between two outputs of a cell (the full adder's ``CON`` to ``SN``), which on
 one working layout made an input's setup 12 ps optimistic, so every arc of
 every view is then compared with the block's own timing in the same timer and
 raised wherever the view reads the block faster (``scripts/align_liberty``).
-In the release runs that moved 37 arcs of the 1.188 GHz SS view and 87 of the
-grade's, by 0.43 ps at most. ``scripts/compare_liberty`` then compares each
+In the record runs that moved 89 arcs of the 1.188 GHz SS view and 82 of the
+grade's, by 0.37 ps at most. ``scripts/compare_liberty`` then compares each
 view's setup and hold at sample inputs of every interface and its
 clock-to-output at the result and vector ports with the block's own timing in
 OpenSTA. No arc is more than 1 ps optimistic. Some setup and hold arcs of the
-input interfaces are up to 6.0 ps pessimistic at SS (3.5 ps at TT, 2.9 ps at
-FF; 11.8, 7.5 and 5.4 ps in the grade), where the layout tool's timer reads
+input interfaces are up to 11.8 ps pessimistic at SS (7.5 ps at TT, 5.4 ps at
+FF; 9.7, 6.4 and 4.9 ps in the grade), where the layout tool's timer reads
 some cells slower than OpenSTA. No sampled path starts or ends at a memory.
 
 Scan
 ----
 
 The block has seventeen scan chains: ``scan_in[15:0]`` to ``scan_out[15:0]``
-on ``clk``, 483 to 485 flip-flops each (up to 487 in the grade), and
+on ``clk``, 483 to 485 flip-flops each in both grades, and
 ``scan_in[16]`` to ``scan_out[16]`` on ``ring_clk``, 239 flip-flops. The 40
 spare flip-flops stand off the chains. The scan flip-flop of the kit has only an
 inverted output, so a chain inverts at every stage. The flow writes each
@@ -163,38 +161,55 @@ stitched again after the clock tree in the order of its leaves. In shift mode
 both clocks run at 10 ns with ``scan_en`` high.
 
 Both modes hold ``scan_en`` by case analysis, so sign-off does not time it.
-``scripts/scan_enable_budget`` times it on the routed layout with the case
-analysis lifted, from the same reference register as the port budgets. Before
-a capture edge, ``scan_en`` must have settled at the pin for:
+The test controller must keep to this budget in both grades:
 
-=================== ============== ============== ================================
-clock               1.188 GHz      1.3 GHz        hold after the last shift edge
-=================== ============== ============== ================================
-``clk``             1,857.7 ps     1,407.4 ps     none (2.9 and 59.7 ps to spare)
-``ring_clk``        1,291.0 ps     1,230.9 ps     none (25.7 and 103.4 ps to spare)
-=================== ============== ============== ================================
+- ``scan_en`` changes only after the last edge of either clock that must see
+  its old value, and may change as early as 8 ps before that edge (at FF);
+- no edge of either clock comes until ``scan_en`` has settled, which takes at
+  most two core cycles (1,683.4 ps at 1.188 GHz, 1,538.4 ps at 1.3 GHz) at SS.
 
-The figures are at SS for the settling time and at FF for the hold, and count
-from the clock at the reference register, as the port budgets do. The
-``scan_en`` tree reaches 7,864 flip-flop and clock-gate enables in the core
-domain and 242 in the ring domain, and the flow builds it for slew and load
-only, so the test controller must drop ``scan_en`` three core cycles ahead of
-the capture edge at 1.188 GHz and two in the grade. In release 1.1 the
-1.188 GHz macro needed 1,702.0 ps; the base of release 1.2 was placed anew
-with its spares, and its need came out 155.7 ps longer.
+A capture at the core clock's speed therefore needs the clocks stopped for two
+core cycles after ``scan_en`` falls, while a capture at the 10 ns shift clock
+needs nothing more. Both times count from the clock at the reference register
+of each clock, as the port budgets do. The layout flow builds the ``scan_en``
+tree to this budget with 20 ps to spare, and ``scripts/scan_enable_budget``
+measures it on the routed layout and fails a layout outside it
+(``make scan-enable-budget``). The tree reaches 7,872 flip-flop and clock-gate
+enables in the core domain and 242 in the ring domain. On the release layouts
+``scan_en`` must settle for:
+
+=================== ============== ============== ====================================
+clock               1.188 GHz      1.3 GHz        may change before the last old edge
+=================== ============== ============== ====================================
+``clk``             1,101.0 ps     931.7 ps       56.8 and 59.6 ps
+``ring_clk``        1,167.2 ps     953.4 ps       76.5 and 83.6 ps
+=================== ============== ============== ====================================
+
+Release 1.2 needed 1,857.7 ps at 1.188 GHz with 2.9 ps to spare at FF, because
+the flow built the tree for slew and load only (``runs/21-scan-enable.rst``).
+
+In a timing session of the delivered constraints alone, the hold at FF from
+``scan_in[16]`` to the first flip-flop of the ring chain
+(``u_ring.copy[0][28]``) reads -0.37 ps in the 1.3 GHz grade, in both modes,
+so the chip must hold ``scan_in[16]`` 0.4 ps longer than its 0 ps budget
+says. Sign-off's own session of the same layout, with the driving cells of the
+project's constraints on the clock ports, reads every hold of that grade at
++10.6 ps or more. The 1.188 GHz macro reads +8.2 ps there.
 
 Power and drop
 --------------
 
 At the workload of the testbench (``test=workload``), sign-off reports
-60.1 mW for the block at TT, of which 48.9 mW are the memories, with 3 mW for
+41.3 mW for the block at TT, of which 30.3 mW are the memories, with 3 mW for
 each 256x128 memory and 2 mW for each 256x64 memory added to what their views
-give (``runs/14-release.rst`` gives the split by group for release 1.1). The
-block's static drop at that power, with every M9 strap fed from above, is
-17.7 mV (2.54% of 0.7 V) on ``VDD`` and 11.9 mV (1.70%) on ``VSS``. The
-specification allows 3% on each rail for the block and the chip together, so
-the chip grid down to the M9 straps has 0.46% of the supply (3.2 mV) left on
-``VDD`` and 1.30% (9.1 mV) on ``VSS``.
+give, and 11.0 mW the standard cells (``runs/20-power.rst`` gives the split by
+group and unit). Each memory's clock runs only in the cycles that read or
+write it, so the memories' power follows their activity, and a workload that
+uses them more draws more. The block's static drop at that power, with every
+M9 strap fed from above, is 9.6 mV (1.38% of 0.7 V) on ``VDD`` and 5.9 mV
+(0.84%) on ``VSS``. The specification allows 3% on each rail for the block and
+the chip together, so the chip grid down to the M9 straps has 1.62% of the
+supply (11.3 mV) left on ``VDD`` and 2.16% (15.1 mV) on ``VSS``.
 
 Bit slices
 ----------
@@ -221,65 +236,51 @@ The grade is the same RTL, floorplan and flow closed with ``clk`` at 769.2 ps.
 Its constraints differ from the 1.188 GHz ones only in that period, and the
 port budgets are the same absolute times, so the block's part of each
 interface path is 72.5 ps shorter. Everything above holds for it, with these
-differences, all from the release runs of ``runs/19-release.rst``:
+differences, all from the record runs of ``runs/22-release.rst``:
 
 ================================== ====================== ======================
 figure                             1.188 GHz              1.3 GHz
 ================================== ====================== ======================
 views                              ``ame_*``              ``ame_1300_*``
-setup slack, SS, at its period     +33.1 ps               +25.6 ps
-clock insertion, ``clk``, SS       266.6 ps               262.9 ps
-reference arrival, SS late         278.5 ps               275.6 ps
-reference arrival, FF early        146.1 ps               145.7 ps
-power at the workload, TT          60.1 mW                65.8 mW
+setup slack, SS, at its period     +36.5 ps               +20.7 ps
+clock insertion, ``clk``, SS       277.4 ps               273.3 ps
+reference arrival, SS late         289.7 ps               285.9 ps
+reference arrival, FF early        155.2 ps               152.0 ps
+power at the workload, TT          41.3 mW                45.4 mW
 memories' power, specification     22.0 mW                24.2 mW
-static drop, ``VDD`` and ``VSS``   2.54%, 1.70%           2.77%, 1.85%
-chip's share of 3%                 0.46%, 1.30%           0.23%, 1.15%
-SLVT share                         8.5%                   5.2%
-``scan_en`` before capture         1,857.7 ps             1,407.4 ps
+static drop, ``VDD`` and ``VSS``   1.38%, 0.84%           1.44%, 0.85%
+chip's share of 3%                 1.62%, 2.16%           1.56%, 2.15%
+SLVT share                         4.4%                   9.0%
+``scan_en`` before capture         1,101.0 ps             931.7 ps
 ================================== ====================== ======================
 
 The reference arrivals are those that the delivered constraints write into
 their port budgets. The grade's timing views hold the grade's own arcs; those
 of the two grades differ by a few picoseconds at each port, since each comes
-from its own layout. The grade drops 0.23 points more on ``VDD``, which leaves
-the chip grid 1.6 mV where the 1.188 GHz macro leaves it 3.2 mV.
+from its own layout. The grade drops 0.06 points more on ``VDD``, which leaves
+the chip grid 10.9 mV where the 1.188 GHz macro leaves it 11.3 mV.
 
-The metal-only revision
------------------------
+Release 1.3
+-----------
 
-Release 1.2 has a metal-only revision of each grade, which counts an event in
-the cycle of a ring clear as the first event after it
-(``doc/specification.rst``, section "Counts and clears"). It was made
-from nine spare cells of the base by rewiring on M1 to M4, and sign-off's
-``frozen`` check found no change to any cell, pin, the outline or any layer
-from V4 up (``runs/18-metal-eco.rst``). For the chip this means:
+Release 1.3 is a full-layer revision of both grades: the RTL changed (the
+count event at a clear, and a clock gate in front of each memory), and each
+grade was synthesized, placed and routed again, so every mask changes. The
+abstract (``ame.lef``), the pins, the supply straps, the M7 reservation and
+the slice table are those of release 1.2: ``scripts/compare_lef`` found each
+grade's abstract and slice table equal to those built from the release 1.2
+commit. For the chip this means:
 
-- New masks M1, V1, M2, V2, M3, V3 and M4. The others are those of the base.
-- The abstract (``ame.lef``), the pins and the slice table are unchanged:
-  ``make eco-checks`` compares the revision's abstract and slices with the
-  base's, and they are equal. The chip's floorplan, routing and M7 tracks
-  stay.
-- The chip must take again the GDS, the netlist, the parasitics, the three
-  timing views and both delivered constraint files. The netlist has the same
-  cells and 21 changed nets. The reference arrivals in the delivered
-  constraints moved by at most 1.3 ps on ``clk`` and 4.4 ps on ``ring_clk``,
-  whose budget is 5 ns, because the register nearest the mean arrival is
-  chosen again on each layout.
+- The chip's floorplan, routing, M7 tracks and supply connections stay.
+- The chip must take every view again: the GDS, the netlist, the parasitics,
+  the three timing views and both delivered constraint files. The reference
+  arrivals in the delivered constraints moved later by up to 11.1 ps on
+  ``clk`` and by up to 62.0 ps on ``ring_clk``, whose budget is 5 ns.
+- The power at the workload fell from 60.1 to 41.3 mW at 1.188 GHz and from
+  65.8 to 45.4 mW at 1.3 GHz, and the static drop with it, so the chip grid
+  has more of the 3% to use.
+- ``scan_en`` has a budget that the layout holds (section "Scan").
 
-Every figure of the base above holds for the revision to the digit given,
-except these:
-
-==================================== ====================== ======================
-figure                               1.188 GHz revision     1.3 GHz revision
-==================================== ====================== ======================
-reference arrival, ``clk``, SS late  278.1 ps               275.6 ps
-reference arrival, ``clk``, FF early 147.4 ps               145.6 ps
-``ring`` arrival at SS, TT, FF       114.9, 83.3, 65.7 ps   166.0, 121.3, 96.7 ps
-``scan_en`` before capture, ``clk``  1,857.3 ps             1,407.4 ps
-``scan_en`` before capture, ring     1,295.3 ps             1,233.4 ps
-``scan_en`` hold to spare, ``clk``   4.1 ps                 59.7 ps
-==================================== ====================== ======================
-
-Setup and hold at the changed endpoints lie far from the block's worst, which
-did not move: +33.1 and +11.0 ps at 1.188 GHz, +25.6 and +10.9 ps in the grade.
+Release 1.2's metal-only revisions, which counted the event at a clear by
+rewiring spares, have no successor: release 1.3 has the change in its RTL, and
+its spares are all free for the next metal-only revision.

@@ -383,7 +383,9 @@ outputs tied low.
 
 Every unit gates the clocks of its pipeline registers on their enables through
 ``clock_gate`` (ASAP7 ``ICGx1``, LVT in the layout), whose test enable is
-``scan_en``.
+``scan_en``. Each memory wrapper gates the memory's clock in the same way, on
+the memory's own enable, so a memory sees a clock edge only in a cycle that
+reads or writes it.
 
 Timing budget
 -------------

@@ -182,14 +182,9 @@ rest entirely on the memories' views, and so are estimates.
    which takes the block from 60.1 to about 41.6 mW. The gate costs little
    against that. The ICGx1 gates of this run draw 0.47 to 0.53 uW when nearly
    always closed and 1.2 to 1.46 uW of internal power when nearly always open,
-   so eight x4 gates at four times that take under 0.05 mW. The
+   so eight more take about 0.01 mW. The
    ``memory_clock*`` buffers (0.179 mW for eight) would save a further 0.13 mW
-   where they land behind the gate. This fix is being made in
-   ``rtl/sram_256x128.sv`` and ``rtl/sram_256x64.sv``, where a ``clock_gate``
-   (x4 drive) stands in front of the memory. With the working copy of that RTL
-   the same workload clocks each memory only in its enabled cycles and in five
-   edges before reset settles the enable, and its activity no longer agrees
-   with release 1.2's annotation.
+   where they land behind the gate.
 
 2. Registers that load unchanged data. Of the registers clocked in more than
    90% of cycles (the 483 free-running registers of ``clk`` and those behind the
@@ -260,13 +255,44 @@ that of the release.
 After the fixes
 ---------------
 
-=================================== ============= =============
-figure at the workload, TT          release 1.2   release 1.3
-=================================== ============= =============
-power
-memories, views and added
-clock tree and gates
-registers
-logic
-memory clock edges, share of cycles
-=================================== ============= =============
+Release 1.3 takes the first fix alone. Each memory wrapper holds a clock gate
+enabled by the memory's own enable (``rtl/sram_256x128.sv``,
+``rtl/sram_256x64.sv``), open while ``scan_en`` is high, and the clock tree
+step leaves the memories on their gates. On the first placed and routed trial
+of the 1.188 GHz grade the power fell from 60.13 to 41.42 mW, the memories'
+views from 26.95 to 8.33 mW, and the standard cells stayed at 11.1 mW, so the
+fix was kept. The 1.3 GHz trial gave 45.24 mW. The release layouts, built
+from ``fd97838`` in the record runs (``22-release.rst``), give:
+
+=================================== ========== ========== ========== ==========
+figure at the workload, TT, mW      1.188 GHz, 1.188 GHz, 1.3 GHz,   1.3 GHz,
+                                    1.2        1.3        1.2        1.3
+=================================== ========== ========== ========== ==========
+power                               60.13      41.31      65.82      45.37
+memories, specification's figure    22.00      22.00      24.20      24.20
+memories, views                     26.95      8.33       29.38      9.01
+clock tree and gates                2.559      2.591      2.814      2.738
+registers and spares                4.552      4.510      4.934      4.962
+logic                               4.068      3.881      4.489      4.462
+=================================== ========== ========== ========== ==========
+
+Release 1.2's 1.3 GHz figures come from its base rebuilt in the same clean
+clone of ``1bf900b`` with ``GRADE=1300`` (65.82 mW, as recorded). Each memory
+is now clocked in 5.0 to 49.6% of the cycles (the enabled shares of the table
+above), where release 1.2 clocked every memory in every cycle.
+
+The saving is 18.82 mW (31.3%) at 1.188 GHz, against 18.5 mW expected, and 20.45
+mW (31.1%) at 1.3 GHz. The eight gates and the buffers that the tree builder
+puts behind them cost 0.032 mW at 1.188 GHz, where the clock tree and gates went
+from 2.559 to 2.591 mW, while at 1.3 GHz the tree came out 0.076 mW smaller than
+release 1.2's. With the clock gated, each memory is clocked only in its enabled
+cycles and in five edges before reset settles its enable, so a memory whose
+clock energy depends on its enable would show the same views' power in both
+releases, and a saving of about 0.1 mW.
+
+The other three fixes were not made. Each would save under 1 mW (2% of the
+block), less the gates and enable logic that it adds, on paths that have a few
+picoseconds of setup to spare at 1.3 GHz, and the target was met without
+them: fix 2 needs a load enable on 587 registers in five units, fix 3 an
+operand hold on the vertical products of four columns, and fix 4 a change to
+how the tree builder groups the gates, which it decides by itself.
