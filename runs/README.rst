@@ -33,6 +33,12 @@ run record                    commit    stage reached    timing from WNS      TN
 18  ``18-metal-eco.rst``      24621e7   ECO sign-off     sign-off    +33.1 ps 0        +11.0 ps FF  n/a   0, 57%
 18g ``18-metal-eco.rst``      24621e7   ECO sign-off     sign-off    +25.6 ps 0        +10.9 ps FF  n/a   0, 57%
 19  ``19-release.rst``        1bf900b   release, pass    sign-off    as above 0        as above     n/a   0, 57%
+20  ``20-power.rst``          1bf900b   power, ir        sign-off    n/a      n/a      n/a          n/a   n/a
+21  ``21-scan-enable.rst``    14791a2   final            extracted   +34.2 ps 0        +6.7 ps FF   n/a   n/a
+21g ``21-scan-enable.rst``    14791a2   final            extracted   +18.0 ps 0        +9.2 ps FF   n/a   n/a
+22  ``22-release.rst``        fd97838   sign-off, pass   sign-off    +36.5 ps 0        +11.5 ps FF  6     0, 56%
+22g ``22-release.rst``        fd97838   sign-off, pass   sign-off    +20.7 ps 0        +10.6 ps FF  4     0, 57%
+22r ``22-release.rst``        63bc503   release, pass    sign-off    as above 0        as above     n/a   0, 56-57%
 === ========================= ========= ================ =========== ======== ======== ============ ===== ===========
 
 Run 03 stands for its three trials; the row gives the one with the lower
@@ -50,16 +56,23 @@ their metal-only revisions, made and signed off in the record runs of release
 16 decided the bench: the cases for the mutants of the review of release 1.1,
 and the case that tells the revision from the base.
 
+Run 20 is release 1.2's 1.188 GHz base rebuilt from its commit for the power
+record, with its 1.3 GHz base for the figures after the fixes. Runs 21 and 21g
+stand for the trial layouts of the ``scan_en`` budget at four threads, whose
+rows give the layouts with the budget. Runs 22 and 22g are the record runs of
+release 1.3's two grades, and 22r the rebuilds of the release commit from
+nothing and the release runs on them.
+
 ``00-column-count.rst`` records the cell counts at 4 and 3 columns against the
 planned size, and ``11-power.rst`` the power of run 12 at the workload by group
 and by Vt. Run 10 stands for the working layouts of the closure, of which the
 row gives the one that sign-off judged; run 12a is the first clean sign-off,
 which failed the clock slew at TT. ``signoff.csv`` holds the main figures of
-runs 17, 17g, 18 and 18g for the record check, and ``base_digest.csv`` the
-digests of the routed bases of runs 17 and 17g.
+runs 22 and 22g for the record check, and ``base_digest.csv`` the digests of
+their routed layouts, the bases of the next metal-only revision.
 
 Pictures: ``ame-placed.png`` (detailed placement of run 12), ``ame-routed.png``
-and ``ame_1300-routed.png`` (the bases of runs 17 and 17g as the release runs
-rebuilt them, without the supply grid and blockages), ``ame_eco-patch.png`` and
+and ``ame_1300-routed.png`` (the layouts of runs 22 and 22g, without the supply
+grid and blockages), ``ame_eco-patch.png`` and
 ``ame_1300_eco-patch.png`` (the patch areas of runs 18 and 18g, with the changed
 nets and the spares used).
