@@ -296,3 +296,11 @@ picoseconds of setup to spare at 1.3 GHz, and the target was met without
 them: fix 2 needs a load enable on 587 registers in five units, fix 3 an
 operand hold on the vertical products of four columns, and fix 4 a change to
 how the tree builder groups the gates, which it decides by itself.
+
+Tried and dropped: the first trial swapped each memory's gate to the x4 drive
+in the layout, for the memory's clock pin. The tree builder puts a buffer
+behind each gate, so the gate drives only that buffer, and the swap was
+dropped (``doc/design_review.rst``, T2). That trial gave 41.42 mW and the
+release layout, with the x1 gates, 41.31 mW at 1.188 GHz; the ``scan_en``
+budget and the ECO's barred cells changed between the two as well, so the
+0.11 mW is not the drive's alone.
