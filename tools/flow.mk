@@ -58,9 +58,10 @@ define equivalence
 	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 endef
 
-# four-state simulation from unknown registers: top, sources, cell libraries
+# four-state simulation from unknown registers: top, sources, cell libraries and
+# the optional macro definitions NAME=VALUE
 # The kit's cell models run without their specify blocks, whose delays are all zero.
 SIM_TOOL := poppy
 define simulate
-$(SIM_TOOL) sim --threads 1 -nospecify --top $(1) $(2) $(addprefix -v ,$(3))
+$(SIM_TOOL) sim --threads 1 -nospecify --top $(1) $(addprefix -D ,$(4)) $(2) $(addprefix -v ,$(3))
 endef
