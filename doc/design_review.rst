@@ -122,8 +122,8 @@ the same way before the release layouts were built.
    * - T1
      - The memory model gives an unknown word after an edge without a read or write, so that no reader can rely on the word holding. With the gate, each memory sees such an edge only five times in the workload (before reset), so a reader that takes the original one cycle late passes three bench runs where the ungated design fails all twelve.
      - medium
-     - None yet. The memory models are the locked bench's, and a bench-side module that makes the word unknown on every idle edge was not written for this release. Every reader takes its word in the cycle after the read (found sound below).
-     - listed in the README as a weakness
+     - Not in release 1.3, whose sign-off bench keeps the gated memories: the memory models are the locked bench's. After the release, a project check runs every bench run with each memory's clock taken from the ungated clock (the wrappers copied with that one change), so the models make the word unknown after every idle edge again. It fails that late reader in all twelve runs, and the RTL of release 1.3 passes all twelve at four columns and at three. Every reader takes its word in the cycle after the read (found sound below).
+     - ``make memory-idle``, in CI
    * - T2
      - The integration notes said that a memory's clock pin sees the registers' arrival plus one gate, and the gate had the x4 drive for the memory's 25 fF. The tree builder puts a buffer behind each gate, so the memory pin is balanced with the registers and the gate drives only that buffer.
      - low

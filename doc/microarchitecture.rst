@@ -36,7 +36,9 @@ their test enables.
 Each memory wrapper gates the memory's clock with the memory's own enable, so
 the memory sees a clock edge only in a cycle that reads or writes it. Its read
 data therefore holds the last word read through idle cycles, where an ungated
-memory would give an unknown word, and no reader may rely on either. With
+memory would give an unknown word, and no reader may rely on either
+(``make memory-idle`` runs the bench with the memories clocked in every
+cycle, so that a reader that does fails). With
 ``scan_en`` high the gate is open, so that the memories see every shift edge as
 before.
 

@@ -4,7 +4,7 @@ FINAL_DEF ?= $(EXPORTS)/final.def
 SIGNOFF_CONFIG := signoff/$(NAME).toml
 SIGNOFF_JOBS ?= 2
 
-.PHONY: check-base base-digest eco-checks check-floorplan check-layout check-spares slvt early bench mutants bench-columns3 scan-shift four-state compare-liberty check-sdc compare-lef check-constraints scan-enable-budget formal-queue formal-store
+.PHONY: check-base base-digest eco-checks check-floorplan check-layout check-spares slvt early bench mutants bench-columns3 scan-shift four-state memory-idle compare-liberty check-sdc compare-lef check-constraints scan-enable-budget formal-queue formal-store
 
 check-floorplan:
 	scripts/check_floorplan $(PLACED_DEF)
@@ -107,6 +107,46 @@ four-state:
 	  > $(FOUR_STATE_DIR)/sim.log 2>&1; status=$$?; \
 	grep "^FOUR-STATE\|FAIL" $(FOUR_STATE_DIR)/sim.log | head -15; \
 	test $$status -eq 0 && grep -q "^FOUR-STATE PASS" $(FOUR_STATE_DIR)/sim.log
+
+# The bench with every memory clocked in every cycle, as release 1.2's wrappers
+# were: the memory models make the word unknown after an edge that neither reads
+# nor writes, so a reader that took a word later than the cycle after its read
+# fails, where the clock gates hide it by holding the word. The wrappers are
+# copied with their memory's clock taken from the ungated clock, and every run of
+# the design file runs at its core period with its macro definitions
+# (MEMORY_IDLE_DESIGN=designs/ame_3_columns.json for three columns).
+MEMORY_IDLE_DESIGN ?= design.json
+MEMORY_IDLE_DIR = $(CHECKS)/memory_idle$(if $(filter-out design.json,$(MEMORY_IDLE_DESIGN)),_$(basename $(notdir $(MEMORY_IDLE_DESIGN))))
+MEMORY_IDLE_WRAPPERS := rtl/sram_256x128.sv rtl/sram_256x64.sv
+MEMORY_IDLE_SOURCES ?= $(filter-out $(MEMORY_IDLE_WRAPPERS),$(RTL_SOURCES))
+memory_idle_field = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print($(1))' $(MEMORY_IDLE_DESIGN))
+memory-idle: MEMORY_IDLE_PERIOD = $(call memory_idle_field,d["clocks"][0]["period_ns"])
+memory-idle: MEMORY_IDLE_DEFINES = $(call memory_idle_field," ".join(d.get("defines", [])))
+memory-idle:
+	$(need_simulator)
+	test -n "$(MEMORY_IDLE_PERIOD)" || { echo "MEMORY-IDLE FAIL no core period in $(MEMORY_IDLE_DESIGN)"; exit 1; }
+	rm -rf $(MEMORY_IDLE_DIR)
+	mkdir -p $(MEMORY_IDLE_DIR)
+	for wrapper in $(MEMORY_IDLE_WRAPPERS); do \
+	  copy=$(MEMORY_IDLE_DIR)/$$(basename $$wrapper); \
+	  sed 's/^\( *\.clk *\)(memory_clk)/\1(clk)/' $$wrapper > $$copy; \
+	  test "$$(grep -c '^ *\.clk *(clk)' $$copy)" = 2 || { echo "MEMORY-IDLE FAIL $$wrapper: its memory's clock pin was not found"; exit 1; }; \
+	done
+	python3 -c 'import json, sys; [print(a) for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(MEMORY_IDLE_DESIGN) > $(MEMORY_IDLE_DIR)/runs.txt
+	@runs=0; passed=0; \
+	while read -r args; do \
+	  runs=$$((runs + 1)); log=$(MEMORY_IDLE_DIR)/run$$runs.log; \
+	  $(call simulate,ame_tb,$(MEMORY_IDLE_SOURCES) $(addprefix $(MEMORY_IDLE_DIR)/,$(notdir $(MEMORY_IDLE_WRAPPERS))) $(MACRO_MODELS) tb/ame_tb.sv,$(CELL_MODELS),$(MEMORY_IDLE_DEFINES)) \
+	    $$args +period_ns=$(MEMORY_IDLE_PERIOD) > $$log 2>&1 < /dev/null; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "^BENCH FAIL" $$log; then \
+	    passed=$$((passed + 1)); echo "PASS $$args"; \
+	  else \
+	    echo "FAIL $$args: $$(grep -m1 "BENCH FAIL\|error" $$log | cut -c1-160 || echo "exit $$status, no verdict")"; \
+	  fi; \
+	done < $(MEMORY_IDLE_DIR)/runs.txt; \
+	verdict=$$(test $$runs -gt 0 && test $$passed -eq $$runs && echo PASS || echo FAIL); \
+	echo "MEMORY-IDLE $$verdict $$passed of $$runs bench runs of $(MEMORY_IDLE_DESIGN) with every memory clocked in every cycle, at $(MEMORY_IDLE_PERIOD) ns"; \
+	test $$verdict = PASS
 
 # the timing views against the block's own timing at each corner
 compare-liberty:
