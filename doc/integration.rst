@@ -188,6 +188,16 @@ clock               1.188 GHz      1.3 GHz        may change before the last old
 Release 1.2 needed 1,857.7 ps at 1.188 GHz with 2.9 ps to spare at FF, because
 the flow built the tree for slew and load only (``runs/21-scan-enable.rst``).
 
+These figures read the project's constraints, as sign-off does, with their
+``BUFx4`` driver on every input. The delivered constraints leave the drivers
+out, so their clock ports switch with an ideal edge and their reference
+arrivals come out 2.7 to 9.8 ps earlier on the 1.188 GHz layout. Read that
+way, ``scan_en`` must settle 1,092.7 and 1,158.7 ps before an edge of ``clk``
+and ``ring_clk`` at 1.188 GHz (918.3 and 939.8 ps at 1.3 GHz), and may change
+54.9 and 74.7 ps (56.0 and 80.0 ps) before the last old edge, all inside the
+budget (``scripts/scan_enable_budget`` on the layouts of run 22, with the
+driving cells taken out of the constraints it reads).
+
 In a timing session of the delivered constraints alone, the hold at FF from
 ``scan_in[16]`` to the first flip-flop of the ring chain
 (``u_ring.copy[0][28]``) reads -0.37 ps in the 1.3 GHz grade, in both modes,
