@@ -1,7 +1,9 @@
 DESIGN_NAME := ame
 NUM_CORES := 8
 
-# speed grade: empty for the 1.188 GHz macro, 1300 for the 1.3 GHz one
+# level: empty for the 1.188 GHz macro, 1300 for the 1.3 GHz grade, compact for
+# the 1.188 GHz derivative in the smaller outline, whose constraints are the
+# 1.188 GHz ones (constraints/*_compact.sdc link to them)
 GRADE ?=
 export GRADE
 NAME := $(DESIGN_NAME)$(if $(GRADE),_$(GRADE))
@@ -318,14 +320,15 @@ signoff:
 	$(MAKE) --no-print-directory check-sdc || status=1; \
 	$(MAKE) --no-print-directory compare-liberty || status=1; \
 	$(MAKE) --no-print-directory scan-enable-budget || status=1; \
-	$(if $(GRADE),$(MAKE) --no-print-directory compare-lef || status=1;) \
+	$(if $(filter $(GRADES),$(GRADE)),$(MAKE) --no-print-directory compare-lef || status=1;) \
 	echo "project checks and sign-off: $$(test $$status -eq 0 && echo passed || echo failed)"; \
 	exit $$status
 
 # figures for CORE_WIDTH and CORE_HEIGHT in flow/config.mk, taken at the first synthesis
 core-size: $(EXPORTS)/synth.v
-	SIZE_LEFS="$(PICTURE_LEFS)" SIZE_NETLIST=$< SIZE_SITE=asap7sc7p5t SIZE_UTILIZATION=0.52 DESIGN_NAME=$(DESIGN_NAME) \
-	$(pnr) flow/scripts/core_size.tcl 2>&1 | grep -v "^read\|generated-by"
+	utilization=$$(printf 'print:\n\t@echo $$(STARTING_UTILIZATION)\n' | $(MAKE) -s --no-print-directory -f flow/config.mk -f - print); \
+	SIZE_LEFS="$(PICTURE_LEFS)" SIZE_NETLIST=$< SIZE_SITE=asap7sc7p5t SIZE_UTILIZATION=$$(echo "$$utilization / 100" | bc -l) \
+	DESIGN_NAME=$(DESIGN_NAME) $(pnr) flow/scripts/core_size.tcl 2>&1 | grep -v "^read\|generated-by"
 
 # the speed grades' functional constraints, derived from the 1.188 GHz ones
 GRADES := 1300

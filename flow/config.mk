@@ -24,9 +24,27 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
 # 3:2 core in which cells and memories fill 52% at the synthesis of the frozen RTL (make core-size):
-# 32,394 cells without buffers and ties, 5,008.9 um2 of cells and 9,831.4 um2 of memories
-export CORE_WIDTH ?= 206.928
-export CORE_HEIGHT ?= 137.970
+# 32,394 cells without buffers and ties, 5,008.9 um2 of cells and 9,831.4 um2 of memories.
+# The clock, reset, ring and scan pins stand in a 20 um gap in the middle of the
+# memory row, and pin channels are 15 um wide.
+export STARTING_UTILIZATION = 52
+export CORE_WIDTH = 206.928
+export CORE_HEIGHT = 137.970
+export MEMORY_CHANNEL = 15
+export MEMORY_GAP = 20
+export PIN_SPANS =
+
+# The compact derivative fills 65%. Its row is 18.7 um too short for both the pin
+# gap and a channel before the vector memories, so the pins stand in that channel
+# and the original pair follows the reference pairs two row halos apart. Each
+# edge keeps the release table's pin order on the span given here (um).
+ifeq ($(GRADE),compact)
+export STARTING_UTILIZATION = 65
+export CORE_WIDTH = 185.058
+export CORE_HEIGHT = 123.390
+export MEMORY_GAP = 2.16
+export PIN_SPANS = north 95.040 188.016 south 153.000 169.000 west 88.236 124.500 east 90.348 124.500
+endif
 # The die is the outline that the chip sees, so it is the 3:2 rectangle. The core
 # starts 2.16 um from the south-west corner, which keeps the rows and the memories'
 # M4 pins on the track grid; the die's north edge lies four rows above the core and

@@ -2,7 +2,7 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set site_width [expr round(0.054 * $units)]
-set channel [expr round(15.0 * $units)]
+set channel [expr round($::env(MEMORY_CHANNEL) * $units)]
 set back_gap [expr round(2.16 * $units)]
 
 # the memories are told apart by master and by the unit that holds them
@@ -58,11 +58,13 @@ foreach {left right} $reference {
   set x [expr $x + 2 * $memory_width + $channel + $back_gap]
 }
 
-# the original pair mirrors the reference pairs about the middle, which centres the pin gap,
-# unless that leaves less than the clock, reset, ring and scan pins need
+# The original pair mirrors the reference pairs about the middle, which centres
+# the gap before it, unless that leaves less than MEMORY_GAP: the width that the
+# clock, reset, ring and scan pins need where they stand in this gap, or two row
+# halos where they stand beside the vector memories.
 set gap_west [expr $x - $back_gap]
 set middle [expr ([$core xMin] + [$core xMax]) / 2]
-set pin_gap [expr round(20.0 * $units)]
+set pin_gap [expr round($::env(MEMORY_GAP) * $units)]
 set x [snap [expr max(2 * $middle - $gap_west, $gap_west + $pin_gap)] $x0 $site_width]
 place_memory [lindex $original 0] $x $y0 MY
 place_memory [lindex $original 1] [expr $x + $memory_width + $channel] $y0 R0
