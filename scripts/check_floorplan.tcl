@@ -23,7 +23,7 @@ proc um {value} {
 
 # flow settings
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set names {ASAP7_USE_VT ADDITIONAL_LEFS MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y SCAN_CHAINS_CLK SCAN_CHAINS_RING_CLK SLICE_COLUMNS SLICE_PATTERNS SLICE_FILE}
+set names {STARTING_UTILIZATION PIN_PLACEMENT ASAP7_USE_VT ADDITIONAL_LEFS MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y SCAN_CHAINS_CLK SCAN_CHAINS_RING_CLK SLICE_COLUMNS SLICE_PATTERNS SLICE_FILE}
 set printer "print:\n"
 foreach name $names {
   append printer "\t@echo '$name=\$($name)'\n"
@@ -184,7 +184,8 @@ if {$cell_area == 0.0} {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-report [expr {abs($utilization - 52.0) <= 1.0}] utilization [format "%.1f%% at the first synthesis, against 52 +- 1 (cells %.0f um2, memories %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
+set target $setting(STARTING_UTILIZATION)
+report [expr {abs($utilization - $target) <= 1.0}] utilization [format "%.1f%% at the first synthesis, against %s +- 1 (cells %.0f um2, memories %.0f um2, core %.0f um2)" $utilization $target $cell_area $macro_area $core_area]
 
 # outline
 # The die is what the chip sees, and the abstract gives it as the macro's size.
@@ -248,6 +249,64 @@ foreach bterm [$block getBTerms] {
   }
 }
 report [expr {$counted > 0 && [llength $misplaced] == 0}] pin-sides [format "%d of %d signal pins off their planned edge%s" [llength $misplaced] $counted [expr {[llength $misplaced] ? ", such as [lindex $misplaced 0]" : ""}]]
+
+# pin order
+# Every level keeps the order of the release table's pins along each edge, so
+# that the chip's wiring to one outline serves the others.
+if {[catch {open $setting(PIN_PLACEMENT) r} stream]} {
+  stop "cannot read the pin table $setting(PIN_PLACEMENT)"
+}
+set table_pins {}
+while {[gets $stream line] >= 0} {
+  if {[regexp {^place_pin -pin_name \{(\S+)\} -layer \S+ -location \{(\S+) (\S+)\}} $line -> name x y]} {
+    lappend table_pins [list $name $x $y]
+  } elseif {[string match place_pin* $line]} {
+    stop "unread line in $setting(PIN_PLACEMENT): $line"
+  }
+}
+close $stream
+set table_east [tcl::mathfunc::max {*}[lmap pin $table_pins {lindex $pin 1}]]
+set table_north [tcl::mathfunc::max {*}[lmap pin $table_pins {lindex $pin 2}]]
+array set table_order {}
+array set layout_order {}
+foreach pin $table_pins {
+  lassign $pin name x y
+  if {$y == $table_north} {
+    lappend table_order(north) [list $x $name]
+  } elseif {$x == $table_east} {
+    lappend table_order(east) [list $y $name]
+  } elseif {$x < 1.0} {
+    lappend table_order(west) [list $y $name]
+  } else {
+    lappend table_order(south) [list $x $name]
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[$box yMax] >= [$die yMax] - $tolerance} {
+    lappend layout_order(north) [list $x [$bterm getName]]
+  } elseif {[$box xMax] >= [$die xMax] - $tolerance} {
+    lappend layout_order(east) [list $y [$bterm getName]]
+  } elseif {[$box xMin] <= [$die xMin] + $tolerance} {
+    lappend layout_order(west) [list $y [$bterm getName]]
+  } else {
+    lappend layout_order(south) [list $x [$bterm getName]]
+  }
+}
+set disorder {}
+foreach side {north east south west} {
+  set wanted [lmap pin [lsort -real -index 0 [expr {[info exists table_order($side)] ? $table_order($side) : {}}]] {lindex $pin 1}]
+  set actual [lmap pin [lsort -integer -index 0 [expr {[info exists layout_order($side)] ? $layout_order($side) : {}}]] {lindex $pin 1}]
+  if {$wanted ne $actual} {
+    set index 0
+    while {[lindex $wanted $index] eq [lindex $actual $index]} { incr index }
+    lappend disorder "$side edge differs at pin [expr {$index + 1}] ([lindex $actual $index] for [lindex $wanted $index])"
+  }
+}
+report [expr {[llength $table_pins] > 0 && [llength $disorder] == 0}] pin-order [expr {[llength $disorder] ? [join $disorder "; "] : "[llength $table_pins] pins in the order of $setting(PIN_PLACEMENT) on every edge"}]
 
 # macro orientation
 # The memories have every signal pin on one edge. The 256x128 pairs face each
