@@ -12,9 +12,30 @@ check-floorplan:
 check-layout:
 	scripts/check_layout $(FINAL_DEF)
 
-# SPARES_USED lists the spare instances that an ECO connects
+# SPARES_USED lists the spares that a metal-only revision connects, which the
+# layout must use and no others
 check-spares:
 	scripts/check_spares $(if $(SPARES_USED),--used "$(SPARES_USED)") $(FINAL_DEF)
+
+# The spare check must pass on the layout and fail reach on a copy in which the
+# cluster nearest its farthest register is wired into the logic and declared.
+.PHONY: check-spares-used
+SPARES_USED_DEF ?= $(firstword $(wildcard $(FINAL_DEF)) $(PLACED_DEF))
+SPARES_USED_DIR = $(CHECKS)/spares_used
+check-spares-used:
+	mkdir -p $(SPARES_USED_DIR)
+	scripts/check_spares $(SPARES_USED_DEF) > $(SPARES_USED_DIR)/layout.log || { cat $(SPARES_USED_DIR)/layout.log; exit 1; }
+	tail -1 $(SPARES_USED_DIR)/layout.log
+	cluster=$$(sed -n 's/^PASS reach: .* from \(spare_c[0-9]*\) .*/\1/p' $(SPARES_USED_DIR)/layout.log); \
+	scripts/rewire_spares $(SPARES_USED_DEF) "$$cluster" $(SPARES_USED_DIR)/rewired.def > $(SPARES_USED_DIR)/used.txt || exit 1; \
+	scripts/check_spares --used "$$(cat $(SPARES_USED_DIR)/used.txt)" $(SPARES_USED_DIR)/rewired.def > $(SPARES_USED_DIR)/rewired.log; \
+	status=$$?; grep "^FAIL\|^check-spares" $(SPARES_USED_DIR)/rewired.log; \
+	if [ $$status -ne 0 ] && [ "$$(grep -c '^FAIL ' $(SPARES_USED_DIR)/rewired.log)" = 1 ] && \
+	  grep -q "^FAIL reach: .*beyond it; .*$$cluster.* would reach them with free spares" $(SPARES_USED_DIR)/rewired.log; then \
+	  echo "check-spares-used: PASS reach fails with $$cluster in use"; \
+	else \
+	  echo "check-spares-used: FAIL the copy with $$cluster in use did not fail reach alone"; exit 1; \
+	fi
 
 slvt:
 	scripts/slvt_share $(PLACED_DEF)
