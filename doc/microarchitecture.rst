@@ -202,13 +202,19 @@ grades 38 grid targets were placed, six lay inside memories and four at the
 east edge fell beside a cluster already placed.
 
 Every register must lie within 30 um (``SPARE_REACH_UM`` in
-``flow/config.mk``) of the centre of a complete cluster, one that holds a cell
-of each kind. The distance is Manhattan, from the register's centre, and a
-register is any flip-flop that is not a spare. The first routed layouts
-reach 25.2 um at 1.188 GHz (``u_store.beat[34]`` from ``spare_c14``) and
-25.0 um at 1.3 GHz (``u_store.beat[5]`` from ``spare_c21``), and the limit
-leaves about 5 um for placement to change between runs. ``make check-spares``
-measures this and the clusters' contents on every routed layout.
+``flow/config.mk``) of the centre of a free cluster, one that holds a free
+cell of each kind. A spare stops being free when a metal-only revision
+connects one of its inputs or outputs, so every revision must leave enough
+free clusters for the next one. The distance is Manhattan, from the
+register's centre, and a register is any flip-flop that is not a spare. The
+first routed layouts reach 25.2 um at 1.188 GHz (``u_store.beat[34]`` from
+``spare_c14``) and 25.0 um at 1.3 GHz (``u_store.beat[5]`` from
+``spare_c21``), and the limit leaves about 5 um for placement to change
+between runs. ``make check-spares`` measures this and the clusters' contents
+on every routed layout, the base and each revision. A revision that takes
+all the gates of ``spare_c14`` leaves 75 registers of the 1.188 GHz base of
+release 1.3 beyond the limit, the farthest at 36.3 um (``make
+check-spares-used``).
 
 Tie-off and fixing
 ~~~~~~~~~~~~~~~~~~
