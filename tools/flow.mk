@@ -21,6 +21,15 @@ define synthesize
 	grep "FLOW-04[012]\|^cells\|^registers\|^area\|^worst" $(SYNTH_DIR)/synth.log
 endef
 
+# area of each unit in a synthesis that keeps the hierarchy, for the floorplan's area budget
+define unit_area
+	mkdir -p $(SYNTH_DIR)
+	DESIGN_NAME=$(DESIGN_NAME) NUM_CORES=$(NUM_CORES) TECH_LEF="$(TECH_LEF)" \
+	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" \
+	SYNTH_SOURCES="$(abspath $(RTL_SOURCES))" SYNTH_SDC="$(abspath $(SDC))" UNIT_AREA_REPORT=$(abspath $(1)) \
+	$(SYNTH_TOOL) tools/unit_area.tcl > $(SYNTH_DIR)/unit_area.log 2>&1 || { tail -30 $(SYNTH_DIR)/unit_area.log; exit 1; }
+endef
+
 # layout scripts run in the place and route tool, pictures in openroad
 define pnr
 	$(PNR_TOOL) -exit -no_splash -threads $(NUM_CORES)

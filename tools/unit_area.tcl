@@ -1,0 +1,25 @@
+set_thread_count $::env(NUM_CORES)
+
+foreach library $::env(SYNTH_LIBERTY) {
+  read_liberty $library
+}
+set_dont_use $::env(SYNTH_DONT_USE)
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(SYNTH_LEFS) {
+  read_lef $lef
+}
+
+read_rtl -top $::env(DESIGN_NAME) {*}$::env(SYNTH_SOURCES)
+
+# each unit kept whole, so that its cells can be counted against the rows it is given
+set_keep_hierarchy -all
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+set_layout_estimate -figures {aim 0.92}
+
+synthesize
+
+report_cell_usage > $::env(UNIT_AREA_REPORT)
