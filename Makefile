@@ -52,10 +52,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 -include flow/metal_eco.mk
 -include eco/eco.mk
 
-.PHONY: constraints help synth floorplan place cts route eco final gds views signoff picture ci-flow equiv core-size FORCE
+.PHONY: constraints help synth floorplan place cts route eco final gds views signoff picture ci-flow equiv core-size unit-area FORCE
 help:
 	@echo "make synth | floorplan | place | cts | route | eco | final | gds | views | signoff"
-	@echo "make picture | ci-flow | equiv | core-size"
+	@echo "make picture | ci-flow | equiv | core-size | unit-area"
 	@echo "make eco-source | eco-synth | metal-eco | eco-views | eco-picture | eco-layout | eco-checks"
 
 # content stamps: a stamp file changes only when the inputs' content or settings change
@@ -329,6 +329,11 @@ core-size: $(EXPORTS)/synth.v
 	utilization=$$(printf 'print:\n\t@echo $$(STARTING_UTILIZATION)\n' | $(MAKE) -s --no-print-directory -f flow/config.mk -f - print); \
 	SIZE_LEFS="$(PICTURE_LEFS)" SIZE_NETLIST=$< SIZE_SITE=asap7sc7p5t SIZE_UTILIZATION=$$(echo "$$utilization / 100" | bc -l) \
 	DESIGN_NAME=$(DESIGN_NAME) $(pnr) flow/scripts/core_size.tcl 2>&1 | grep -v "^read\|generated-by"
+
+# each unit's cells in a synthesis that keeps the hierarchy, for the area budget of the floorplan
+unit-area:
+	$(call unit_area,$(SYNTH_DIR)/unit_area.txt)
+	scripts/unit_area $(SYNTH_DIR)/unit_area.txt
 
 # the speed grades' functional constraints, derived from the 1.188 GHz ones
 GRADES := 1300
