@@ -448,6 +448,89 @@ in slice ``k``. A placement script finds the slice registers by name and places
 them before global placement, and the floorplan check measures after routing
 and final repair that each one still sits in its slice.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative (``ame_compact``) is the same RTL, constraints and
+targets in a smaller slot. Its core is sized as above at 65%: 185.058 x
+123.390 um (22,834 um2), with the same margins, so the die is 189.945 x
+126.630 um (24,053 um2) and the core ends 2.727 um from its east edge. The
+floorplan keeps the data flow of the 1.188 GHz macro and only changes what
+the width forces.
+
+The memory row is 84 um tall against a core of 123.4 um, so a single row is
+still the only arrangement, and it leaves a band of rows 38.3 um tall above
+it (52.9 um in the 1.188 GHz macro). Its width must hold seven memory
+columns of 16.72 um (the two stacked vector memories count as one), three
+pin channels of 15 um and one back gap of 2.16 um between the reference
+pairs, 164.2 um in all. That leaves 20.9 um of the 185.1 um core, where the
+1.188 GHz macro has a 20 um pin gap and a 22.7 um channel before the vector
+memories. Both cannot fit, so the clock, reset, ring and scan pins move into
+the channel before the vector memories, whose pins face west into it, and
+the original pair follows the reference pairs two row halos (2.16 um) apart.
+Pin channels narrower than 15 um were not taken, because the bottom of the
+first reference channel already holds the 1.188 GHz macro's worst global
+route edges.
+
+================== ============== ==========================================
+memory             x (um)         pins face
+================== ============== ==========================================
+reference A        2.16, 33.88    each other across a 15 um channel
+reference B        52.76, 84.48   each other across a 15 um channel
+original           103.356,       each other across a 15 um channel
+                   135.076
+vector 0, 1        170.478        west, stacked at y 2.16 and 46.32
+================== ============== ==========================================
+
+The channel before the vector memories is 18.68 um wide. It holds the vector
+store's pin escapes, the 108 south pins and the clock trunk, which rises
+from ``clk`` at its east side to the band. The four column slices fill the
+upper 80% of the band from the west edge to the east side of the original
+pair (151.8 um), each 29 rows (7.83 um) tall, and the lowest fifth stays for
+the fetch and select logic. The power grid, its pitches and the M7
+reservation are those of the 1.188 GHz macro.
+
+Every pin keeps its edge and its order along the edge. The release pin table
+is stretched onto the span of each edge below and put on the same M4 and M5
+tracks, at least 0.096 um apart as in the table:
+
+======= ====================== ======================
+edge    1.188 GHz macro (um)   compact derivative (um)
+======= ====================== ======================
+north   106.0 to 209.7         95.0 to 188.0
+west    88.2 to 139.1          88.2 to 124.5
+east    90.3 to 139.1          90.3 to 124.5
+south   103.2 to 119.1         153.0 to 169.0
+======= ====================== ======================
+
+The north span follows the die's width, the west and east spans end 1 um
+below the core's top as in the 1.188 GHz macro, and the south span lies in
+the channel before the vector memories. The spare grid is 9 x 7 targets
+(8 x 6 in the 1.188 GHz macro), because the memory row takes a larger share
+of the smaller core and the targets that fall on memories are dropped.
+
+The area budget gives each unit's cells (``make unit-area``, 5,024 um2 in
+all) the rows of its region:
+
+========================= ========== ====================================== =========== ========
+region                    rows (um2) units                                  cells (um2) density
+========================= ========== ====================================== =========== ========
+band above the memories   7,020      column slices, residual and Hadamard,  3,962       56%
+                                     sequencer, estimator, subblock
+                                     vectors, cost compare
+reference channels A, B   2,178      reference fetch                        394         18%
+original channel          1,089      original store                         62          6%
+pin and vector channel    1,401      vector store, ring node,               600         43%
+                                     synchronizers
+all rows                  11,688                                            5,024       43%
+========================= ========== ====================================== =========== ========
+
+The 1.188 GHz macro has 17,399 um2 of rows (29% at synthesis). The channels'
+spare rows take the scan flip-flops' extra area, clock and hold buffers and
+the spares, which bring the placed cells to about 5,800 um2. The ring node
+runs on the 10 ns ring clock and has no place of its own, so the placer may
+put it in any channel.
+
 Power and routing
 -----------------
 
