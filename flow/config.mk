@@ -34,17 +34,6 @@ export MEMORY_CHANNEL = 15
 export MEMORY_GAP = 20
 export PIN_SPANS =
 
-# The compact derivative fills 65%. Its row is 18.7 um too short for both the pin
-# gap and a channel before the vector memories, so the pins stand in that channel
-# and the original pair follows the reference pairs two row halos apart. Each
-# edge keeps the release table's pin order on the span given here (um).
-ifeq ($(GRADE),compact)
-export STARTING_UTILIZATION = 65
-export CORE_WIDTH = 185.058
-export CORE_HEIGHT = 123.390
-export MEMORY_GAP = 2.16
-export PIN_SPANS = north 95.040 188.016 south 153.000 169.000 west 88.236 124.500 east 90.348 124.500
-endif
 # The die is the outline that the chip sees, so it is the 3:2 rectangle. The core
 # starts 2.16 um from the south-west corner, which keeps the rows and the memories'
 # M4 pins on the track grid; the die's north edge lies four rows above the core and
@@ -52,8 +41,8 @@ endif
 export CORE_MARGIN_X = 2.16
 export CORE_MARGIN_Y = 2.16
 CORE_MARGIN_NORTH = 1.08
-OUTLINE_HEIGHT := $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN_Y) + $(CORE_MARGIN_NORTH)" | bc)
-OUTLINE_WIDTH := $(shell echo "1.5 * $(OUTLINE_HEIGHT)" | bc)
+OUTLINE_HEIGHT = $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN_Y) + $(CORE_MARGIN_NORTH)" | bc)
+OUTLINE_WIDTH = $(shell echo "1.5 * $(OUTLINE_HEIGHT)" | bc)
 export DIE_AREA = 0 0 $(OUTLINE_WIDTH) $(OUTLINE_HEIGHT)
 export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN_Y)" | bc)
 
@@ -97,6 +86,20 @@ export SPARE_UNITS = u_ring u_sequencer
 export SPARE_MACRO_SPACING = 5
 export SPARE_REACH_UM = 30
 
+# The compact derivative fills 65%. Its row is 18.7 um too short for both the pin
+# gap and a channel before the vector memories, so the pins stand in that channel
+# and the original pair follows the reference pairs two row halos apart. Each
+# edge keeps the release table's pin order on the span given here (um). More of
+# the spare grid falls on memories, so a finer one keeps the spares above 1% of
+# the cells.
+ifeq ($(GRADE),compact)
+export STARTING_UTILIZATION = 65
+export CORE_WIDTH = 185.058
+export CORE_HEIGHT = 123.390
+export MEMORY_GAP = 2.16
+export PIN_SPANS = north 95.040 188.016 south 153.000 169.000 west 88.236 124.500 east 90.348 124.500
+export SPARE_GRID = 9 7
+endif
 
 # clock tree, routing and finish, kept apart so that their changes leave placement standing
 include $(FLOW_DIR)/route.mk
