@@ -65,10 +65,6 @@ foreach line $lines {
   } elseif {[regexp {^source\s} $command]} {
     set helper_file [lindex $command end]
     set comments {}
-  } elseif {[regexp {^set_driving_cell\s} $command]} {
-    # the timing views are written without the slow library's driver
-    lappend items [list text $comments]
-    set comments {}
   } elseif {[regexp {^if\s+\{[^\n]*clock_tree_built[^\n]*\}\s*\{\s*\n(.*)\n\s*\}\s*$} $command -> body]} {
     set body_lines [lmap row [split $body \n] { string trim $row }]
     lappend items [list text [concat [list "# clocks of the built tree"] $body_lines]]
@@ -179,7 +175,8 @@ foreach item $items {
         "# Port budgets count from the clock arrival at the register nearest the" \
         "# mean arrival of the clock. Each delay below is the budget plus that" \
         "# arrival on an input and less it on an output, late at the slow corner" \
-        "# for -max and early at the fast corner for -min." {*}$notes
+        "# for -max and early at the fast corner for -min. The arrivals include the" \
+        "# driving cell above on each clock port, so they hold with that drive only." {*}$notes
     }
     budget {
       lassign $item kind verb clock side budget rest
