@@ -123,18 +123,30 @@ the reference fill, and 5 ns for the ring. ``ring_node_id`` is a strap, tied to
 each core's own ring address at the chip level.
 
 ``ame_func.sdc`` and ``ame_shift.sdc`` hold the clocks, uncertainties, derates,
-case analysis, the timing exceptions with their reasons, and the port budgets
-with their reference arrival written out as numbers: the late arrival at SS
-for ``-max`` and the early arrival at FF for ``-min``. They source nothing.
-``scripts/check_sdc`` reads each in a timing session of the delivered netlist
-and parasitics with nothing else loaded, and the worst setup slack at SS and
-hold slack at FF, and the slack at each of the 25,777 ports and register data
-pins, equal those of the project's own constraints within 0.001 ps, in both
-grades (``runs/22-release.rst``). Setup at FF and hold at SS do not match, because
-the file holds one number for each side.
+case analysis, the driving cell of every input and the load of every output
+(``BUFx4_ASAP7_75t_R`` and 5 fF, those that sign-off uses), the timing
+exceptions with their reasons, and the port budgets with their reference
+arrival written out as numbers: the late arrival at SS for ``-max`` and the
+early arrival at FF for ``-min``. They source nothing. The reference arrivals
+include the driving cell's delay on the clock ports, so the budgets hold only
+together with the drive lines of the same file.
 
-The timing views are written without the driving cells of the constraints,
-which would otherwise count into every arc. The model writer leaves out arcs
+The figures of the delivered files here and in section "Scan" come from those
+written again by ``make views`` at ``384af07`` from release 1.3's layouts of
+run 22 (``runs/22-release.rst``), which left every other view unchanged.
+``scripts/check_sdc`` reads each delivered file in a timing session
+of the delivered netlist and parasitics with nothing else loaded, and the
+worst setup slack at SS and hold slack at FF, and the slack at each of the
+25,777 ports and register data pins, equal those of the project's own
+constraints within 0.001 ps, in both grades. Setup at FF and hold at SS do not
+match, because the file holds one number for each side. The chip must
+therefore time setup at SS and hold at FF with these files: at SS they read
+hold down to -52.9 ps (-52.0 ps in the grade), where sign-off reads +30.8 ps
+(+28.5 ps).
+
+The timing views, unlike the delivered constraints, are written without the
+driving cells, which would otherwise count into every arc, since the chip's
+own drivers reach the view's pins. The model writer leaves out arcs
 between two outputs of a cell (the full adder's ``CON`` to ``SN``), which on
 one working layout made an input's setup 12 ps optimistic, so every arc of
 every view is then compared with the block's own timing in the same timer and
@@ -188,23 +200,29 @@ clock               1.188 GHz      1.3 GHz        may change before the last old
 Release 1.2 needed 1,857.7 ps at 1.188 GHz with 2.9 ps to spare at FF, because
 the flow built the tree for slew and load only (``runs/21-scan-enable.rst``).
 
-These figures read the project's constraints, as sign-off does, with their
-``BUFx4`` driver on every input. The delivered constraints leave the drivers
-out, so their clock ports switch with an ideal edge and their reference
-arrivals come out 2.7 to 9.8 ps earlier on the 1.188 GHz layout. Read that
-way, ``scan_en`` must settle 1,092.7 and 1,158.7 ps before an edge of ``clk``
-and ``ring_clk`` at 1.188 GHz (918.3 and 939.8 ps at 1.3 GHz), and may change
-54.9 and 74.7 ps (56.0 and 80.0 ps) before the last old edge, all inside the
-budget (``scripts/scan_enable_budget`` on the layouts of run 22, with the
-driving cells taken out of the constraints it reads).
+These figures read the project's constraints, as sign-off does. The
+delivered constraints state the same driving cells and count every budget
+from the same register and arrival, so the figures hold for them unchanged.
 
-In a timing session of the delivered constraints alone, the hold at FF from
-``scan_in[16]`` to the first flip-flop of the ring chain
-(``u_ring.copy[0][28]``) reads -0.37 ps in the 1.3 GHz grade, in both modes,
-so the chip must hold ``scan_in[16]`` 0.4 ps longer than its 0 ps budget
-says. Sign-off's own session of the same layout, with the driving cells of the
-project's constraints on the clock ports, reads every hold of that grade at
-+10.6 ps or more. The 1.188 GHz macro reads +8.2 ps there.
+A timing session of the delivered files alone (the netlist, the parasitics
+and the delivered SDC) reads what sign-off reads, to 0.001 ps:
+
+================================== ====================== ======================
+figure, ``func`` and ``shift``     1.188 GHz              1.3 GHz
+================================== ====================== ======================
+hold at FF from ``scan_in[16]``    +25.3 ps               +10.6 ps
+worst hold at FF                   +11.5 ps               +10.6 ps
+worst setup at SS, ``func``        +36.5 ps               +20.7 ps
+worst setup at SS, ``shift``       +667.8 ps              +567.3 ps
+================================== ====================== ======================
+
+The path from ``scan_in[16]`` ends at the first flip-flop of the ring chain
+(``u_ring.copy[0][26]`` at 1.188 GHz, ``u_ring.copy[0][28]`` in the grade), so
+the chip needs no hold on ``scan_in[16]`` beyond its 0 ps budget. In ``shift``
+the session must hold the test enables of the clock gates (pin ``SE`` of every
+``ICG`` cell) at 0, as ``scripts/check_sdc`` does, because OpenSTA passes no
+rising edge through a clock gate whose test enable is held at 1, and the
+gated registers, the ring chain's among them, would otherwise go untimed.
 
 Power and drop
 --------------
@@ -254,8 +272,8 @@ figure                             1.188 GHz              1.3 GHz
 views                              ``ame_*``              ``ame_1300_*``
 setup slack, SS, at its period     +36.5 ps               +20.7 ps
 clock insertion, ``clk``, SS       277.4 ps               273.3 ps
-reference arrival, SS late         289.7 ps               285.9 ps
-reference arrival, FF early        155.2 ps               152.0 ps
+reference arrival, SS late         297.2 ps               293.5 ps
+reference arrival, FF early        157.9 ps               154.7 ps
 power at the workload, TT          41.3 mW                45.4 mW
 memories' power, specification     22.0 mW                24.2 mW
 static drop, ``VDD`` and ``VSS``   1.38%, 0.84%           1.44%, 0.85%
@@ -264,8 +282,8 @@ SLVT share                         4.4%                   9.0%
 ``scan_en`` before capture         1,101.0 ps             931.7 ps
 ================================== ====================== ======================
 
-The reference arrivals are those that the delivered constraints write into
-their port budgets. The grade's timing views hold the grade's own arcs; those
+The reference arrivals are those that the delivered files written again at
+``384af07`` write into their port budgets. The grade's timing views hold the grade's own arcs; those
 of the two grades differ by a few picoseconds at each port, since each comes
 from its own layout. The grade drops 0.06 points more on ``VDD``, which leaves
 the chip grid 10.9 mV where the 1.188 GHz macro leaves it 11.3 mV.
@@ -285,7 +303,11 @@ commit. For the chip this means:
 - The chip must take every view again: the GDS, the netlist, the parasitics,
   the three timing views and both delivered constraint files. The reference
   arrivals in the delivered constraints moved later by up to 11.1 ps on
-  ``clk`` and by up to 62.0 ps on ``ring_clk``, whose budget is 5 ns.
+  ``clk`` and by up to 62.0 ps on ``ring_clk``, whose budget is 5 ns, with
+  the new layouts. The files written again with the driving cells move them
+  a further 2.7 to 9.8 ps later, and replace those first delivered with
+  release 1.3, which left the driving cells out and read the hold from
+  ``scan_in[16]`` at -0.37 ps in the 1.3 GHz grade.
 - The power at the workload fell from 60.1 to 41.3 mW at 1.188 GHz and from
   65.8 to 45.4 mW at 1.3 GHz, and the static drop with it, so the chip grid
   has more of the 3% to use.
