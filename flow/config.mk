@@ -7,6 +7,21 @@ export PLATFORM = asap7
 # the speed grade's exports, build/ame for the 1.188 GHz macro
 EXPORTS_DIR := $(PROJECT_DIR)/build/ame$(if $(GRADE),_$(GRADE))
 
+# level: the compact derivative fills 65%. Its row is 18.7 um too short for both the pin
+# gap and a channel before the vector memories, so the pins stand in that channel
+# and the original pair follows the reference pairs two row halos apart. Each
+# edge keeps the release table's pin order on the span given here (um). More of
+# the spare grid falls on memories, so a finer one keeps the spares above 1% of
+# the cells.
+ifeq ($(GRADE),compact)
+export STARTING_UTILIZATION = 65
+export CORE_WIDTH = 185.058
+export CORE_HEIGHT = 123.390
+export MEMORY_GAP = 2.16
+export PIN_SPANS = north 95.040 188.016 south 153.000 169.000 west 88.236 124.500 east 90.348 124.500
+export SPARE_GRID = 9 7
+endif
+
 # synthesis
 export SYNTH_NETLIST_FILES = $(EXPORTS_DIR)/synth.v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
@@ -26,13 +41,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # 3:2 core in which cells and memories fill 52% at the synthesis of the frozen RTL (make core-size):
 # 32,394 cells without buffers and ties, 5,008.9 um2 of cells and 9,831.4 um2 of memories.
 # The clock, reset, ring and scan pins stand in a 20 um gap in the middle of the
-# memory row, and pin channels are 15 um wide.
-export STARTING_UTILIZATION = 52
-export CORE_WIDTH = 206.928
-export CORE_HEIGHT = 137.970
+# memory row, and pin channels are 15 um wide. A level's settings above come first.
+export STARTING_UTILIZATION ?= 52
+export CORE_WIDTH ?= 206.928
+export CORE_HEIGHT ?= 137.970
 export MEMORY_CHANNEL = 15
-export MEMORY_GAP = 20
-export PIN_SPANS =
+export MEMORY_GAP ?= 20
+export PIN_SPANS ?=
 
 # The die is the outline that the chip sees, so it is the 3:2 rectangle. The core
 # starts 2.16 um from the south-west corner, which keeps the rows and the memories'
@@ -41,8 +56,8 @@ export PIN_SPANS =
 export CORE_MARGIN_X = 2.16
 export CORE_MARGIN_Y = 2.16
 CORE_MARGIN_NORTH = 1.08
-OUTLINE_HEIGHT = $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN_Y) + $(CORE_MARGIN_NORTH)" | bc)
-OUTLINE_WIDTH = $(shell echo "1.5 * $(OUTLINE_HEIGHT)" | bc)
+OUTLINE_HEIGHT := $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN_Y) + $(CORE_MARGIN_NORTH)" | bc)
+OUTLINE_WIDTH := $(shell echo "1.5 * $(OUTLINE_HEIGHT)" | bc)
 export DIE_AREA = 0 0 $(OUTLINE_WIDTH) $(OUTLINE_HEIGHT)
 export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN_X)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN_Y)" | bc)
 
@@ -81,25 +96,10 @@ export SCAN_CHAIN_FILE = $(EXPORTS_DIR)/scan_chains.csv
 # cluster at the centre of each control unit
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/spares.tcl
 export SPARE_CELLS = $(FLOW_DIR)/spare_cells.csv
-export SPARE_GRID = 8 6
+export SPARE_GRID ?= 8 6
 export SPARE_UNITS = u_ring u_sequencer
 export SPARE_MACRO_SPACING = 5
 export SPARE_REACH_UM = 30
-
-# The compact derivative fills 65%. Its row is 18.7 um too short for both the pin
-# gap and a channel before the vector memories, so the pins stand in that channel
-# and the original pair follows the reference pairs two row halos apart. Each
-# edge keeps the release table's pin order on the span given here (um). More of
-# the spare grid falls on memories, so a finer one keeps the spares above 1% of
-# the cells.
-ifeq ($(GRADE),compact)
-export STARTING_UTILIZATION = 65
-export CORE_WIDTH = 185.058
-export CORE_HEIGHT = 123.390
-export MEMORY_GAP = 2.16
-export PIN_SPANS = north 95.040 188.016 south 153.000 169.000 west 88.236 124.500 east 90.348 124.500
-export SPARE_GRID = 9 7
-endif
 
 # clock tree, routing and finish, kept apart so that their changes leave placement standing
 include $(FLOW_DIR)/route.mk
