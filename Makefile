@@ -301,9 +301,10 @@ $(EXPORTS)/routed.png: $(EXPORTS)/final.def
 	openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/picture.tcl > $(BUILD)/routed_picture.log 2>&1 || { tail $(BUILD)/routed_picture.log; exit 1; }
 
 # Sign-off starts from nothing, as a clean checkout would, and runs the project's
-# checks on the layout beside it: the layout check, the spare cells, the scan
-# shift through every chain, the four-state run, and the delivered constraints
-# and timing views against the block. Each runs even if another fails. A release
+# checks on the layout beside it: the layout check, the floorplan check of the
+# routed layout, the spare cells, the scan shift through every chain, the
+# four-state run, and the delivered constraints and timing views against the
+# block. Each runs even if another fails. A release
 # run adds SIGNOFF_FLAGS=--record, which writes runs/signoff.csv. A metal-only
 # revision is made on the signed-off base with make eco-layout, and signed off
 # with a configuration of its own.
@@ -314,6 +315,7 @@ signoff:
 	status=0; \
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(NAME) || status=1; \
 	$(MAKE) --no-print-directory check-layout || status=1; \
+	$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory check-spares || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
