@@ -39,6 +39,9 @@ run record                    commit    stage reached    timing from WNS      TN
 22  ``22-release.rst``        fd97838   sign-off, pass   sign-off    +36.5 ps 0        +11.5 ps FF  6     0, 56%
 22g ``22-release.rst``        fd97838   sign-off, pass   sign-off    +20.7 ps 0        +10.6 ps FF  4     0, 57%
 22r ``22-release.rst``        63bc503   release, pass    sign-off    as above 0        as above     n/a   0, 56-57%
+23  ``23-delivered-sdc.rst``  384af07   views            sign-off    as 22    0        as 22        n/a   n/a
+24a ``24-compact.rst``        c78e504   sign-off (rec.)  sign-off    +27.7 ps 0        +9.7 ps FF   17    0, 71%
+24b ``24-compact.rst``        04615cb   sign-off (rec.)  sign-off    +23.0 ps 0        +8.9 ps FF   10    0, 71%
 === ========================= ========= ================ =========== ======== ======== ============ ===== ===========
 
 Run 03 stands for its three trials; the row gives the one with the lower
@@ -71,8 +74,14 @@ which failed the clock slew at TT. ``signoff.csv`` holds the main figures of
 runs 22 and 22g for the record check, and ``base_digest.csv`` the digests of
 their routed layouts, the bases of the next metal-only revision.
 
+Run 23 wrote the delivered constraints and views of run 22's layouts again,
+with the driving cells. Runs 24a and 24b are the compact derivative's layouts
+with the 8 x 6 and the 9 x 7 spare grid; sign-off passed every item of both
+but the record, which only a ``--record`` run writes.
+
 Pictures: ``ame-placed.png`` (detailed placement of run 12), ``ame-routed.png``
 and ``ame_1300-routed.png`` (the layouts of runs 22 and 22g, without the supply
 grid and blockages), ``ame_eco-patch.png`` and
 ``ame_1300_eco-patch.png`` (the patch areas of runs 18 and 18g, with the changed
-nets and the spares used).
+nets and the spares used), ``ame_compact-placed.png`` and
+``ame_compact-routed.png`` (run 24b).
