@@ -147,8 +147,8 @@ the same way before the release layouts were built.
    * - T6
      - The check's reference arrivals differ from those in the delivered constraints on the same layout by 3.2 to 27.2 ps, although both name the same registers.
      - low
-     - None to the check. The cause, found after the release: the delivered constraints leave out the driving cells, as the timing views do, so their clock ports switch with an ideal edge, while the check reads the project's constraints, whose ``BUFx4`` driver on every input gives each clock port a real slew. Read without the driving cells, the check's session gives the delivered reference arrivals to 0.01 ps on the release layout of the 1.188 GHz grade, and the settling figures of both release layouts fall by 8.3 to 13.6 ps and the margins at FF by 1.8 to 3.6 ps, all inside the budget. The check keeps the project's constraints, as sign-off reads them; the budget has 20 ps to spare in the flow, and the release layouts stay hundreds of picoseconds inside it.
-     - the README's weaknesses, and the integration notes, section "Scan"
+     - None to the check. The cause, found after the release: the delivered constraints leave out the driving cells, as the timing views do, so their clock ports switch with an ideal edge, while the check reads the project's constraints, whose ``BUFx4`` driver on every input gives each clock port a real slew. Read without the driving cells, the check's session gives the delivered reference arrivals to 0.01 ps on the release layout of the 1.188 GHz grade, and the settling figures of both release layouts fall by 8.3 to 13.6 ps and the margins at FF by 1.8 to 3.6 ps, all inside the budget. The check keeps the project's constraints, as sign-off reads them; the budget has 20 ps to spare in the flow, and the release layouts stay hundreds of picoseconds inside it. From release 1.4 the delivered constraints state the driving cells and loads that sign-off reads, so their reference arrivals are the check's (``runs/23-delivered-sdc.rst``).
+     - the integration notes, section "Scan"; ``make check-sdc``, which requires the driving cells
    * - T7
      - The cells barred from use and the tool settings were hashed only by the floorplan stage, whose output does not depend on them, so a change there reran no later stage that reads them.
      - low
