@@ -2,17 +2,20 @@ Kimberlite-AME integration notes
 ================================
 
 Kimberlite-AME is delivered as one flat hard macro, ``ame``, for each of the
-eight encoder cores, in two speed grades from one RTL: the 1.188 GHz macro and
-the 1.3 GHz grade. ``make views`` writes the 1.188 GHz macro's hand-off views
-to ``build/ame/views/`` and ``make views GRADE=1300`` the grade's to
-``build/ame_1300/views/``; ``make signoff`` rebuilds them from a clean checkout
-together with the sign-off run that judges them. Both macros have the same
-outline, pins, supply straps, M7 reservation and bit slices, and the cell in
-each view is ``ame``, so either fills the same instance. Figures below come
-from the layouts of release 1.3 in the record runs of ``runs/22-release.rst``
-unless another run is named, and are the 1.188 GHz macro's unless the grade is
-named; the last sections give what differs in the grade and what release 1.3
-changes for the chip.
+eight encoder cores, in two speed grades from one RTL, the 1.188 GHz macro
+and the 1.3 GHz grade, and in a compact derivative of the 1.188 GHz macro for
+a smaller slot. ``make views`` writes the 1.188 GHz macro's hand-off views to
+``build/ame/views/``, ``make views GRADE=1300`` the grade's to
+``build/ame_1300/views/`` and ``make views GRADE=compact`` the derivative's to
+``build/ame_compact/views/``; ``make signoff`` rebuilds them from a clean
+checkout together with the sign-off run that judges them. The two grades have
+the same outline, pins, supply straps, M7 reservation and bit slices, and the
+cell in each view is ``ame``, so either fills the same instance. Figures below
+come from the layouts of release 1.3 in the record runs of
+``runs/22-release.rst``, which release 1.4 keeps, unless another run is named,
+and are the 1.188 GHz macro's unless another level is named; the last
+sections give what differs in the grade and in the derivative, and what each
+release changes for the chip.
 
 Views
 -----
@@ -34,7 +37,8 @@ file                    contents
 ``ame_slices.tcl``      check of a layout of the macro against ``ame_slices.csv``
 ======================= =====================================================================
 
-The grade's files carry ``ame_1300`` in place of ``ame`` in their names. The
+The grade's files carry ``ame_1300`` and the derivative's ``ame_compact`` in place
+of ``ame`` in their names. The
 memories have typical views only, so every figure that rests on their timing
 or power is an estimate.
 
@@ -289,6 +293,66 @@ of the two grades differ by a few picoseconds at each port, since each comes
 from its own layout. The grade drops 0.06 points more on ``VDD``, which leaves
 the chip grid 10.9 mV where the 1.188 GHz macro leaves it 11.3 mV.
 
+The compact derivative
+----------------------
+
+``ame_compact`` is the 1.188 GHz macro for the smaller slot of the
+cost-reduced chip: the same RTL, constraints, clocks, port budgets, scan
+chains and supply scheme, in a 3:2 die of 189.945 x 126.630 um (24,053 um2,
+80% of the 1.188 GHz macro's 29,910 um2). ``make views GRADE=compact`` writes
+its views to ``build/ame_compact/views/`` under the names ``ame_compact_*``,
+and the cell in each is ``ame``. It is no drop-in for the other two: its
+abstract, pin places and slice table are its own. Figures below are from its
+layout of ``runs/24-compact.rst`` (run 24b).
+
+Every pin keeps its edge, layer and order along the edge, so the chip's
+wiring to one outline keeps its order in the other. The positions move:
+
+======= ====== ====================== ======================
+edge    layer  1.188 GHz macro (um)   compact derivative (um)
+======= ====== ====================== ======================
+north   M5     106.0 to 209.7         95.1 to 188.0
+west    M4     88.2 to 139.1          88.2 to 124.5
+east    M4     90.3 to 139.1          90.3 to 124.5
+south   M5     103.2 to 119.1         153.0 to 169.0
+======= ====== ====================== ======================
+
+The south pins stand in the channel between the original memories and the
+vector memories, 50 um further east than in the 1.188 GHz macro, and ``clk``
+is at 167.4 um. The M7 reservation keeps every third track free over the
+whole die (990 reserved tracks of 2,968), the supply pins are nine ``VDD``
+and nine ``VSS`` straps on M9, and the slices are 29 rows (7.83 um) tall
+from 94.23 to 125.55 um, against 39 rows from 98.01 to 140.13 um.
+
+================================== ====================== ======================
+figure                             1.188 GHz macro        compact derivative
+================================== ====================== ======================
+views                              ``ame_*``              ``ame_compact_*``
+die                                211.815 x 141.210 um   189.945 x 126.630 um
+setup slack, SS                    +36.5 ps               +23.0 ps
+hold slack, FF                     +11.5 ps               +8.9 ps
+clock insertion, ``clk``, SS       277.4 ps               285.5 ps
+reference arrival, ``clk``, SS     297.2 ps               306.2 ps
+reference arrival, ``clk``, FF     157.9 ps               162.0 ps
+reference arrival, ``ring_clk``,   183.6 ps               228.7 ps
+SS
+power at the workload, TT          41.3 mW                41.3 mW
+static drop, ``VDD`` and ``VSS``   1.38%, 0.84%           1.40%, 0.92%
+chip's share of 3%                 1.62%, 2.16%           1.60%, 2.08%
+SLVT share                         4.4%                   6.1%
+``scan_en`` before capture,        1,101.0 ps             969.1 ps
+``clk``
+``scan_en`` before capture,        1,167.2 ps             1,145.5 ps
+``ring_clk``
+spare clusters                     40                     41
+================================== ====================== ======================
+
+The reference arrivals are those written into the delivered files. The ring
+node stands 120 um from its pins, so ``ring_clk`` reaches its reference
+register 45 ps later than in the 1.188 GHz macro, well inside the ring's 5 ns
+budgets. ``scan_en`` may change up to 58.9 ps (``clk``) and 153.5 ps
+(``ring_clk``) before the last edge that must see its old value, at FF.
+
 Release 1.3
 -----------
 
@@ -317,3 +381,21 @@ commit. For the chip this means:
 Release 1.2's metal-only revisions, which counted the event at a clear by
 rewiring spares, have no successor: release 1.3 has the change in its RTL, and
 its spares are all free for the next metal-only revision.
+
+Release 1.4
+-----------
+
+Release 1.4 keeps the layouts of both grades of release 1.3 and adds the
+compact derivative. For the chip this means:
+
+- The grades' GDS, netlists, parasitics, abstracts, slice tables and timing
+  views are those of release 1.3.
+- Their delivered constraint files are written again with the driving cells
+  and loads that sign-off uses (``BUFx4_ASAP7_75t_R`` on every input, 5 fF
+  on every output). The reference arrivals move 2.7 to 9.8 ps later, and a
+  session of these files alone reads sign-off's slacks, so the chip no longer
+  needs to hold ``scan_in[16]`` past its budget (``runs/23-delivered-sdc.rst``).
+- The compact derivative is a new macro with its own abstract and pin places
+  (section "The compact derivative"), built from the same RTL as the
+  1.188 GHz macro.
+
