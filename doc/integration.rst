@@ -37,10 +37,9 @@ file                    contents
 ``ame_slices.tcl``      check of a layout of the macro against ``ame_slices.csv``
 ======================= =====================================================================
 
-The grade's files carry ``ame_1300`` and the derivative's ``ame_compact`` in place
-of ``ame`` in their names. The
-memories have typical views only, so every figure that rests on their timing
-or power is an estimate.
+The grade's files carry ``ame_1300`` and the derivative's ``ame_compact`` in
+place of ``ame`` in their names. The memories have typical views only, so
+every figure that rests on their timing or power is an estimate.
 
 Outline and pins
 ----------------
@@ -143,8 +142,8 @@ of the delivered netlist and parasitics with nothing else loaded, and the
 worst setup slack at SS and hold slack at FF, and the slack at each of the
 25,777 ports and register data pins, equal those of the project's own
 constraints within 0.01 ps (0.001 ps at most on these layouts), in both
-grades. Setup at FF and hold at SS do not
-match, because the file holds one number for each side. The chip must
+grades. Setup at FF and hold at SS do not match, because the file holds one
+number for each side. The chip must
 therefore time setup at SS and hold at FF with these files: at SS they read
 hold down to -52.9 ps (-52.0 ps in the grade), where sign-off reads +30.8 ps
 (+28.5 ps).

@@ -199,7 +199,11 @@ detailed placement then moves the logic off them:
 The slice registers are fixed before global placement, so clusters fall into
 the free rows inside and beside the bit slices. In the first layouts of both
 grades 38 grid targets were placed, six lay inside memories and four at the
-east edge fell beside a cluster already placed.
+east edge fell beside a cluster already placed. The compact derivative has a
+9 x 7 grid (20.6 x 17.6 um), because the memory row covers more of its
+smaller core: 39 targets are placed, 22 lie inside memories and 2 beside a
+cluster already placed, and with the two unit clusters that gives 41
+clusters, 1.1% of its cells (``runs/24-compact.rst``).
 
 Every register must lie within 30 um (``SPARE_REACH_UM`` in
 ``flow/config.mk``) of the centre of a free cluster, one that holds a free

@@ -70,8 +70,8 @@ each with a free track:
   fifth vertical tap (``vertical_tap[4]``) of all four slices stand one above
   the other at this x, a wall of flip-flop pins that the slices' east-west
   wires cross. The 1.188 GHz macro has two such edges at x 57.0 um; the
-  compact slices are 29 rows (7.83 um) tall against 39 (10.53 um), so each stage takes
-  more stacks side by side.
+  compact slices are 29 rows (7.83 um) tall against 39 (10.53 um), so each
+  stage takes more stacks side by side.
 
 Neither needed a change: the router ends with no violation. Staggering the
 stacks from slice to slice would remove the wall, and was not tried, because
