@@ -35,3 +35,21 @@ ame_1300,subblock_interval,36
 ame_1300,synth_cells,33167
 ame_1300,timed_endpoints,34176
 ame_1300,wire_length_um,306507
+ame_compact,bench_columns,4
+ame_compact,bench_latency_8x8_cycles,133
+ame_compact,bench_subblock_cycles,9
+ame_compact,cell_area_um2,6217.23
+ame_compact,core_area_um2,22834.3
+ame_compact,die_area_um2,24052.7
+ame_compact,excepted_endpoints,540
+ame_compact,exceptions,18
+ame_compact,hold_slack_ns,0.008853
+ame_compact,latency_8x8,293
+ame_compact,max_delays_ns,0.8417
+ame_compact,period_ns,0.8417
+ame_compact,power_mw,41.3484
+ame_compact,setup_slack_ns,0.022956
+ame_compact,subblock_interval,36
+ame_compact,synth_cells,32260
+ame_compact,timed_endpoints,34176
+ame_compact,wire_length_um,311797
