@@ -42,6 +42,10 @@ run record                    commit    stage reached    timing from WNS      TN
 23  ``23-delivered-sdc.rst``  384af07   views            sign-off    as 22    0        as 22        n/a   n/a
 24a ``24-compact.rst``        c78e504   sign-off (rec.)  sign-off    +27.7 ps 0        +9.7 ps FF   17    0, 71%
 24b ``24-compact.rst``        04615cb   sign-off (rec.)  sign-off    +23.0 ps 0        +8.9 ps FF   10    0, 71%
+25  ``25-release.rst``        786f333   sign-off, pass   sign-off    +36.5 ps 0        +11.5 ps FF  6     0, 56%
+25g ``25-release.rst``        786f333   sign-off, pass   sign-off    +20.7 ps 0        +10.6 ps FF  4     0, 57%
+25c ``25-release.rst``        786f333   sign-off, pass   sign-off    +23.0 ps 0        +8.9 ps FF   10    0, 71%
+25r ``25-release.rst``        6bb6eb8   release, pass    sign-off    as above 0        as above     n/a   0, 56-71%
 === ========================= ========= ================ =========== ======== ======== ============ ===== ===========
 
 Run 03 stands for its three trials; the row gives the one with the lower
@@ -71,10 +75,13 @@ planned size, and ``11-power.rst`` the power of run 12 at the workload by group
 and by Vt. Run 10 stands for the working layouts of the closure, of which the
 row gives the one that sign-off judged; run 12a is the first clean sign-off,
 which failed the clock slew at TT. ``signoff.csv`` holds the main figures of
-runs 22 and 22g for the record check, and ``base_digest.csv`` the digests of
-their routed layouts, the bases of the next metal-only revision.
+runs 25, 25g and 25c for the record check, and ``base_digest.csv`` the digests
+of their routed layouts, the bases of the next metal-only revision.
 
-Run 23 wrote the delivered constraints and views of run 22's layouts again,
+Runs 25, 25g and 25c are the record runs of release 1.4's three levels, whose
+grades rebuilt run 22's layouts, and 25r the rebuilds of the release commit
+from nothing and the release runs on them. Run 23 wrote the delivered
+constraints and views of run 22's layouts again,
 with the driving cells. Runs 24a and 24b are the compact derivative's layouts
 with the 8 x 6 and the 9 x 7 spare grid; sign-off passed every item of both
 but the record, which only a ``--record`` run writes.
