@@ -14,7 +14,7 @@ define synthesize
 	rm -rf $(SYNTH_DIR)/stages
 	DESIGN_NAME=$(DESIGN_NAME) NUM_CORES=$(NUM_CORES) TECH_LEF="$(TECH_LEF)" \
 	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" \
-	SYNTH_SOURCES="$(abspath $(RTL_SOURCES))" SYNTH_SDC="$(abspath $(SDC))" \
+	SYNTH_SOURCES="$(abspath $(RTL_SOURCES))" SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_SDC="$(abspath $(SDC))" \
 	SYNTH_STAGES=$(abspath $(SYNTH_DIR))/stages SYNTH_REPORTS=$(abspath $(SYNTH_DIR))/reports \
 	SYNTH_NETLIST=$(abspath $(SYNTH_DIR))/$(DESIGN_NAME).v \
 	$(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -26,7 +26,7 @@ define unit_area
 	mkdir -p $(SYNTH_DIR)
 	DESIGN_NAME=$(DESIGN_NAME) NUM_CORES=$(NUM_CORES) TECH_LEF="$(TECH_LEF)" \
 	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE_CELLS)" \
-	SYNTH_SOURCES="$(abspath $(RTL_SOURCES))" SYNTH_SDC="$(abspath $(SDC))" UNIT_AREA_REPORT=$(abspath $(1)) \
+	SYNTH_SOURCES="$(abspath $(RTL_SOURCES))" SYNTH_DEFINES="$(RTL_DEFINES)" SYNTH_SDC="$(abspath $(SDC))" UNIT_AREA_REPORT=$(abspath $(1)) \
 	$(SYNTH_TOOL) tools/unit_area.tcl > $(SYNTH_DIR)/unit_area.log 2>&1 || { tail -30 $(SYNTH_DIR)/unit_area.log; exit 1; }
 endef
 
@@ -44,7 +44,7 @@ define equivalence
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH_TOOL) ref --top $(DESIGN_NAME) $(foreach library,$(SYNTH_LIBERTY),--lib $(library)) \
-	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL_SOURCES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail $(EQUIV_DIR)/ref.log; exit 1; }
+	  --remove-port scan_out $(addprefix -D ,$(RTL_DEFINES)) -o $(EQUIV_DIR)/in/ref.v $(RTL_SOURCES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail $(EQUIV_DIR)/ref.log; exit 1; }
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	EQUIV_ODB=$(EXPORTS)/placed.odb EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v $(pnr) flow/scripts/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1
 	{ echo "input_paths:"; \

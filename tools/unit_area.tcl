@@ -10,7 +10,12 @@ foreach lef $::env(SYNTH_LEFS) {
   read_lef $lef
 }
 
-read_rtl -top $::env(DESIGN_NAME) {*}$::env(SYNTH_SOURCES)
+# the level's macro definitions, such as a grade's added pipeline stages
+set defines {}
+foreach define $::env(SYNTH_DEFINES) {
+  lappend defines -define $define
+}
+read_rtl -top $::env(DESIGN_NAME) {*}$defines {*}$::env(SYNTH_SOURCES)
 
 # each unit kept whole, so that its cells can be counted against the rows it is given
 set_keep_hierarchy -all
