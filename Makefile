@@ -21,6 +21,14 @@ ORFS_LOGS := $(BUILD)/logs/asap7/$(DESIGN_NAME)/base
 RTL_SOURCES ?= rtl/ame_pkg.sv $(filter-out rtl/ame_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/func$(if $(GRADE),_$(GRADE)).sdc
 
+# the level's design files, at four and three columns, and the RTL's macro
+# definitions that the first one gives: a speed grade has files of its own
+# (scripts/grade_design), the compact derivative takes the 1.188 GHz macro's
+GRADES := 1300 1500
+DESIGN_FILE := $(if $(filter $(GRADES),$(GRADE)),designs/ame_$(GRADE).json,design.json)
+DESIGN_FILE_COLUMNS3 := $(if $(filter $(GRADES),$(GRADE)),designs/ame_$(GRADE)_3_columns.json,designs/ame_3_columns.json)
+RTL_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines", [])))' $(DESIGN_FILE))
+
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIBERTY_DIR := $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -73,7 +81,7 @@ ECO_SCRIPTS = flow/config.mk flow/route.mk $(addprefix flow/scripts/,eco.tcl por
 FINAL_SCRIPTS = flow/config.mk flow/route.mk flow/finish.mk $(addprefix flow/scripts/,final_start.tcl final_finish.tcl export.tcl check_reserve.py)
 
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL_SOURCES) $(SDC) tools/synth.tcl tools/flow.mk,$(SYNTH_DONT_USE_CELLS) $(SYNTH_LIBERTY))
+	$(call stamp,$(RTL_SOURCES) $(SDC) tools/synth.tcl tools/flow.mk,$(SYNTH_DONT_USE_CELLS) $(SYNTH_LIBERTY) $(RTL_DEFINES))
 
 $(STAMPS)/floorplan: $(EXPORTS)/synth.v FORCE
 	$(call stamp,$(EXPORTS)/synth.v $(SDC) $(FLOORPLAN_SCRIPTS) tools/flow.mk,$(DONT_USE_CELLS) $(LAYOUT_SDC_EDIT))
@@ -337,13 +345,16 @@ unit-area:
 	$(call unit_area,$(SYNTH_DIR)/unit_area.txt)
 	scripts/unit_area $(SYNTH_DIR)/unit_area.txt
 
-# the speed grades' functional constraints, derived from the 1.188 GHz ones
-GRADES := 1300
+# the speed grades' constraints and design files, derived from the 1.188 GHz ones
 GRADE_SDC = $(foreach grade,$(GRADES),$(foreach mode,$(VIEW_MODES),constraints/$(mode)_$(grade).sdc))
-GRADE_DESIGNS = $(foreach grade,$(GRADES),designs/ame_$(grade).json)
-constraints: $(GRADE_SDC) $(GRADE_DESIGNS)
-$(GRADE_DESIGNS): designs/ame_%.json: design.json scripts/grade_design
-	scripts/grade_design $* $@
+GRADE_DESIGNS = $(GRADES:%=designs/ame_%.json)
+GRADE_DESIGNS_COLUMNS3 = $(GRADES:%=designs/ame_%_3_columns.json)
+constraints: $(GRADE_SDC) $(GRADE_DESIGNS) $(GRADE_DESIGNS_COLUMNS3)
+$(GRADE_DESIGNS): designs/ame_%.json: design.json signoff/ame_%.limits.toml scripts/grade_design
+	scripts/grade_design $* design.json $@
+
+$(GRADE_DESIGNS_COLUMNS3): designs/ame_%_3_columns.json: designs/ame_3_columns.json signoff/ame_%.limits.toml scripts/grade_design
+	scripts/grade_design $* designs/ame_3_columns.json $@
 
 $(GRADE_SDC): constraints/%.sdc: $(GRADES:%=signoff/ame_%.limits.toml) $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) scripts/grade_constraints
 	scripts/grade_constraints signoff/ame_$(lastword $(subst _, ,$*)).limits.toml constraints/$(firstword $(subst _, ,$*)).sdc $@

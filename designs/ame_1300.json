@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.8417,
-      "target_ns": 0.8417
+      "period_ns": 0.7692,
+      "target_ns": 0.7692
     },
     {
       "port": "ring_clk",
@@ -87,5 +87,5 @@
     "kind": "own",
     "documents": []
   },
-  "generated": "by scripts/grade_design from design.json for the 1300 grade; do not edit"
+  "generated": "by scripts/grade_design from design.json and signoff/ame_1300.limits.toml for the 1300 grade; do not edit"
 }

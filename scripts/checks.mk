@@ -63,7 +63,7 @@ mutants: $(PLACED_DEF) $(PLACED_CONFIG)
 
 # the same bench with three interpolation columns, on the same placed layout
 bench-columns3: $(PLACED_DEF) $(PLACED_CONFIG)
-	signoff run -j $(SIGNOFF_JOBS) $(PLACED_CONFIG) -D design=designs/ame_3_columns.json -D def=$(PLACED_DEF) --only lock,design,bench,goals,placement --out $(CHECKS)/signoff-bench-columns3
+	signoff run -j $(SIGNOFF_JOBS) $(PLACED_CONFIG) -D design=$(DESIGN_FILE_COLUMNS3) -D def=$(PLACED_DEF) --only lock,design,bench,goals,placement --out $(CHECKS)/signoff-bench-columns3
 
 # vector queue occupancy and the fill control mutant that no port tells apart
 FORMAL_DIR := $(CHECKS)/formal
@@ -124,7 +124,7 @@ four-state:
 	$(need_simulator)
 	mkdir -p $(FOUR_STATE_DIR)
 	rm -f $(FOUR_STATE_DIR)/sim.log
-	$(call simulate,four_state_tb,$(RTL_SOURCES) $(MACRO_MODELS) scripts/four_state_tb.sv,$(CELL_MODELS)) \
+	$(call simulate,four_state_tb,$(RTL_SOURCES) $(MACRO_MODELS) scripts/four_state_tb.sv,$(CELL_MODELS),$(RTL_DEFINES)) \
 	  > $(FOUR_STATE_DIR)/sim.log 2>&1; status=$$?; \
 	grep "^FOUR-STATE\|FAIL" $(FOUR_STATE_DIR)/sim.log | head -15; \
 	test $$status -eq 0 && grep -q "^FOUR-STATE PASS" $(FOUR_STATE_DIR)/sim.log
@@ -136,7 +136,7 @@ four-state:
 # copied with their memory's clock taken from the ungated clock, and every run of
 # the design file runs at its core period with its macro definitions
 # (MEMORY_IDLE_DESIGN=designs/ame_3_columns.json for three columns).
-MEMORY_IDLE_DESIGN ?= design.json
+MEMORY_IDLE_DESIGN ?= $(DESIGN_FILE)
 MEMORY_IDLE_DIR = $(CHECKS)/memory_idle$(if $(filter-out design.json,$(MEMORY_IDLE_DESIGN)),_$(basename $(notdir $(MEMORY_IDLE_DESIGN))))
 MEMORY_IDLE_WRAPPERS := rtl/sram_256x128.sv rtl/sram_256x64.sv
 MEMORY_IDLE_SOURCES ?= $(filter-out $(MEMORY_IDLE_WRAPPERS),$(RTL_SOURCES))
@@ -190,7 +190,8 @@ compare-lef:
 check-constraints:
 	$(foreach grade,$(GRADES),$(foreach mode,$(VIEW_MODES),\
 	scripts/grade_constraints signoff/ame_$(grade).limits.toml constraints/$(mode).sdc constraints/$(mode)_$(grade).sdc --check &&)) true
-	$(foreach grade,$(GRADES),scripts/grade_design $(grade) designs/ame_$(grade).json --check &&) true
+	$(foreach grade,$(GRADES),scripts/grade_design $(grade) design.json designs/ame_$(grade).json --check &&) true
+	$(foreach grade,$(GRADES),scripts/grade_design $(grade) designs/ame_3_columns.json designs/ame_$(grade)_3_columns.json --check &&) true
 
 # the arrival of scan_en that the layout needs before a capture edge
 scan-enable-budget:

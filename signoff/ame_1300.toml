@@ -1,7 +1,7 @@
 include = ["signoff/ame_1300.limits.toml", "signoff/ame_common.toml"]
 design = "$design"
 
-# the 3-column variant: -D design=designs/ame_3_columns.json
+# the 3-column variant: -D design=designs/ame_1300_3_columns.json
 [vars]
 design = "designs/ame_1300.json"
 layout = "build/ame_1300"
