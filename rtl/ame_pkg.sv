@@ -8,6 +8,13 @@ package ame_pkg;
 `endif
   localparam int SUBBLOCK_CYCLES = (COLUMNS == 4) ? 9 : 12;
 
+  // added register stages of the 1.5 GHz grade
+`ifdef AME_DEEP_PIPELINE
+  localparam bit DEEP_PIPELINE = 1'b1;
+`else
+  localparam bit DEEP_PIPELINE = 1'b0;
+`endif
+
   localparam int SAMPLE_BITS = 10;
   localparam int VECTOR_BITS = 18;
   localparam int SATD_BITS = 25;
