@@ -8,7 +8,8 @@ candidate it reports the cost and the estimated bits of each precision, and for
 every CU it reads out the subblock vectors of the best candidate at its best
 precision. The unit is a flat hard macro on ASAP7, closed at 1.188 GHz at the
 slow corner (SS, 0.63 V, 100 C), with about 50,000 standard cells and eight
-single-port SRAMs.
+single-port SRAMs. Faster grades of the same unit run at 1.3 and 1.5 GHz (see
+Speed grades).
 
 The ports, beat layouts and the outcome of every conflict at the ports are in
 the interface description (``doc/interface.rst``). This document gives the
@@ -409,6 +410,81 @@ Each filter has three pipeline stages, or four where that budget is not met,
 within the latency budget above. Flip-flops and clock buffers are LVT. SLVT is
 used for the filter and Hadamard trees and must stay at or below 28% of the
 cells.
+
+Speed grades
+------------
+
+The unit is built in three speed grades with the same function, ports, beat
+layouts, bench and memories. ``ame`` runs at 1.188 GHz (841.7 ps) and
+``ame_1300`` at 1.3 GHz (769.2 ps) from the same RTL. ``ame_1500`` runs at
+1.5 GHz (666.6 ps) and adds register stages to the RTL, which stand behind the
+package parameter ``DEEP_PIPELINE`` (set by the macro definition
+``AME_DEEP_PIPELINE`` in the grade's design files). With the parameter clear the
+RTL elaborates exactly as in the other grades.
+
+At 666.6 ps a stage has about 470 ps of logic at the slow corner:
+
+============================================== ========
+item                                           ps
+============================================== ========
+period                                         666.6
+setup uncertainty                              -25
+scan flip-flop clock to output                 -80
+setup time                                     -20
+5% OCV on data and clock                       -33
+skew between gated and free branches           -35
+logic                                          about 470
+============================================== ========
+
+The other grades' RTL, timed at 666.6 ps in ame's floorplan, misses in two
+families. The filter and Hadamard trees need about 520 to 560 ps, which is more
+than a stage holds at any Vt mix within the SLVT limit. The handshake and fill
+inputs reach clock-gate enables through logic: such an input arrives 340 or
+420 ps after the clock at the port registers, and a gate's clock pin is about
+145 ps earlier in the tree than a register's, so an enable has no room for
+logic behind a port. The grade therefore adds these stages:
+
+====================== ================================================ ========== ========== ===============================
+unit                   added stage                                      4 columns  3 columns  latency item
+====================== ================================================ ========== ========== ===============================
+interpolation_column   horizontal sum: two registered partial sums      +1         +1         last row read to result beat
+interpolation_column   vertical sum: two registered partial sums        +1         +1         last row read to result beat
+residual_hadamard      coefficient magnitude: registered pair sums      +1         +1         last row read to result beat
+pass_sequencer         candidate beat in a port register                +1         +1         acceptance to first row read
+reference_fetch        fill beat in a port register                     0          0          none (the window is in place)
+original_store         fill beat in a port register                     0          0          none (the original is in place)
+vector_store           ``vector_ready`` only in the beat register's D   0          0          none
+cost_compare           ``result_ready`` only in the beat register's D   0          0          none
+====================== ================================================ ========== ========== ===============================
+
+Every fixed delay that follows the datapath's latency moves with the column and
+residual stages: the original of a subblock is loaded into the residual unit
+two cycles later, and the sequencer's limit for the next CU's original writes
+(13 cycles behind the last pass's jobs) grows by the same two cycles. The
+added registers of the columns and of the Hadamard coefficients belong to their
+column's bit slice.
+
+Latency of the grade, counted as in the latency table above:
+
+================================== ============ ============
+item                               4 columns    3 columns
+================================== ============ ============
+acceptance to first row read       at most 9    at most 9
+row reads, 8x8 CU (4 x 3 passes)   108          144
+last row read to result beat       at most 29   at most 29
+total                              at most 146  at most 182
+limit                              150          190
+================================== ============ ============
+
+At the ports the grade is the other grades' unit with a longer pipeline. Every
+port takes and drops the same beats for the same inputs, the results and
+vectors are bit-exact, and a subblock still takes 9 cycles (12 at three
+columns), which at 1.5 GHz is 2.67 G luma samples a second. A result beat comes
+four cycles later than in the other grades on an idle unit (137 cycles for an
+8x8 candidate at four columns, 175 at three). ``cand_ready`` counts the beat
+held in the port register, so it may fall one cycle earlier when the intake is
+nearly full. A fill's completion reaches the sequencer one cycle later, so a CU
+whose window or original arrives last starts one cycle later.
 
 Floorplan
 ---------
