@@ -1,6 +1,7 @@
-# worst setup slack at SS by unit, on a placed layout (estimated wires) or a
-# routed one with its SPEF; a unit is the first level of the hierarchy, and
-# the second one inside the datapath
+# worst setup slack at SS by unit, on a placed layout (estimated wires, with
+# propagated clocks once the tree is built) or a routed one with its SPEF; a
+# unit is the first level of the hierarchy, and the second one inside the
+# datapath
 proc stop {text} {
   puts "unit_slack: FAIL $text"
   exit 1
@@ -31,6 +32,10 @@ if {[info exists ::env(UNIT_SPEF)] && $::env(UNIT_SPEF) ne ""} {
   read_sdc $::env(UNIT_SDC)
   read_spef $::env(UNIT_SPEF)
 } else {
+  # a layout with its clock tree (UNIT_TREE=1) is timed with propagated clocks
+  if {[info exists ::env(UNIT_TREE)] && $::env(UNIT_TREE)} {
+    set ::clock_tree_built 1
+  }
   read_sdc $::env(UNIT_SDC)
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
