@@ -46,6 +46,7 @@ run record                    commit    stage reached    timing from WNS      TN
 25g ``25-release.rst``        786f333   sign-off, pass   sign-off    +20.7 ps 0        +10.6 ps FF  4     0, 57%
 25c ``25-release.rst``        786f333   sign-off, pass   sign-off    +23.0 ps 0        +8.9 ps FF   10    0, 71%
 25r ``25-release.rst``        6bb6eb8   release, pass    sign-off    as above 0        as above     n/a   0, 56-71%
+27  ``27-grade-1500-start``    4093f85   global rt., stop global rt.  -79.5 ps -3340 ps +9.7 ps      2     n/a, 57%
 === ========================= ========= ================ =========== ======== ======== ============ ===== ===========
 
 Run 03 stands for its three trials; the row gives the one with the lower
@@ -85,6 +86,10 @@ constraints and views of run 22's layouts again,
 with the driving cells. Runs 24a and 24b are the compact derivative's layouts
 with the 8 x 6 and the 9 x 7 spare grid; sign-off passed every item of both
 but the record, which only a ``--record`` run writes.
+
+Run 27 is the RTL of release 1.4 built as the 1.5 GHz grade, at 666.6 ps in
+the 1.188 GHz macro's floorplan, before any change to it; the route settings
+stopped it after global route.
 
 Pictures: ``ame-placed.png`` (detailed placement of run 12), ``ame-routed.png``
 and ``ame_1300-routed.png`` (the layouts of runs 22 and 22g, without the supply
