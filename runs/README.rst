@@ -46,7 +46,7 @@ run record                    commit    stage reached    timing from WNS      TN
 25g ``25-release.rst``        786f333   sign-off, pass   sign-off    +20.7 ps 0        +10.6 ps FF  4     0, 57%
 25c ``25-release.rst``        786f333   sign-off, pass   sign-off    +23.0 ps 0        +8.9 ps FF   10    0, 71%
 25r ``25-release.rst``        6bb6eb8   release, pass    sign-off    as above 0        as above     n/a   0, 56-71%
-27  ``27-grade-1500-start``    4093f85   global rt., stop global rt.  -79.5 ps -3340 ps +9.7 ps      2     n/a, 57%
+27  ``27-grade-1500-start``   4093f85   global rt., stop global rt.  -79.5 ps -3340 ps +9.7 ps      2     n/a, 57%
 === ========================= ========= ================ =========== ======== ======== ============ ===== ===========
 
 Run 03 stands for its three trials; the row gives the one with the lower
