@@ -276,7 +276,7 @@ $(ECO_EXPORTS)/views/$(NAME).lef: $(ECO_EXPORTS)/final.gds $(ECO_EXPORTS)/final.
 ECO_SPARES = $(shell sed -n 's/^expect_spare \([^ ]*\) .*/\1/p' $(METAL_ECO_RECIPE))
 ECO_NETS = $(shell sed -n 's/^connect [^ ]* [^ ]* \([^ ]*\)$$/\1/p' $(METAL_ECO_RECIPE) | sort -u)
 eco-picture: $(ECO_EXPORTS)/routed.png $(ECO_EXPORTS)/patch.png
-$(ECO_EXPORTS)/routed.png: $(ECO_EXPORTS)/final.def
+$(ECO_EXPORTS)/routed.png: $(ECO_EXPORTS)/final.def flow/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=520 PICTURE_FILE=$@ \
 	openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/picture.tcl > $(ECO_EXPORTS)/routed_picture.log 2>&1 || { tail $(ECO_EXPORTS)/routed_picture.log; exit 1; }
 
@@ -300,11 +300,11 @@ equiv: $(EXPORTS)/placed.def
 
 PICTURE_LEFS = $(TECH_LEF) $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 picture: $(EXPORTS)/placed.png $(EXPORTS)/routed.png
-$(EXPORTS)/placed.png: $(EXPORTS)/placed.def
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=1200 PICTURE_FILE=$@ \
+$(EXPORTS)/placed.png: $(EXPORTS)/placed.def flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=520 PICTURE_FILE=$@ \
 	openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail $(BUILD)/picture.log; exit 1; }
 
-$(EXPORTS)/routed.png: $(EXPORTS)/final.def
+$(EXPORTS)/routed.png: $(EXPORTS)/final.def flow/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=520 PICTURE_FILE=$@ \
 	openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/picture.tcl > $(BUILD)/routed_picture.log 2>&1 || { tail $(BUILD)/routed_picture.log; exit 1; }
 

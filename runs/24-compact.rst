@@ -87,4 +87,5 @@ its coefficient register, +23.0 ps), where the 1.188 GHz macro leaves +36.5
 ps: the shorter slices put the same logic between the stacks at a higher
 density. Hold at FF is +8.9 ps at its worst.
 
-Pictures: ``ame_compact-placed.png`` and ``ame_compact-routed.png`` (run 24b).
+Pictures: ``ame_compact-routed.png`` (run 24b) and ``ame_compact-placed.png``
+(the released placement of run 25c).

@@ -95,5 +95,10 @@ Pictures: ``ame-placed.png`` (detailed placement of run 12), ``ame-routed.png``
 and ``ame_1300-routed.png`` (the layouts of runs 22 and 22g, without the supply
 grid and blockages), ``ame_eco-patch.png`` and
 ``ame_1300_eco-patch.png`` (the patch areas of runs 18 and 18g, with the changed
-nets and the spares used), ``ame_compact-placed.png`` and
-``ame_compact-routed.png`` (run 24b).
+nets and the spares used), ``ame_compact-placed.png`` (detailed placement of
+run 25c, the released layout) and ``ame_compact-routed.png`` (run 24b).
+``make picture`` draws both pictures of a level 520 pixels wide in the
+viewer's detailed view, because the viewer otherwise leaves out every cell
+less than a pixel tall. At that width this is every standard cell, so the
+compact derivative's first placed picture showed only the memories, straps
+and pins.

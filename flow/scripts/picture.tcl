@@ -14,4 +14,6 @@ foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
 
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)
+# The viewer leaves out every cell less than a pixel tall, which at 520 pixels
+# is every standard cell of the macro. Detailed view draws them at any scale.
+save_image -width $::env(PICTURE_WIDTH) -display_option {{Misc/Detailed view} true} $::env(PICTURE_FILE)
