@@ -78,6 +78,8 @@ row gives the one that sign-off judged; run 12a is the first clean sign-off,
 which failed the clock slew at TT. ``signoff.csv`` holds the main figures of
 runs 25, 25g and 25c for the record check, and ``base_digest.csv`` the digests
 of their routed layouts, the bases of the next metal-only revision.
+``unit_places.csv`` holds the places of the units in the same three layouts,
+written by ``make unit-places-record``.
 
 Runs 25, 25g and 25c are the record runs of release 1.4's three levels, whose
 grades rebuilt run 22's layouts, and 25r the rebuilds of the release commit

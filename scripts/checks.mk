@@ -205,6 +205,25 @@ check-base:
 base-digest:
 	scripts/layout_digest $(FINAL_DEF) --name $(NAME) --write $(BASE_DIGEST)
 
+# each unit's place on the routed layout, and against the places recorded from
+# the released layouts; the 1.5 GHz grade has the 1.188 GHz macro's floorplan
+UNIT_PLACES := runs/unit_places.csv
+PLACES_LEVEL = $(if $(filter 1500,$(GRADE)),ame,$(NAME))
+PLACES_TOLERANCE_UM ?= 25
+define unit_places
+	PLACES_DEF=$(FINAL_DEF) $(1) openroad -no_init -no_splash -threads 1 -exit scripts/unit_places.tcl
+endef
+
+.PHONY: unit-places check-places unit-places-record
+unit-places:
+	$(call unit_places)
+
+check-places:
+	$(call unit_places,PLACES_LEVEL=$(PLACES_LEVEL) PLACES_CHECK=$(UNIT_PLACES) PLACES_TOLERANCE_UM=$(PLACES_TOLERANCE_UM))
+
+unit-places-record:
+	$(call unit_places,PLACES_LEVEL=$(NAME) PLACES_WRITE=$(UNIT_PLACES))
+
 # the metal-only revision: every layout check of its base on the patched layout,
 # the spares that its recipe names and no other, and its abstract and slices
 # against the base's
