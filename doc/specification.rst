@@ -604,8 +604,152 @@ all rows                  11,688                                            5,02
 The 1.188 GHz macro has 17,399 um2 of rows (29% at synthesis). The channels'
 spare rows take the scan flip-flops' extra area, clock and hold buffers and
 the spares, which bring the placed cells to about 5,800 um2. The ring node
-runs on the 10 ns ring clock and has no place of its own, so the placer may
-put it in any channel.
+has no region of its own. Its place in each level is given below.
+
+Unit places
+~~~~~~~~~~~
+
+A released layout keeps the places of its units until it is signed off
+again, so each level's places are those of its release 1.4 routed layout.
+The 1.3 GHz grade has the floorplan of the 1.188 GHz macro, and the 1.5 GHz
+grade (``ame_1500``) takes the same floorplan, die, pins and slice
+rectangles, so its units must stand where the 1.188 GHz macro's stand.
+
+A unit is the first level of the hierarchy, and the second inside the
+datapath. Synthesis keeps the hierarchical name only on registers, clock
+gates and tie cells, so every other cell is counted with the unit of the
+nearest named cell along signal nets of at most 24 pins. About 600 cells (2%
+of the cell area), mostly buffers on the resets, ``scan_en`` and the ports,
+reach no unit that way and are left out. A unit's centre is the
+area-weighted centre of its cells, and its core box leaves out 2.5% of its
+area at each side, so it holds at least 90% of it. ``make unit-places``
+measures both on a routed layout (``scripts/unit_places.tcl``), and
+``runs/unit_places.csv`` holds them for the three released layouts, with
+each unit's bounding box.
+
+The channels lie below the memories' tops (y 86.16 um) and the band above
+them. Coordinates are in um from the die's south-west corner:
+
+==================== ============================ ============================
+region               1.188, 1.3 and 1.5 GHz       compact derivative
+==================== ============================ ============================
+reference channel A  x 18.88 to 33.88             x 18.88 to 33.88
+reference channel B  x 69.48 to 84.48             x 69.48 to 84.48
+pin gap              x 101.20 to 121.18           none
+original channel     x 137.90 to 152.90           x 120.08 to 135.08
+vector channel       x 169.62 to 192.35           x 151.80 to 170.48, the pin
+                                                  and vector channel
+band                 y 86.16 to 140.13            y 86.16 to 125.55
+slice ``k``          10.53 um tall, slice 0 at    7.83 um tall, slice 0 at
+                     the top, x 2.16 to 169.62    the top, x 2.16 to 151.80
+==================== ============================ ============================
+
+In the floorplan of the grades the units stand as follows. The core box is
+that of the 1.188 GHz macro:
+
+=========================== ============ ============ ============= ============ ==========================================
+unit                        centre,      centre,      core box x    core box y   region
+                            ``ame``      ``ame_1300``
+=========================== ============ ============ ============= ============ ==========================================
+``u_datapath.u_fetch``      32.2, 62.4   34.9, 64.1   4.0 to 88.0   10.1 to      reference channels A (48%) and B (6%),
+                                                                    116.5        and the band's foot above them
+``u_datapath.u_column[0]``  44.9, 131.6  46.3, 132.2  3.9 to 85.8   104.4 to     slice 0, west of x 87
+                                                                    139.2
+``u_datapath.u_column[1]``  48.1, 123.0  47.7, 122.7  4.7 to 86.6   118.1 to     slice 1, west of x 87
+                                                                    128.7
+``u_datapath.u_column[2]``  48.4, 112.5  47.9, 112.7  4.7 to 86.6   108.1 to     slice 2, west of x 87
+                                                                    117.9
+``u_datapath.u_column[3]``  49.6, 102.0  48.7, 102.1  4.7 to 89.0   97.6 to      slice 3, west of x 89
+                                                                    107.6
+``u_datapath.u_residual``   140.0, 115.6 140.5, 115.7 86.6 to 174.6 98.4 to      slices east of the columns, over the
+                                                                    135.9        original pair
+``u_datapath.u_original``   118.4, 82.6  136.4, 80.2  68.2 to 175.9 52.5 to 96.8 original channel (48%), and the band's
+                                                                                 foot over the pin gap and original pair
+``u_sequencer``             125.5, 108.8 125.2, 109.2 88.9 to 156.5 77.4 to      middle of the band, over the pin gap and
+                                                                    139.5        the original pair
+``u_estimator``             123.1, 125.4 123.0, 125.0 99.9 to 143.7 104.1 to     north of the band, over the pin gap and
+                                                                    138.6        the original pair
+``u_vectors``               115.6, 83.8  115.2, 82.9  103.1 to      64.1 to 99.5 pin gap (47%) and the band's foot above
+                                                      141.5                      it
+``u_compare``               188.5, 117.4 187.5, 117.1 159.8 to      96.5 to      east end of the band, beside the result
+                                                      207.8         135.1        pins
+``u_store``                 180.9, 77.2  177.2, 76.4  166.7 to      52.2 to 96.3 vector channel (74%) and the band's foot
+                                                      190.8                      above it
+``u_ring``                  87.2, 108.2  88.1, 108.1  72.8 to 106.7 3.4 to 130.3 band over reference B and the pin gap,
+                                                                                 8% in the pin gap
+``u_core_sync``             150.2, 101.3 154.8, 120.0 111.1 to      2.3 to 114.1 band over the original pair, both
+                                                      156.0                      flip-flops near x 153, y 105
+``u_ring_sync``             109.1, 3.7   109.7, 3.7   108.6 to      2.3 to 5.0   pin gap, beside ``ring_rst_n``
+                                                      109.9
+=========================== ============ ============ ============= ============ ==========================================
+
+In the compact derivative:
+
+=========================== ============ ============= ============ ==========================================
+unit                        centre       core box x    core box y   region
+=========================== ============ ============= ============ ==========================================
+``u_datapath.u_fetch``      31.5, 56.0   3.5 to 79.2   9.6 to 107.9 reference channels A (52%) and B (17%),
+                                                                    and the band's foot above them
+``u_datapath.u_column[0]``  42.4, 118.7  3.8 to 80.6   94.1 to      slice 0, west of x 83
+                                                       124.6
+``u_datapath.u_column[1]``  45.0, 112.5  3.8 to 82.2   108.7 to     slice 1, west of x 83
+                                                       116.5
+``u_datapath.u_column[2]``  44.3, 104.4  4.4 to 79.2   99.5 to      slice 2, west of x 83
+                                                       108.4
+``u_datapath.u_column[3]``  46.4, 96.3   5.7 to 80.7   91.7 to      slice 3, west of x 83
+                                                       100.0
+``u_datapath.u_residual``   127.8, 105.8 82.2 to 164.2 73.3 to      band east of the columns, over the
+                                                       122.2        original pair
+``u_datapath.u_original``   111.8, 66.2  24.4 to 158.4 42.3 to 96.5 original channel (66%) and the band's
+                                                                    foot above it
+``u_sequencer``             121.2, 88.6  77.4 to 161.9 39.8 to      band's foot over reference B and the
+                                                       124.9        original pair, 27% in the original
+                                                                    channel and 11% in reference channel B
+``u_estimator``             142.3, 100.5 106.7 to      66.3 to      band over the original pair, 9% in the
+                                         160.1         123.0        original channel
+``u_vectors``               88.3, 90.2   72.9 to 122.9 56.6 to      reference channel B (29%) and the band's
+                                                       112.7        foot above it
+``u_compare``               173.1, 101.3 159.9 to      50.4 to      east end of the band, over the vector
+                                         185.8         121.1        memories, 10% in the pin and vector
+                                                                    channel
+``u_store``                 161.3, 45.4  153.8 to      22.0 to 69.5 pin and vector channel (99.5%)
+                                         168.9
+``u_ring``                  39.3, 75.5   23.8 to 156.7 3.1 to 104.6 reference channel A (52%), the band
+                                                                    (39%) and the pin and vector channel (6%)
+``u_core_sync``             161.9, 17.2  151.3 to      3.6 to 97.1  pin and vector channel, beside ``rst_n``
+                                         163.1
+``u_ring_sync``             159.6, 3.1   159.4 to      2.6 to 3.4   pin and vector channel, beside
+                                                                    ``ring_rst_n``
+                                         159.8
+=========================== ============ ============= ============ ==========================================
+
+The ring node's 71 pins (``ring_*``) stand on the south edge, at x 103.8 to
+111.0 in the grades and x 153.6 to 160.8 in the compact derivative. The ring
+node has no region, and its paths run on the 10 ns ring clock with 5 ns port
+budgets, so timing-driven placement has no reason to draw it toward its pins.
+In the grades it stands in the band above the pin gap, 110 um from the pins'
+centre (108 um north, 20 um west). In the compact derivative the pins moved
+into the pin and vector channel, and global placement put the ring node in the first
+reference channel, 140 um from the pins' centre (118 um west, 76 um north).
+This lengthens its port nets from 2.3 to 3.0 mm
+(``runs/24-compact.rst``). The area budget above counted it in the pin and
+vector channel, where it does not stand.
+
+The compact derivative's ring node keeps this place in its released layout,
+which was signed off with it. Moving the ring node changes the placement and
+every mask, so it waits for the next full-layer revision of the derivative.
+That revision will give the ring node a placement region near its pins, in
+the pin and vector channel beside the vector store or in the band's foot above it
+(its 294 um2 of cells need about 500 um2 of rows at 60%), and the recorded
+places of the derivative will then be written again from its new layout.
+
+``make check-places`` holds a routed layout to these places: every unit's
+centre must lie within 25 um of the recorded centre of its level, and the
+1.5 GHz grade is held to the 1.188 GHz macro's. The tolerance is above the
+19.2 um by which the 1.3 GHz grade's core reset synchronizer (11 cells)
+stands from the 1.188 GHz macro's, and the 18.2 um of its original store,
+whose cells are spread over the band's foot. Every other unit of the two
+grades lies within 3.8 um of the other's.
 
 Power and routing
 -----------------
