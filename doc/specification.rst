@@ -751,6 +751,15 @@ stands from the 1.188 GHz macro's, and the 18.2 um of its original store,
 whose cells are spread over the band's foot. Every other unit of the two
 grades lies within 3.8 um of the other's.
 
+The 1.5 GHz grade adds register stages (see Speed grades), and nothing in
+placement holds its ring node at the place above. Its first placed layout
+(``runs/27-grade-1500-start.rst``, the other grades' RTL at 666.6 ps) kept
+every other unit within 16.5 um of the 1.188 GHz macro's places but put the
+ring node at the east end of the band (centre 177.3, 89.8), 92.0 um away and
+114 um from its pins, so the check fails on it. A region for the ring node
+in the band over the pin gap would hold it at its place. The flow has none
+yet.
+
 Power and routing
 -----------------
 
