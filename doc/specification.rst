@@ -653,8 +653,8 @@ unit                        centre,      centre,      core box x    core box y  
 =========================== ============ ============ ============= ============ ==========================================
 ``u_datapath.u_fetch``      32.2, 62.4   34.9, 64.1   4.0 to 88.0   10.1 to      reference channels A (48%) and B (6%),
                                                                     116.5        and the band's foot above them
-``u_datapath.u_column[0]``  44.9, 131.6  46.3, 132.2  3.9 to 85.8   104.4 to     slice 0, west of x 87
-                                                                    139.2
+``u_datapath.u_column[0]``  44.9, 131.6  46.3, 132.2  3.9 to 85.8   104.4 to     slice 0 and part of the slices below it,
+                                                                    139.2        west of x 86
 ``u_datapath.u_column[1]``  48.1, 123.0  47.7, 122.7  4.7 to 86.6   118.1 to     slice 1, west of x 87
                                                                     128.7
 ``u_datapath.u_column[2]``  48.4, 112.5  47.9, 112.7  4.7 to 86.6   108.1 to     slice 2, west of x 87
@@ -690,8 +690,8 @@ unit                        centre       core box x    core box y   region
 =========================== ============ ============= ============ ==========================================
 ``u_datapath.u_fetch``      31.5, 56.0   3.5 to 79.2   9.6 to 107.9 reference channels A (52%) and B (17%),
                                                                     and the band's foot above them
-``u_datapath.u_column[0]``  42.4, 118.7  3.8 to 80.6   94.1 to      slice 0, west of x 83
-                                                       124.6
+``u_datapath.u_column[0]``  42.4, 118.7  3.8 to 80.6   94.1 to      slice 0 and part of the slices below it,
+                                                       124.6        west of x 81
 ``u_datapath.u_column[1]``  45.0, 112.5  3.8 to 82.2   108.7 to     slice 1, west of x 83
                                                        116.5
 ``u_datapath.u_column[2]``  44.3, 104.4  4.4 to 79.2   99.5 to      slice 2, west of x 83
@@ -719,8 +719,7 @@ unit                        centre       core box x    core box y   region
 ``u_core_sync``             161.9, 17.2  151.3 to      3.6 to 97.1  pin and vector channel, beside ``rst_n``
                                          163.1
 ``u_ring_sync``             159.6, 3.1   159.4 to      2.6 to 3.4   pin and vector channel, beside
-                                                                    ``ring_rst_n``
-                                         159.8
+                                         159.8                      ``ring_rst_n``
 =========================== ============ ============= ============ ==========================================
 
 The ring node's 71 pins (``ring_*``) stand on the south edge, at x 103.8 to
@@ -729,9 +728,9 @@ node has no region, and its paths run on the 10 ns ring clock with 5 ns port
 budgets, so timing-driven placement has no reason to draw it toward its pins.
 In the grades it stands in the band above the pin gap, 110 um from the pins'
 centre (108 um north, 20 um west). In the compact derivative the pins moved
-into the pin and vector channel, and global placement put the ring node in the first
-reference channel, 140 um from the pins' centre (118 um west, 76 um north).
-This lengthens its port nets from 2.3 to 3.0 mm
+into the pin and vector channel, and global placement put the ring node in
+the first reference channel, 140 um from the pins' centre (118 um west, 76 um
+north). This lengthens its port nets from 2.3 to 3.0 mm
 (``runs/24-compact.rst``). The area budget above counted it in the pin and
 vector channel, where it does not stand.
 
@@ -739,9 +738,10 @@ The compact derivative's ring node keeps this place in its released layout,
 which was signed off with it. Moving the ring node changes the placement and
 every mask, so it waits for the next full-layer revision of the derivative.
 That revision will give the ring node a placement region near its pins, in
-the pin and vector channel beside the vector store or in the band's foot above it
-(its 294 um2 of cells need about 500 um2 of rows at 60%), and the recorded
-places of the derivative will then be written again from its new layout.
+the pin and vector channel beside the vector store or in the band's foot
+above it (its 294 um2 of cells need about 500 um2 of rows at 60%), and the
+recorded places of the derivative will then be written again from its new
+layout.
 
 ``make check-places`` holds a routed layout to these places: every unit's
 centre must lie within 25 um of the recorded centre of its level, and the
