@@ -619,8 +619,9 @@ A unit is the first level of the hierarchy, and the second inside the
 datapath. Synthesis keeps the hierarchical name only on registers, clock
 gates and tie cells, so every other cell is counted with the unit of the
 nearest named cell along signal nets of at most 24 pins. About 600 cells (2%
-of the cell area), mostly buffers on the resets, ``scan_en`` and the ports,
-reach no unit that way and are left out. A unit's centre is the
+of the cell area) reach no unit that way and are left out. Most are clock
+tree buffers, whose nets are not followed, and the rest are tie cells and
+buffers on larger nets. A unit's centre is the
 area-weighted centre of its cells, and its core box leaves out 2.5% of its
 area at each side, so it holds at least 90% of it. ``make unit-places``
 measures both on a routed layout (``scripts/unit_places.tcl``), and

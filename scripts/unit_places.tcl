@@ -68,8 +68,8 @@ if {[array size named] == 0} {
 }
 
 # The synthesis names its gates by number, so a gate takes the unit of the
-# nearest named cell, counted in gates along signal nets. Nets of more than
-# 24 pins (resets, scan enable, clocks) are not followed, because their
+# nearest named cell, counted in gates along signal nets. Clock nets and nets
+# of more than 24 pins (resets, scan enable) are not followed, because their
 # buffers serve every unit.
 set fanout_limit 24
 set head 0
