@@ -338,8 +338,7 @@ The core sends a snapshot of its four counts whenever the previous handshake
 has ended. A core reset can be shorter than a ring cycle, so the ring might
 never see the request fall. The held snapshot is therefore not reset, and after
 a core reset the core keeps its request low and its data unchanged for 64 core
-cycles, more than five ring cycles, before it waits for the acknowledge to be
-low and starts again. A ring reset returns the ring's acknowledge and clear
+cycles, before it waits for the acknowledge to be low and starts again. A ring reset returns the ring's acknowledge and clear
 request to low, and the ring then waits three ring cycles, until its
 synchronized copy of the core's request is current, before it takes a snapshot
 or raises a clear. A clear is raised only between snapshots, and the core sends
@@ -347,9 +346,16 @@ no snapshot while its clear acknowledge is high. Because each side waits for the
 lost or repeated.
 
 A core reset ends at the fourth rising edge of ``clk`` after ``rst_n`` rises, and
-the 64 quiet cycles follow. By their end the ring has dropped the acknowledge
-of any earlier snapshot, so the core acts at the 68th rising edge after
-``rst_n`` rises. If the ring's clear request has reached the core by then, for
+the 64 quiet cycles follow. At 1.188 GHz they last 53.9 ns, more than five ring
+cycles, so by their end the ring has dropped the acknowledge of any earlier
+snapshot, and the core acts at the 68th rising edge after ``rst_n`` rises. At
+1.3 and 1.5 GHz they last 49.2 and 42.7 ns. The ring can take up to about 42 ns
+to drop that acknowledge (three ring cycles until its copy of the request is
+current, one more to drop it, and the core's synchronizer), so in these grades
+the core acts at the 68th edge or at the first later edge at which it sees the
+acknowledge low. The count stays 64 in every grade, because the first snapshot
+after a reset carries the stall cycles counted during the quiet cycles, which
+the testbench bounds at 63. If the ring's clear request has reached the core by then, for
 example from a clear written during the reset, the core takes the clear at that
 edge. Otherwise it sends its first snapshot, which holds the counts as they
 stood before that edge.
