@@ -22,6 +22,13 @@ export PIN_SPANS = north 95.040 188.016 south 153.000 169.000 west 88.236 124.50
 export SPARE_GRID = 9 7
 endif
 
+# level: the 1.5 GHz grade keeps the 1.188 GHz macro's core and die, so that it
+# drops into the same slot, and its added register stages and faster cells fill
+# that core to about 54% at the first synthesis
+ifeq ($(GRADE),1500)
+export STARTING_UTILIZATION = 54
+endif
+
 # synthesis
 export SYNTH_NETLIST_FILES = $(EXPORTS_DIR)/synth.v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
