@@ -216,9 +216,9 @@ VIEW_SCRIPTS := flow/scripts/views.tcl scripts/align_liberty scripts/compare_lib
 define write_views
 	rm -rf $(1)/views $(2)/delivered_sdc_*.log
 	mkdir -p $(1)/views
-	$(foreach mode,$(VIEW_MODES),$(foreach corner,slow:SS fast:FF,\
-	DELIVERED_SDC_SOURCE=$(call mode_sdc,$(mode)) DELIVERED_SDC_FILE=$(1)/views/$(NAME)_$(mode).sdc \
-	DELIVERED_SDC_CORNER=$(word 1,$(subst :, ,$(corner))) DELIVERED_SDC_LIBERTY="$(call view_liberty,$(word 2,$(subst :, ,$(corner))))" \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	DELIVERED_SDC_SOURCE=$(call mode_sdc,$(mode)) DELIVERED_SDC_FILE=$(1)/views/$(NAME)_$(mode)_$(corner).sdc \
+	DELIVERED_SDC_CORNER=$(corner) DELIVERED_SDC_LIBERTY="$(call view_liberty,$(corner))" \
 	DELIVERED_SDC_LEFS="$(TECH_LEF) $(RC_LEFS)" DELIVERED_SDC_DEF=$(1)/final.def DELIVERED_SDC_SPEF=$(1)/final.spef \
 	openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/delivered_sdc.tcl \
 	  >> $(2)/delivered_sdc_$(mode).log 2>&1 || { tail $(2)/delivered_sdc_$(mode).log; exit 1; };))
