@@ -1,5 +1,5 @@
-# one timing session: a netlist, one corner, one SDC; prints the worst slack
-# and the slack at every port and register data pin for check_sdc to compare
+# one timing session: a netlist, one corner, one SDC; prints the worst setup
+# and hold slack and both at every port and register data pin for check_sdc
 foreach lef $::env(CHECK_LEF) {
   read_lef $lef
 }
@@ -45,11 +45,10 @@ if {!$::env(CHECK_BUILT_TREE)} {
   }
 }
 
-set side $::env(CHECK_SIDE)
-puts "check_sdc: worst [worst_slack -$side]"
+puts "check_sdc: worst [worst_slack -max] [worst_slack -min]"
 
 set endpoints [concat [all_inputs -no_clocks] [all_outputs] [all_registers -data_pins]]
 foreach pin $endpoints {
-  puts "check_sdc: slack [get_full_name $pin] [get_property $pin slack_$side]"
+  puts "check_sdc: slack [get_full_name $pin] [get_property $pin slack_max] [get_property $pin slack_min]"
 }
 puts "check_sdc: done"
