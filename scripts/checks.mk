@@ -4,7 +4,7 @@ FINAL_DEF ?= $(EXPORTS)/final.def
 SIGNOFF_CONFIG := signoff/$(NAME).toml
 SIGNOFF_JOBS ?= 2
 
-.PHONY: check-base base-digest eco-checks check-floorplan check-layout check-spares slvt early bench mutants bench-columns3 scan-shift four-state memory-idle compare-liberty check-sdc compare-lef check-constraints scan-enable-budget formal-queue formal-store
+.PHONY: check-base base-digest eco-checks check-floorplan check-layout check-spares slvt early bench mutants bench-columns3 scan-shift four-state memory-idle compare-liberty check-sdc check-sdc-no-drive compare-lef check-constraints scan-enable-budget formal-queue formal-store
 
 check-floorplan:
 	scripts/check_floorplan $(PLACED_DEF)
@@ -177,6 +177,33 @@ compare-liberty:
 SDC_VIEWS ?= $(EXPORTS)/views
 check-sdc:
 	scripts/check_sdc $(SDC_VIEWS)
+
+# The file checks of check-sdc must pass on the level's views and fail, once a
+# mode and on nothing else, on a copy of the project's constraints without the
+# set_driving_cell and set_load lines. This proves that the check refuses a
+# project file that states no drive or load rather than comparing the delivered
+# files with nothing. Only the file checks run, which takes seconds.
+.PHONY: check-sdc-no-drive
+SDC_NO_DRIVE_DIR = $(CHECKS)/sdc_no_drive
+check-sdc-no-drive:
+	rm -rf $(SDC_NO_DRIVE_DIR)
+	mkdir -p $(SDC_NO_DRIVE_DIR)/constraints
+	CHECK_SDC_FILES_ONLY=1 CHECK_SDC_DIR=$(SDC_NO_DRIVE_DIR)/project scripts/check_sdc $(SDC_VIEWS) \
+	  > $(SDC_NO_DRIVE_DIR)/project.log || { cat $(SDC_NO_DRIVE_DIR)/project.log; exit 1; }
+	tail -1 $(SDC_NO_DRIVE_DIR)/project.log
+	$(foreach mode,$(VIEW_MODES),\
+	grep -v "^ *\(set_driving_cell\|set_load\) " $(call mode_sdc,$(mode)) > $(SDC_NO_DRIVE_DIR)/$(call mode_sdc,$(mode)); \
+	test "$$(diff $(call mode_sdc,$(mode)) $(SDC_NO_DRIVE_DIR)/$(call mode_sdc,$(mode)) | grep -c '^<')" = 2 || \
+	  { echo "check-sdc-no-drive: FAIL $(call mode_sdc,$(mode)) has not exactly one drive and one load line"; exit 1; };)
+	CHECK_SDC_FILES_ONLY=1 CHECK_SDC_CONSTRAINTS=$(SDC_NO_DRIVE_DIR)/constraints CHECK_SDC_DIR=$(SDC_NO_DRIVE_DIR)/copy \
+	  scripts/check_sdc $(SDC_VIEWS) > $(SDC_NO_DRIVE_DIR)/copy.log; \
+	status=$$?; grep "FAIL" $(SDC_NO_DRIVE_DIR)/copy.log; \
+	if [ $$status -ne 0 ] && [ "$$(grep -c '^check_sdc: FAIL ' $(SDC_NO_DRIVE_DIR)/copy.log)" = $(words $(VIEW_MODES)) ] && \
+	  [ "$$(grep -c '^check_sdc: FAIL .* states no driving cell or load$$' $(SDC_NO_DRIVE_DIR)/copy.log)" = $(words $(VIEW_MODES)) ]; then \
+	  echo "check-sdc-no-drive: PASS the check fails on the constraints without drive and load"; \
+	else \
+	  echo "check-sdc-no-drive: FAIL the copy without drive and load did not fail that check alone"; exit 1; \
+	fi
 
 # the grade against the 1.188 GHz macro: abstract and slices, which must be drop-ins
 REFERENCE_VIEWS := build/ame/views
