@@ -31,8 +31,9 @@ file                    contents
 ``ame_FF.lib``          timing view at the fast corner
 ``ame.v``               final netlist, with scan stitched
 ``ame_SS.spef`` ...     parasitics of the final layout (one extraction, the same for each corner)
-``ame_func.sdc``        functional constraints, standing alone
-``ame_shift.sdc``       scan-shift constraints, standing alone
+``ame_func_*.sdc``      functional constraints, one file for each corner (``SS``, ``TT``, ``FF``),
+                        standing alone
+``ame_shift_*.sdc``     scan-shift constraints, one file for each corner, standing alone
 ``ame_slices.csv``      slice rectangles, register counts and register name prefixes
 ``ame_slices.tcl``      check of a layout of the macro against ``ame_slices.csv``
 ======================= =====================================================================
@@ -125,28 +126,42 @@ candidates and results, 380 ps for the original fill and the vectors, 420 ps for
 the reference fill, and 5 ns for the ring. ``ring_node_id`` is a strap, tied to
 each core's own ring address at the chip level.
 
-``ame_func.sdc`` and ``ame_shift.sdc`` hold the clocks, uncertainties, derates,
-case analysis, the driving cell of every input and the load of every output
-(``BUFx4_ASAP7_75t_R`` and 5 fF, those that sign-off uses), the timing
-exceptions with their reasons, and the port budgets with their reference
-arrival written out as numbers: the late arrival at SS for ``-max`` and the
-early arrival at FF for ``-min``. They source nothing. The reference arrivals
-include the driving cell's delay on the clock ports, so the budgets hold only
-together with the drive lines of the same file.
+The delivered constraints are one file for each mode and corner. Each holds
+the clocks, uncertainties, derates, case analysis, the driving cell of every
+input and the load of every output (``BUFx4_ASAP7_75t_R`` and 5 fF, those that
+sign-off uses), the timing exceptions with their reasons, and the port budgets
+with their reference arrival at that corner written out as numbers: the late
+arrival for ``-max`` and the early arrival for ``-min``. They source nothing.
+A file holds only at its own corner, so the chip must time each corner with
+that corner's file, timing view and parasitics. The reference arrivals include
+the driving cell's delay on the clock ports, so the budgets hold only together
+with the drive lines of the same file.
+
+The budgets are written as numbers for each corner rather than counted from
+the reference register with ``-reference_pin``, which would hold at every
+corner in one file. Numbers read the same in every timer that reads SDC, they
+are those that sign-off read at the corner, and the chip's own clock drivers
+and derates cannot move them. Each corner's file is picked together
+with that corner's timing view, as sign-off times each corner in a session of
+its own.
 
 The figures of the delivered files here and in section "Scan" come from those
-written again by ``make views`` at ``384af07`` from release 1.3's layouts of
-run 22 (``runs/22-release.rst``), which left every other view unchanged.
-``scripts/check_sdc`` reads each delivered file in a timing session
-of the delivered netlist and parasitics with nothing else loaded, and the
-worst setup slack at SS and hold slack at FF, and the slack at each of the
-25,777 ports and register data pins, equal those of the project's own
-constraints within 0.01 ps (0.001 ps at most on these layouts), in both
-grades. Setup at FF and hold at SS do not match, because the file holds one
-number for each side. The chip must
-therefore time setup at SS and hold at FF with these files: at SS they read
-hold down to -52.9 ps (-52.0 ps in the grade), where sign-off reads +30.8 ps
-(+28.5 ps).
+written again by ``make views`` from release 1.4's layouts
+(``runs/26-delivered-sdc-corners.rst``), which left every other view unchanged.
+``scripts/check_sdc`` reads the SS and FF files in a timing session of the
+delivered netlist and parasitics with nothing else loaded, and the worst setup
+and hold slack at each of the two corners, and the slack at each of the 25,777
+ports and register data pins (25,780 in the compact derivative), equal those
+of the project's own constraints within 0.01 ps (0.001 ps at most on these
+layouts), in every level. The TT files were compared in the same way once.
+
+Up to release 1.4 each mode had a single file, ``ame_func.sdc`` or
+``ame_shift.sdc``, with the late arrival at SS for ``-max`` and the early
+arrival at FF for ``-min``. Those files read setup at SS and hold at FF
+correctly and nothing else. In the 1.188 GHz macro they read hold at SS down
+to -52.9 ps, where sign-off reads +30.8 ps, and up to 99.6 ps optimistic at
+the outputs. At FF they read setup at the outputs up to 115.5 ps optimistic.
+They must be replaced by the files of each corner.
 
 The timing views, unlike the delivered constraints, are written without the
 driving cells, which would otherwise count into every arc, since the chip's
@@ -206,18 +221,21 @@ the flow built the tree for slew and load only (``runs/21-scan-enable.rst``).
 
 These figures read the project's constraints, as sign-off does. The
 delivered constraints state the same driving cells and count every budget
-from the same register and arrival, so the figures hold for them unchanged.
+from the same register and arrival at each corner, so the figures hold for
+them unchanged.
 
 A timing session of the delivered files alone (the netlist, the parasitics
-and the delivered SDC) reads what sign-off reads, to 0.001 ps:
+and the delivered SDC of the corner) reads what sign-off reads, to 0.001 ps:
 
 ================================== ====================== ======================
 figure, ``func`` and ``shift``     1.188 GHz              1.3 GHz
 ================================== ====================== ======================
 hold at FF from ``scan_in[16]``    +25.3 ps               +10.6 ps
 worst hold at FF                   +11.5 ps               +10.6 ps
+worst hold at SS                   +30.8 ps               +28.5 ps
 worst setup at SS, ``func``        +36.5 ps               +20.7 ps
 worst setup at SS, ``shift``       +667.8 ps              +567.3 ps
+worst setup at FF, ``func``        +206.3 ps              +151.8 ps
 ================================== ====================== ======================
 
 The path from ``scan_in[16]`` ends at the first flip-flop of the ring chain
@@ -286,10 +304,10 @@ SLVT share                         4.4%                   9.0%
 ``scan_en`` before capture         1,101.0 ps             931.7 ps
 ================================== ====================== ======================
 
-The reference arrivals are those that the delivered files written again at
-``384af07`` write into their port budgets. The grade's timing views hold the grade's own arcs; those
-of the two grades differ by a few picoseconds at each port, since each comes
-from its own layout. The grade drops 0.06 points more on ``VDD``, which leaves
+The reference arrivals are those that the delivered SS and FF files write
+into their port budgets. The grade's timing views hold the grade's own arcs;
+those of the two grades differ by a few picoseconds at each port, since each
+comes from its own layout. The grade drops 0.06 points more on ``VDD``, which leaves
 the chip grid 10.9 mV where the 1.188 GHz macro leaves it 11.3 mV.
 
 The compact derivative
@@ -346,10 +364,10 @@ SLVT share                         4.4%                   6.1%
 spare clusters                     40                     41
 ================================== ====================== ======================
 
-The reference arrivals are those written into the delivered files. The ring
-node stands 120 um from its pins, so ``ring_clk`` reaches its reference
-register 45 ps later than in the 1.188 GHz macro, well inside the ring's 5 ns
-budgets. ``scan_en`` may change up to 58.9 ps (``clk``) and 153.5 ps
+The reference arrivals are those written into the delivered SS and FF files.
+The ring node stands 120 um from its pins, so ``ring_clk`` reaches its
+reference register 45 ps later than in the 1.188 GHz macro, well inside the
+ring's 5 ns budgets. ``scan_en`` may change up to 58.9 ps (``clk``) and 153.5 ps
 (``ring_clk``) before the last edge that must see its old value, at FF.
 
 Release 1.3
