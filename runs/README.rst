@@ -8,45 +8,46 @@ placement, and for a route the count of gcell edges over the derated capacity
 (every one with free tracks, so the router itself reported no overflow).
 Utilization counts cells, taps and memories over the core.
 
-=== ========================= ========= ================ =========== ======== ======== ============ ===== ===========
-run record                    commit    stage reached    timing from WNS      TNS      hold         ovfl  DRC, util
-=== ========================= ========= ================ =========== ======== ======== ============ ===== ===========
-01  ``01-placed.rst``         fc70b38   placement        placement   -21 ps   -76 ps   n/a          0.099 n/a, 55.5%
-02  ``02-first-route.rst``    fc70b38   detailed route   global rt.  +15.1 ps 0        +15.0 ps     219   1, 58%
-03  ``03-slice-congestion``   fc70b38   global route     global rt.  +13.2 ps 0        +15.0 ps     420   n/a, 58%
-04  ``04-memory-gap.rst``     4840d01   detailed route   global rt.  +17.6 ps 0        +4.3 ps      392   0, 58%
-05  ``05-finish.rst``         66c6788   views            extracted   +25.2 ps 0        +16.1 ps FF  176   0, 56%
-06  ``06-signoff.rst``        743adac   sign-off         sign-off    +20.0 ps 0        +15.5 ps FF  186   0, 56%
-07  ``07-frozen-rtl.rst``     02477f0   sign-off slack   sign-off    +18.5 ps 0        +15.4 ps FF  220   0, 58%
-08  ``08-port-buffers.rst``   fcac7cc   sign-off slack   sign-off    +27.1 ps 0        +15.5 ps FF  190   0, 58%
-09  ``09-release.rst``        b8bad81   sign-off         sign-off    +23.3 ps 0        +15.2 ps FF  223   0, 58%
-10  ``10-closure.rst``        c2196c0   sign-off slack   sign-off    +29.9 ps 0        +11.2 ps FF  5     0, 56%
-12a ``12-release.rst``        3555166   sign-off (fail)  sign-off    +29.9 ps 0        +11.2 ps FF  5     0, 56%
-12  ``12-release.rst``        4f6ec80   sign-off, pass   sign-off    +34.4 ps 0        +11.1 ps FF  3     0, 56%
-13  ``13-grade-1300.rst``     2bf7e47   sign-off (fail)  sign-off    +13.1 ps 0        +10.7 ps FF  n/a   0, 57%
-14  ``14-release.rst``        8fcf875   sign-off, pass   sign-off    +28.9 ps 0        +10.7 ps FF  1     0, 57%
-14g ``14-release.rst``        8fcf875   sign-off, pass   sign-off    +27.8 ps 0        +10.8 ps FF  6     0, 57%
-15  ``15-mutants.rst``        8e315ff   bench, mutants   n/a         n/a      n/a      n/a          n/a   n/a
-16  ``16-clear-event.rst``    b59fbe2   bench            n/a         n/a      n/a      n/a          n/a   n/a
-17  ``17-spares.rst``         445e3c6   sign-off, pass   sign-off    +33.1 ps 0        +11.0 ps FF  4     0, 57%
-17g ``17-spares.rst``         445e3c6   sign-off, pass   sign-off    +25.6 ps 0        +10.9 ps FF  5     0, 57%
-18  ``18-metal-eco.rst``      24621e7   ECO sign-off     sign-off    +33.1 ps 0        +11.0 ps FF  n/a   0, 57%
-18g ``18-metal-eco.rst``      24621e7   ECO sign-off     sign-off    +25.6 ps 0        +10.9 ps FF  n/a   0, 57%
-19  ``19-release.rst``        1bf900b   release, pass    sign-off    as above 0        as above     n/a   0, 57%
-20  ``20-power.rst``          1bf900b   power, ir        sign-off    n/a      n/a      n/a          n/a   n/a
-21  ``21-scan-enable.rst``    14791a2   final            extracted   +34.2 ps 0        +6.7 ps FF   n/a   n/a
-21g ``21-scan-enable.rst``    14791a2   final            extracted   +18.0 ps 0        +9.2 ps FF   n/a   n/a
-22  ``22-release.rst``        fd97838   sign-off, pass   sign-off    +36.5 ps 0        +11.5 ps FF  6     0, 56%
-22g ``22-release.rst``        fd97838   sign-off, pass   sign-off    +20.7 ps 0        +10.6 ps FF  4     0, 57%
-22r ``22-release.rst``        63bc503   release, pass    sign-off    as above 0        as above     n/a   0, 56-57%
-23  ``23-delivered-sdc.rst``  384af07   views            sign-off    as 22    0        as 22        n/a   n/a
-24a ``24-compact.rst``        c78e504   sign-off (rec.)  sign-off    +27.7 ps 0        +9.7 ps FF   17    0, 71%
-24b ``24-compact.rst``        04615cb   sign-off (rec.)  sign-off    +23.0 ps 0        +8.9 ps FF   10    0, 71%
-25  ``25-release.rst``        786f333   sign-off, pass   sign-off    +36.5 ps 0        +11.5 ps FF  6     0, 56%
-25g ``25-release.rst``        786f333   sign-off, pass   sign-off    +20.7 ps 0        +10.6 ps FF  4     0, 57%
-25c ``25-release.rst``        786f333   sign-off, pass   sign-off    +23.0 ps 0        +8.9 ps FF   10    0, 71%
-25r ``25-release.rst``        6bb6eb8   release, pass    sign-off    as above 0        as above     n/a   0, 56-71%
-=== ========================= ========= ================ =========== ======== ======== ============ ===== ===========
+=== ============================ ========= ================ =========== ======== ======== ============ ===== ===========
+run record                       commit    stage reached    timing from WNS      TNS      hold         ovfl  DRC, util
+=== ============================ ========= ================ =========== ======== ======== ============ ===== ===========
+01  ``01-placed.rst``            fc70b38   placement        placement   -21 ps   -76 ps   n/a          0.099 n/a, 55.5%
+02  ``02-first-route.rst``       fc70b38   detailed route   global rt.  +15.1 ps 0        +15.0 ps     219   1, 58%
+03  ``03-slice-congestion``      fc70b38   global route     global rt.  +13.2 ps 0        +15.0 ps     420   n/a, 58%
+04  ``04-memory-gap.rst``        4840d01   detailed route   global rt.  +17.6 ps 0        +4.3 ps      392   0, 58%
+05  ``05-finish.rst``            66c6788   views            extracted   +25.2 ps 0        +16.1 ps FF  176   0, 56%
+06  ``06-signoff.rst``           743adac   sign-off         sign-off    +20.0 ps 0        +15.5 ps FF  186   0, 56%
+07  ``07-frozen-rtl.rst``        02477f0   sign-off slack   sign-off    +18.5 ps 0        +15.4 ps FF  220   0, 58%
+08  ``08-port-buffers.rst``      fcac7cc   sign-off slack   sign-off    +27.1 ps 0        +15.5 ps FF  190   0, 58%
+09  ``09-release.rst``           b8bad81   sign-off         sign-off    +23.3 ps 0        +15.2 ps FF  223   0, 58%
+10  ``10-closure.rst``           c2196c0   sign-off slack   sign-off    +29.9 ps 0        +11.2 ps FF  5     0, 56%
+12a ``12-release.rst``           3555166   sign-off (fail)  sign-off    +29.9 ps 0        +11.2 ps FF  5     0, 56%
+12  ``12-release.rst``           4f6ec80   sign-off, pass   sign-off    +34.4 ps 0        +11.1 ps FF  3     0, 56%
+13  ``13-grade-1300.rst``        2bf7e47   sign-off (fail)  sign-off    +13.1 ps 0        +10.7 ps FF  n/a   0, 57%
+14  ``14-release.rst``           8fcf875   sign-off, pass   sign-off    +28.9 ps 0        +10.7 ps FF  1     0, 57%
+14g ``14-release.rst``           8fcf875   sign-off, pass   sign-off    +27.8 ps 0        +10.8 ps FF  6     0, 57%
+15  ``15-mutants.rst``           8e315ff   bench, mutants   n/a         n/a      n/a      n/a          n/a   n/a
+16  ``16-clear-event.rst``       b59fbe2   bench            n/a         n/a      n/a      n/a          n/a   n/a
+17  ``17-spares.rst``            445e3c6   sign-off, pass   sign-off    +33.1 ps 0        +11.0 ps FF  4     0, 57%
+17g ``17-spares.rst``            445e3c6   sign-off, pass   sign-off    +25.6 ps 0        +10.9 ps FF  5     0, 57%
+18  ``18-metal-eco.rst``         24621e7   ECO sign-off     sign-off    +33.1 ps 0        +11.0 ps FF  n/a   0, 57%
+18g ``18-metal-eco.rst``         24621e7   ECO sign-off     sign-off    +25.6 ps 0        +10.9 ps FF  n/a   0, 57%
+19  ``19-release.rst``           1bf900b   release, pass    sign-off    as above 0        as above     n/a   0, 57%
+20  ``20-power.rst``             1bf900b   power, ir        sign-off    n/a      n/a      n/a          n/a   n/a
+21  ``21-scan-enable.rst``       14791a2   final            extracted   +34.2 ps 0        +6.7 ps FF   n/a   n/a
+21g ``21-scan-enable.rst``       14791a2   final            extracted   +18.0 ps 0        +9.2 ps FF   n/a   n/a
+22  ``22-release.rst``           fd97838   sign-off, pass   sign-off    +36.5 ps 0        +11.5 ps FF  6     0, 56%
+22g ``22-release.rst``           fd97838   sign-off, pass   sign-off    +20.7 ps 0        +10.6 ps FF  4     0, 57%
+22r ``22-release.rst``           63bc503   release, pass    sign-off    as above 0        as above     n/a   0, 56-57%
+23  ``23-delivered-sdc.rst``     384af07   views            sign-off    as 22    0        as 22        n/a   n/a
+24a ``24-compact.rst``           c78e504   sign-off (rec.)  sign-off    +27.7 ps 0        +9.7 ps FF   17    0, 71%
+24b ``24-compact.rst``           04615cb   sign-off (rec.)  sign-off    +23.0 ps 0        +8.9 ps FF   10    0, 71%
+25  ``25-release.rst``           786f333   sign-off, pass   sign-off    +36.5 ps 0        +11.5 ps FF  6     0, 56%
+25g ``25-release.rst``           786f333   sign-off, pass   sign-off    +20.7 ps 0        +10.6 ps FF  4     0, 57%
+25c ``25-release.rst``           786f333   sign-off, pass   sign-off    +23.0 ps 0        +8.9 ps FF   10    0, 71%
+25r ``25-release.rst``           6bb6eb8   release, pass    sign-off    as above 0        as above     n/a   0, 56-71%
+26  ``26-delivered-sdc-corners`` e0d295e   views            sign-off    as 25    0        as 25        n/a   n/a
+=== ============================ ========= ================ =========== ======== ======== ============ ===== ===========
 
 Run 03 stands for its three trials; the row gives the one with the lower
 placement density, the worst of them. Runs 02 and 03 ran the stages that were
@@ -81,10 +82,11 @@ of their routed layouts, the bases of the next metal-only revision.
 Runs 25, 25g and 25c are the record runs of release 1.4's three levels, whose
 grades rebuilt run 22's layouts, and 25r the rebuilds of the release commit
 from nothing and the release runs on them. Run 23 wrote the delivered
-constraints and views of run 22's layouts again,
-with the driving cells. Runs 24a and 24b are the compact derivative's layouts
-with the 8 x 6 and the 9 x 7 spare grid; sign-off passed every item of both
-but the record, which only a ``--record`` run writes.
+constraints and views of run 22's layouts again, with the driving cells, and
+run 26 those of release 1.4's three layouts, one file for each mode and
+corner. Runs 24a and 24b are the compact derivative's layouts with the 8 x 6
+and the 9 x 7 spare grid; sign-off passed every item of both but the record,
+which only a ``--record`` run writes.
 
 Pictures: ``ame-placed.png`` (detailed placement of run 12), ``ame-routed.png``
 and ``ame_1300-routed.png`` (the layouts of runs 22 and 22g, without the supply
