@@ -328,6 +328,7 @@ signoff:
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory check-sdc || status=1; \
+	$(MAKE) --no-print-directory check-sdc-no-drive || status=1; \
 	$(MAKE) --no-print-directory compare-liberty || status=1; \
 	$(MAKE) --no-print-directory scan-enable-budget || status=1; \
 	$(if $(filter $(GRADES),$(GRADE)),$(MAKE) --no-print-directory compare-lef || status=1;) \
