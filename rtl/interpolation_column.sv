@@ -112,22 +112,65 @@ module interpolation_column
   logic signed [17:0] horizontal_total;
   logic signed [15:0] horizontal_sum;
 
-  always_comb begin
-    horizontal_total = 18'sd0;
-    for (int k = 0; k < TAPS; k++)
-      horizontal_total = horizontal_total + horizontal_term[k];
+  logic total_valid;
+  logic total_shared;
+  logic [3:0] total_index;
+
+  if (DEEP_PIPELINE) begin : horizontal_deep
+    // taps 0 to 2 and 3 to 5 are summed a stage ahead of the total
+    logic clk_horizontal_partial;
+    logic partial_valid;
+    logic partial_shared;
+    logic [3:0] partial_index;
+    logic signed [17:0] horizontal_partial [2];
+
+    clock_gate u_gate_horizontal_partial (
+      .clk(clk),
+      .enable(product_valid),
+      .test_enable(scan_en),
+      .gated_clk(clk_horizontal_partial)
+    );
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        partial_valid <= 1'b0;
+      else
+        partial_valid <= product_valid;
+    end
+
+    always_ff @(posedge clk_horizontal_partial) begin
+      partial_shared <= product_shared;
+      partial_index <= product_index;
+      horizontal_partial[0] <= horizontal_term[0] + horizontal_term[1] + horizontal_term[2];
+      horizontal_partial[1] <= horizontal_term[3] + horizontal_term[4] + horizontal_term[5];
+    end
+
+    assign total_valid = partial_valid;
+    assign total_shared = partial_shared;
+    assign total_index = partial_index;
+    assign horizontal_total = horizontal_partial[0] + horizontal_partial[1];
+  end else begin : horizontal_direct
+    assign total_valid = product_valid;
+    assign total_shared = product_shared;
+    assign total_index = product_index;
+
+    always_comb begin
+      horizontal_total = 18'sd0;
+      for (int k = 0; k < TAPS; k++)
+        horizontal_total = horizontal_total + horizontal_term[k];
+    end
   end
 
   clock_gate u_gate_horizontal_sum (
     .clk(clk),
-    .enable(product_valid),
+    .enable(total_valid),
     .test_enable(scan_en),
     .gated_clk(clk_horizontal_sum)
   );
 
   always_ff @(posedge clk_horizontal_sum) begin
-    sum_shared <= product_shared;
-    sum_index <= product_index;
+    sum_shared <= total_shared;
+    sum_index <= total_index;
     horizontal_sum <= horizontal_total[17:2];
   end
 
@@ -305,22 +348,65 @@ module interpolation_column
   logic signed [23:0] vertical_total;
   logic signed [12:0] vertical_sum;
 
-  always_comb begin
-    vertical_total = 24'sd512;
-    for (int k = 0; k < TAPS; k++)
-      vertical_total = vertical_total + vertical_term[k];
+  logic rounded_valid;
+  logic rounded_extra;
+  logic [1:0] rounded_row;
+
+  if (DEEP_PIPELINE) begin : vertical_deep
+    // taps 0 to 2 with the rounding constant and taps 3 to 5 are summed a stage ahead of the total
+    logic clk_vertical_half;
+    logic half_valid;
+    logic half_extra;
+    logic [1:0] half_row;
+    logic signed [23:0] vertical_half [2];
+
+    clock_gate u_gate_vertical_half (
+      .clk(clk),
+      .enable(vertical_valid),
+      .test_enable(scan_en),
+      .gated_clk(clk_vertical_half)
+    );
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        half_valid <= 1'b0;
+      else
+        half_valid <= vertical_valid;
+    end
+
+    always_ff @(posedge clk_vertical_half) begin
+      half_extra <= vertical_extra;
+      half_row <= vertical_row;
+      vertical_half[0] <= 24'sd512 + vertical_term[0] + vertical_term[1] + vertical_term[2];
+      vertical_half[1] <= vertical_term[3] + vertical_term[4] + vertical_term[5];
+    end
+
+    assign rounded_valid = half_valid;
+    assign rounded_extra = half_extra;
+    assign rounded_row = half_row;
+    assign vertical_total = vertical_half[0] + vertical_half[1];
+  end else begin : vertical_direct
+    assign rounded_valid = vertical_valid;
+    assign rounded_extra = vertical_extra;
+    assign rounded_row = vertical_row;
+
+    always_comb begin
+      vertical_total = 24'sd512;
+      for (int k = 0; k < TAPS; k++)
+        vertical_total = vertical_total + vertical_term[k];
+    end
   end
 
   clock_gate u_gate_vertical_sum (
     .clk(clk),
-    .enable(vertical_valid),
+    .enable(rounded_valid),
     .test_enable(scan_en),
     .gated_clk(clk_vertical_sum)
   );
 
   always_ff @(posedge clk_vertical_sum) begin
-    result_extra <= vertical_extra;
-    result_row <= vertical_row;
+    result_extra <= rounded_extra;
+    result_row <= rounded_row;
     vertical_sum <= vertical_total[22:10];
   end
 
@@ -336,10 +422,10 @@ module interpolation_column
       result_valid <= 1'b0;
     end else begin
       product_valid <= sample_valid;
-      sum_valid <= product_valid;
+      sum_valid <= total_valid;
       window_valid <= window_next;
       vertical_valid <= window_valid;
-      result_valid <= vertical_valid;
+      result_valid <= rounded_valid;
     end
   end
 

@@ -63,7 +63,10 @@ module original_store
   end
 
   // reads of both banks take priority over the held beat
-  assign hold_write = hold_valid && !read_request && ((9'(hold_address) < org_write_limit) || (9'(hold_address) >= org_current_end));
+  logic read_now;
+  logic [7:0] read_address_now;
+
+  assign hold_write = hold_valid && !read_now && ((9'(hold_address) < org_write_limit) || (9'(hold_address) >= org_current_end));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -112,11 +115,43 @@ module original_store
   always_ff @(posedge clk_job)
     read_address <= job_org_addr;
 
+  if (DEEP_PIPELINE) begin : read_deep
+    // The read is made two cycles after the request, because the columns'
+    // added stages deliver the prediction two cycles later. The address is
+    // kept, since the next job can load read_address before the delayed read.
+    logic clk_request;
+    logic [1:0] request_delay;
+    logic [7:0] request_address;
+
+    clock_gate u_gate_request (
+      .clk(clk),
+      .enable(read_request),
+      .test_enable(scan_en),
+      .gated_clk(clk_request)
+    );
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        request_delay <= 2'b00;
+      else
+        request_delay <= {request_delay[0], read_request};
+    end
+
+    always_ff @(posedge clk_request)
+      request_address <= read_address;
+
+    assign read_now = request_delay[1];
+    assign read_address_now = request_address;
+  end else begin : read_direct
+    assign read_now = read_request;
+    assign read_address_now = read_address;
+  end
+
   always_ff @(posedge clk) begin
     if (reset)
       read_valid <= 1'b0;
     else
-      read_valid <= read_request;
+      read_valid <= read_now;
   end
 
   // bank 0 holds rows 0 and 1 of each subblock, bank 1 rows 2 and 3
@@ -139,9 +174,9 @@ module original_store
     sram_256x128 u_sram (
       .clk(clk),
       .test_enable(scan_en),
-      .enable(read_request || write_here),
+      .enable(read_now || write_here),
       .write(write_here),
-      .address(read_request ? read_address : hold_address),
+      .address(read_now ? read_address_now : hold_address),
       .write_data(write_data),
       .read_data(read_data)
     );

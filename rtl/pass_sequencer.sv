@@ -95,7 +95,7 @@ module pass_sequencer
 
   localparam int ENTRIES = 3;
   localparam int CREDITS = 4;
-  localparam int READ_DELAY = 13;
+  localparam int READ_DELAY = DEEP_PIPELINE ? 15 : 13;
 
   function automatic logic [1:0] following(input logic [1:0] entry);
     return (entry == 2'd2) ? 2'd0 : entry + 2'd1;
@@ -611,7 +611,7 @@ module pass_sequencer
   assign ref_arm = ref_arm_select;
   assign org_arm = org_arm_q;
 
-  // reads of the last pass, counted 13 cycles late so that each read is made
+  // reads of the last pass, counted READ_DELAY cycles late so that each read is made
   logic [READ_DELAY-1:0] read_delay;
   logic reader_active;
   logic [8:0] reader_count;

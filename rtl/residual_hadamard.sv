@@ -129,11 +129,28 @@ module residual_hadamard
     .gated_clk(clk_accumulate)
   );
 
+  logic magnitude_load;
+
+  if (DEEP_PIPELINE) begin : pair_stage
+    logic pair_valid;
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        pair_valid <= 1'b0;
+      else
+        pair_valid <= total_valid;
+    end
+
+    assign magnitude_load = pair_valid;
+  end else begin : single_stage
+    assign magnitude_load = total_valid;
+  end
+
   logic clk_magnitude;
 
   clock_gate u_gate_magnitude (
     .clk(clk),
-    .enable(total_valid),
+    .enable(magnitude_load),
     .test_enable(scan_en),
     .gated_clk(clk_magnitude)
   );
@@ -172,10 +189,31 @@ module residual_hadamard
 
     // each magnitude is the complement plus the sign bit, so that the four
     // carries join the one sum instead of four negations ahead of it
-    always_comb begin
-      magnitude = 16'd0;
-      for (int m = 0; m < 4; m++)
-        magnitude = magnitude + 16'(accumulator[m] ^ {15{accumulator[m][14]}}) + 16'(accumulator[m][14]);
+    if (DEEP_PIPELINE) begin : pair
+      // accumulators 0 and 1, and 2 and 3, are summed a stage ahead of the magnitude
+      logic clk_pair;
+      logic [15:0] pair_sum [2];
+
+      clock_gate u_gate_pair (
+        .clk(clk),
+        .enable(total_valid),
+        .test_enable(scan_en),
+        .gated_clk(clk_pair)
+      );
+
+      always_ff @(posedge clk_pair) begin
+        for (int p = 0; p < 2; p++)
+          pair_sum[p] <= 16'(accumulator[2 * p] ^ {15{accumulator[2 * p][14]}}) + 16'(accumulator[2 * p][14])
+                       + 16'(accumulator[2 * p + 1] ^ {15{accumulator[2 * p + 1][14]}}) + 16'(accumulator[2 * p + 1][14]);
+      end
+
+      assign magnitude = pair_sum[0] + pair_sum[1];
+    end else begin : single
+      always_comb begin
+        magnitude = 16'd0;
+        for (int m = 0; m < 4; m++)
+          magnitude = magnitude + 16'(accumulator[m] ^ {15{accumulator[m][14]}}) + 16'(accumulator[m][14]);
+      end
     end
 
     always_ff @(posedge clk_magnitude)
@@ -265,7 +303,7 @@ module residual_hadamard
       difference_valid <= column_valid;
       row_valid <= difference_valid;
       total_valid <= accumulate_done;
-      magnitude_valid <= total_valid;
+      magnitude_valid <= magnitude_load;
       satd_valid <= magnitude_valid;
       pass_valid <= satd_valid && queue_last[queue_read];
     end
