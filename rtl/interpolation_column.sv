@@ -329,15 +329,55 @@ module interpolation_column
   for (genvar k = 0; k < TAPS; k++) begin : vertical
     localparam int BITS = magnitude_bits(k);
     localparam int GROWTH = growth_bits(k);
+    localparam int DIGITS = BITS / 2 + 1;
+    localparam int WIDTH = GROWTH + 16;
+    localparam bit RECODED = DEEP_PIPELINE && (BITS > 4);
 
-    logic [BITS-1:0] coefficient;
-    logic signed [GROWTH+15:0] product;
+    logic [(RECODED ? 3 * DIGITS : BITS)-1:0] coefficient;
+    logic signed [WIDTH-1:0] product;
 
-    always_ff @(posedge clk_vertical_load)
-      coefficient <= BITS'(filter_magnitude(phase_y, k));
+    if (RECODED) begin : booth
+      // The wide coefficients are kept as radix-4 digits (negative, one, two),
+      // recoded when they are loaded once a subblock, because the recoding
+      // ahead of the multiplier does not fit in the stage.
+      logic [BITS+1:0] padded;
+      logic [3*DIGITS-1:0] digits;
+      logic signed [WIDTH-1:0] tap;
+      logic signed [WIDTH-1:0] total;
 
-    always_ff @(posedge clk_vertical_product)
-      product <= $signed({1'b0, coefficient}) * window_tap[k];
+      always_comb begin
+        padded = {1'b0, BITS'(filter_magnitude(phase_y, k)), 1'b0};
+        for (int d = 0; d < DIGITS; d++) begin
+          logic [2:0] group;
+          group = 3'(padded >> (2 * d));
+          digits[3 * d] = group[2] && !(group[1] && group[0]);
+          digits[3 * d + 1] = group[1] ^ group[0];
+          digits[3 * d + 2] = (group == 3'b011) || (group == 3'b100);
+        end
+      end
+
+      always_ff @(posedge clk_vertical_load)
+        coefficient <= digits;
+
+      always_comb begin
+        tap = WIDTH'(window_tap[k]);
+        total = '0;
+        for (int d = 0; d < DIGITS; d++) begin
+          logic signed [WIDTH-1:0] selected;
+          selected = coefficient[3 * d + 1] ? tap : (coefficient[3 * d + 2] ? tap <<< 1 : '0);
+          total = total + ((selected ^ {WIDTH{coefficient[3 * d]}}) <<< (2 * d)) + (WIDTH'(coefficient[3 * d]) << (2 * d));
+        end
+      end
+
+      always_ff @(posedge clk_vertical_product)
+        product <= total;
+    end else begin : magnitude
+      always_ff @(posedge clk_vertical_load)
+        coefficient <= BITS'(filter_magnitude(phase_y, k));
+
+      always_ff @(posedge clk_vertical_product)
+        product <= $signed({1'b0, coefficient}) * window_tap[k];
+    end
 
     assign vertical_term[k] = negative_tap(k) ? -24'(product) : 24'(product);
   end
