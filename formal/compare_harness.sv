@@ -1,8 +1,8 @@
 module compare_harness
   import ame_pkg::*;
 #(
-  parameter int PASS_DELAY = 22,
-  parameter int DECISION_DELAY = 26,
+  parameter int PASS_DELAY = 22 + (DEEP_PIPELINE ? 3 : 0),
+  parameter int DECISION_DELAY = PASS_DELAY + 4,
   parameter int CREDIT_COUNT = 4
 ) (
   input  logic         clk,

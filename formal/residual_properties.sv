@@ -1,13 +1,21 @@
 module residual_properties
   import ame_pkg::*;
 #(
-  parameter int SATD_DELAY = 21
+  parameter int COLUMN_STAGES = DEEP_PIPELINE ? 2 : 0,
+  parameter int ORIGINAL_DELAY = 10 + COLUMN_STAGES,
+  parameter int RESULT_DELAY = 13 + COLUMN_STAGES,
+  parameter int EXTRA_DELAY = 18 + COLUMN_STAGES,
+  parameter int SATD_DELAY = ((COLUMNS == 4) ? 21 : 26) + COLUMN_STAGES + (DEEP_PIPELINE ? 1 : 0)
 ) (
   input logic       clk,
   input logic       reset,
   input logic       job_valid,
   input logic       job_last,
   input logic [3:0] job_pass,
+  input logic       original_valid,
+  input logic       column_valid,
+  input logic       column_extra,
+  input logic [1:0] column_row,
   input logic       satd_valid,
   input logic       pass_valid,
   input logic [3:0] pass_tag,
@@ -65,6 +73,35 @@ module residual_properties
         if (jobs[d]) begin
           assert (queue_last[2'(queue_read + 2'(k))] == lasts[d] && queue_pass[2'(queue_read + 2'(k))] == passes[d]);
           k = k + 1;
+        end
+      end
+    end
+  end
+
+  // The original register is loaded the cycle after original_valid. Each
+  // prediction row must meet its own job's original there: loaded before the
+  // row arrives, and not yet replaced by the next job's.
+  always_comb begin
+    int age;
+    logic expected;
+    if (checking) begin
+      assert (original_valid == jobs[ORIGINAL_DELAY]);
+      expected = 1'b0;
+      for (int r = 0; r < 4; r++) begin
+        expected = expected || jobs[RESULT_DELAY + r];
+        if (COLUMNS == 3) begin
+          expected = expected || jobs[EXTRA_DELAY + r];
+        end
+      end
+      assert (column_valid == expected);
+      if (column_valid) begin
+        age = (column_extra ? EXTRA_DELAY : RESULT_DELAY) + int'(column_row);
+        assert (jobs[age]);
+        assert (age > ORIGINAL_DELAY);
+        for (int d = ORIGINAL_DELAY + 1; d < EXTRA_DELAY + 3; d++) begin
+          if (d < age) begin
+            assert (!jobs[d]);
+          end
         end
       end
     end

@@ -1,7 +1,7 @@
 module stream_properties
   import ame_pkg::*;
 #(
-  parameter int DECISION_DELAY = 26
+  parameter int DECISION_DELAY = 26 + (DEEP_PIPELINE ? 3 : 0)
 ) (
   input logic                     clk,
   input logic                     reset,

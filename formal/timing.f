@@ -11,3 +11,4 @@ cost_compare.sv
 timing_harness.sv
 timing_properties.sv
 residual_properties.sv
+column_properties.sv

@@ -1,7 +1,7 @@
 module timing_properties
   import ame_pkg::*;
 #(
-  parameter int DECISION_DELAY = 26
+  parameter int DECISION_DELAY = ((COLUMNS == 4) ? 26 : 31) + (DEEP_PIPELINE ? 3 : 0)
 ) (
   input logic                     clk,
   input logic                     reset,
