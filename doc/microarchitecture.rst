@@ -74,12 +74,40 @@ guarantees:
 - The nine row reads of a job are made in cycles ``t + 1`` to ``t + 9`` at 4
   columns (``t + 1`` to ``t + 9`` of a twelve-cycle slot at 3), where ``t`` is the
   cycle of ``job_valid``. The original reads of both banks at ``job_org_addr``
-  are made within cycles ``t + 1`` to ``t + 12``.
+  are made within cycles ``t + 1`` to ``t + 12`` (``t + 14`` with
+  ``DEEP_PIPELINE``).
 - ``window_busy[w]`` is high from cycle ``t + 1`` until the cycle after the last
   row read of every job for window ``w``.
-- ``pass_valid`` pulses once per pass, no later than 20 cycles after the last
-  row read of the pass's last job, with ``pass_satd`` (25 bits),
-  ``pass_clamped`` and ``pass_tag`` (``job_pass`` of that pass).
+- ``pass_valid`` pulses once per pass, no later than 20 cycles (23 with
+  ``DEEP_PIPELINE``) after the last row read of the pass's last job, with
+  ``pass_satd`` (25 bits), ``pass_clamped`` and ``pass_tag`` (``job_pass`` of
+  that pass).
+
+With ``DEEP_PIPELINE`` set, as in the 1.5 GHz grade, the datapath has three
+more stages, and a pass result leaves it three cycles later at either column
+count:
+
+==================== ===================================================== ======
+unit                 registers                                             cycles
+==================== ===================================================== ======
+interpolation_column ``horizontal_deep.horizontal_partial[0:1]`` (taps 0   1
+                     to 2 and 3 to 5)
+interpolation_column ``vertical_deep.vertical_half[0:1]`` (taps 0 to 2     1
+                     with the rounding constant, and taps 3 to 5)
+interpolation_column ``vertical[2:3].coefficient`` as radix-4 digits       none
+                     (negative, one, two), recoded at the load
+residual_hadamard    ``coefficient[k].pair.pair_sum[0:1]`` (magnitudes     1
+                     of accumulators 0 and 1, and 2 and 3)
+original_store       ``read_deep.request_delay``, ``request_address``      none
+==================== ===================================================== ======
+
+Each original read is then made two cycles after the fetch requests it, so
+that the residual unit loads the original two cycles later, as the prediction
+arrives. At three columns the next subblock's original would otherwise replace
+the current one before output column 3 has used its last row. The vertical
+coefficients of a column are reloaded in the same cycle as the last window of
+output column 3 is multiplied at three columns, and the products of that
+window still read the old ones.
 
 Fill control
 ------------
@@ -111,7 +139,8 @@ pulse once more and reads the words with the delayed pulse. The window, tag and
 groups are valid with ``ref_arm``.
 
 The sequencer derives ``org_write_limit`` from the jobs of the running CU's last
-pass, delayed by 13 cycles so that the read of each address is made. A pass of
+pass, delayed by 13 cycles (15 with ``DEEP_PIPELINE``) so that the read of each
+address is made. A pass of
 the next CU issues subblock ``k`` only once ``org_written > k``.
 
 Pass results and vectors
