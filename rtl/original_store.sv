@@ -36,20 +36,47 @@ module original_store
   logic hold_valid;
   logic hold_write;
 
-  assign org_fill_ready = fill_armed && !hold_valid;
   assign fill_accept = org_fill_valid && org_fill_ready;
-  assign fill_take = fill_accept && (fill_synced || (org_fill_data[ORG_FIRST] && (org_fill_data[ORG_TAG_LSB +: TAG_BITS] == fill_tag)));
 
   // held beat
   logic clk_hold;
+  logic hold_enable;
   logic hold_last;
   logic hold_bank;
   logic [7:0] hold_address;
   logic [SAMPLE_BITS-1:0] hold_samples [LANES];
 
+  if (DEEP_PIPELINE) begin : port_stage
+    logic beat_valid;
+    logic beat_first;
+    logic [TAG_BITS-1:0] beat_tag;
+
+    // the held beat loads at the port, and the tag compare follows a cycle
+    // later, so the port takes at most one beat in three cycles
+    assign org_fill_ready = fill_armed && !hold_valid && !beat_valid;
+    assign fill_take = beat_valid && (fill_synced || (beat_first && (beat_tag == fill_tag)));
+    assign hold_enable = org_fill_ready;
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        beat_valid <= 1'b0;
+      else
+        beat_valid <= fill_accept;
+    end
+
+    always_ff @(posedge clk_hold) begin
+      beat_first <= org_fill_data[ORG_FIRST];
+      beat_tag <= org_fill_data[ORG_TAG_LSB +: TAG_BITS];
+    end
+  end else begin : port_direct
+    assign org_fill_ready = fill_armed && !hold_valid;
+    assign fill_take = fill_accept && (fill_synced || (org_fill_data[ORG_FIRST] && (org_fill_data[ORG_TAG_LSB +: TAG_BITS] == fill_tag)));
+    assign hold_enable = fill_take;
+  end
+
   clock_gate u_gate_hold (
     .clk(clk),
-    .enable(fill_take),
+    .enable(hold_enable),
     .test_enable(scan_en),
     .gated_clk(clk_hold)
   );

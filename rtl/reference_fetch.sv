@@ -274,12 +274,63 @@ module reference_fetch
   logic fill_take;
   logic fill_last;
 
+  // fill beat, taken straight from the port or from the port registers
+  logic beat_valid;
+  logic [REF_TAG_LSB + TAG_BITS - 1:0] beat;
+
+  if (DEEP_PIPELINE) begin : port_stage
+    logic clk_port;
+    logic port_ready;
+    logic port_last;
+    logic ready_kept;
+    logic ready_idle;
+
+    // the tag compare and the counters work on the registered beat, so the
+    // port ready has to tell the last beat a cycle ahead of them
+    assign port_last = (fill_synced || fill_start) ? (fill_word + 10'(fill_advance) == fill_word_last) : (fill_word_last == 10'd0);
+    assign ref_fill_ready = port_ready;
+
+    // Ready falls right after a beat that can be the last, so that no beat of
+    // the next fill is taken. A one-word fill can only guess before its tag
+    // compare, and ready rises again when the guess was wrong. The port valid
+    // enters at the last gate, since it arrives late.
+    assign ready_kept = fill_arm || (port_ready ? !port_last : fill_armed && beat_valid && !(fill_take && fill_last));
+    assign ready_idle = port_ready && port_last;
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        port_ready <= 1'b0;
+      else
+        port_ready <= ready_kept || (ready_idle && !ref_fill_valid);
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        beat_valid <= 1'b0;
+      else
+        beat_valid <= ref_fill_valid && port_ready;
+    end
+
+    clock_gate u_gate_port (
+      .clk(clk),
+      .enable(port_ready),
+      .test_enable(scan_en),
+      .gated_clk(clk_port)
+    );
+
+    always_ff @(posedge clk_port)
+      beat <= ref_fill_data[REF_TAG_LSB + TAG_BITS - 1:0];
+  end else begin : port_direct
+    assign ref_fill_ready = fill_armed;
+    assign beat_valid = ref_fill_valid && ref_fill_ready;
+    assign beat = ref_fill_data[REF_TAG_LSB + TAG_BITS - 1:0];
+  end
+
   // the counters step only on beats after the first, so that the tag compare
   // of the first beat drives a few registers instead of all the counters
-  assign ref_fill_ready = fill_armed;
-  assign fill_accept = ref_fill_valid && ref_fill_ready;
+  assign fill_accept = beat_valid;
   assign fill_advance = fill_accept && fill_synced;
-  assign fill_start = fill_accept && !fill_synced && ref_fill_data[REF_FIRST] && (ref_fill_data[REF_TAG_LSB +: TAG_BITS] == fill_tag);
+  assign fill_start = fill_accept && !fill_synced && beat[REF_FIRST] && (beat[REF_TAG_LSB +: TAG_BITS] == fill_tag);
   assign fill_take = fill_advance || fill_start;
   assign fill_last = fill_synced ? (fill_word == fill_word_last) : (fill_word_last == 10'd0);
 
@@ -344,7 +395,7 @@ module reference_fetch
     write_window <= fill_window;
     write_bank <= fill_synced && (fill_group[0] ^ fill_row_odd);
     write_address <= fill_synced ? fill_word[8:1] : 8'd0;
-    write_samples <= ref_fill_data[119:0];
+    write_samples <= beat[119:0];
   end
 
   always_ff @(posedge clk) begin
