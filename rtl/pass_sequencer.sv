@@ -119,6 +119,17 @@ module pass_sequencer
   assign candidate_taken = beat_taken & ~beat_header & ~expect_header;
   assign cand_ready = ready_q;
 
+  // In the deep pipeline the intake gates open whenever the port is ready for
+  // their kind of beat, so that no port input reaches a clock gate. Only the
+  // CU slots hold when no header comes. The other intake registers may load
+  // an idle bus, because the entry at the tail is free while the port is
+  // ready and the estimator has taken its inputs a cycle after each candidate.
+  logic header_open;
+  logic candidate_open;
+
+  assign header_open = DEEP_PIPELINE ? ready_q & expect_header : header_taken;
+  assign candidate_open = DEEP_PIPELINE ? ready_q & ~expect_header : candidate_taken;
+
   // cu slots, one per window
   typedef struct packed {
     logic [1:0]   log2w;
@@ -159,13 +170,13 @@ module pass_sequencer
 
     clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (header_taken && header_window == 1'(w)),
+      .enable      (header_open && header_window == 1'(w)),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
-      slot <= header;
+      slot <= (!DEEP_PIPELINE || header_taken) ? header : slot;
     end
 
     assign cu[w] = slot;
@@ -218,7 +229,7 @@ module pass_sequencer
 
     clock_gate u_intake_gate (
       .clk         (clk),
-      .enable      (candidate_taken && tail == 2'(e)),
+      .enable      (candidate_open && tail == 2'(e)),
       .test_enable (scan_en),
       .gated_clk   (intake_clk)
     );
@@ -278,7 +289,7 @@ module pass_sequencer
 
   clock_gate u_estimate_gate (
     .clk         (clk),
-    .enable      (candidate_taken),
+    .enable      (candidate_open),
     .test_enable (scan_en),
     .gated_clk   (estimate_clk)
   );
@@ -293,7 +304,7 @@ module pass_sequencer
 
   clock_gate u_predictors_gate (
     .clk         (clk),
-    .enable      (header_taken),
+    .enable      (header_open),
     .test_enable (scan_en),
     .gated_clk   (predictors_clk)
   );
