@@ -333,6 +333,7 @@ module cost_compare
   logic         transfer;
   logic         beat_valid;
   logic         beat_load;
+  logic         beat_open;
   logic         beat_clk;
   logic [159:0] beat_next;
 
@@ -341,6 +342,10 @@ module cost_compare
   assign source = beat_valid ? head + 2'd1 : head;
   assign beat_load = (!beat_valid || result_ready) && entry_complete[source];
   assign result_valid = beat_valid;
+
+  // the deep pipeline opens the gate for any complete entry and holds the
+  // register while the port stalls, which keeps result_ready off the gate
+  assign beat_open = DEEP_PIPELINE ? entry_complete[source] : beat_load;
 
   always_comb begin
     beat_next = '0;
@@ -358,7 +363,7 @@ module cost_compare
 
   clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (beat_load),
+    .enable      (beat_open),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
@@ -367,7 +372,9 @@ module cost_compare
   logic [RES_TAG_LSB + TAG_BITS - 1:0] beat_data;
 
   always_ff @(posedge beat_clk) begin
-    beat_data <= beat_next[RES_TAG_LSB + TAG_BITS - 1:0];
+    if (!DEEP_PIPELINE || beat_load) begin
+      beat_data <= beat_next[RES_TAG_LSB + TAG_BITS - 1:0];
+    end
   end
 
   assign result_data = {(160 - RES_TAG_LSB - TAG_BITS)'(0), beat_data};

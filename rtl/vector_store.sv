@@ -394,7 +394,10 @@ module vector_store
   logic [1:0] waiting_write;
   logic [1:0] waiting_read;
   logic       refill;
+  logic       beat_open;
   logic       beat_clk;
+  logic [1:0] count_held;
+  logic [1:0] count_drained;
 
   assign incoming = '{
     tag: inflight_tag,
@@ -407,6 +410,15 @@ module vector_store
   assign vector_valid = beat_valid;
   assign refill = (!beat_valid || vector_ready) && waiting_count != 2'd0;
   assign output_count = 3'(beat_valid) + 3'(waiting_count);
+
+  // the deep pipeline opens the gate for any waiting beat and holds the
+  // register while the port stalls, which keeps vector_ready off the gate
+  assign beat_open = DEEP_PIPELINE ? waiting_count != 2'd0 : refill;
+
+  // counts with the output register held and with it refilled, so that the
+  // deep pipeline takes vector_ready only in the last select
+  assign count_held = waiting_count + 2'(inflight);
+  assign count_drained = count_held - 2'(waiting_count != 2'd0);
 
   for (genvar i = 0; i < WAITING; i++) begin : g_waiting
     logic  waiting_clk;
@@ -428,18 +440,20 @@ module vector_store
 
   clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (refill),
+    .enable      (beat_open),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
 
   // the read pointer counts 0 to 2, and code 3 reads entry 2 so that every read is defined
   always_ff @(posedge beat_clk) begin
-    case (waiting_read)
-      2'd0: beat <= waiting[0];
-      2'd1: beat <= waiting[1];
-      default: beat <= waiting[2];
-    endcase
+    if (!DEEP_PIPELINE || refill) begin
+      case (waiting_read)
+        2'd0: beat <= waiting[0];
+        2'd1: beat <= waiting[1];
+        default: beat <= waiting[2];
+      endcase
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -452,7 +466,11 @@ module vector_store
       if (!beat_valid || vector_ready) begin
         beat_valid <= waiting_count != 2'd0;
       end
-      waiting_count <= waiting_count + 2'(inflight) - 2'(refill);
+      if (DEEP_PIPELINE) begin
+        waiting_count <= (beat_valid && !vector_ready) ? count_held : count_drained;
+      end else begin
+        waiting_count <= waiting_count + 2'(inflight) - 2'(refill);
+      end
       waiting_write <= !inflight ? waiting_write : (waiting_write == 2'(WAITING - 1)) ? 2'd0 : waiting_write + 2'd1;
       waiting_read <= !refill ? waiting_read : (waiting_read == 2'(WAITING - 1)) ? 2'd0 : waiting_read + 2'd1;
     end
