@@ -105,6 +105,14 @@ org_written         store     9     subblocks of the armed fill whose two words 
 org_filled          store     1     pulse when the armed fill is complete
 =================== ========= ===== ==================================================
 
+With ``DEEP_PIPELINE`` set, as in the 1.5 GHz grade, each fill beat is
+registered at its port before the tag compare. ``ref_filled`` and
+``org_filled`` then pulse one cycle later after the last beat, and
+``org_written`` counts each subblock one cycle later. The sequencer only waits
+for these signals, so it needs no change. The original port takes at most one
+beat in three cycles, against one in two otherwise, which still leaves room
+for the two beats of a subblock in every ``SUBBLOCK_CYCLES``.
+
 ``ref_arm`` pulses one cycle before ``ref_arm_words`` is valid, because the
 word count is a product that takes a cycle of its own. The fetch registers the
 pulse once more and reads the words with the delayed pulse. The window, tag and
@@ -131,6 +139,14 @@ pass's area, and reads out the best area after the CU's last result. It raises
 ``vec_full`` once all eight entries hold a vector, which stalls job issue. No
 entry is kept for a job in flight, because jobs issue at least a subblock apart
 and each one reaches the queue in the cycle after its issue.
+
+Candidate estimate
+------------------
+
+``estimate_vectors``, ``estimate_six`` and ``estimate_predictors`` are valid
+only in the cycle of ``estimate_valid``, and ``mvd_estimator`` takes them in
+that cycle. With ``DEEP_PIPELINE`` set the sequencer's copies load whenever the
+candidate port is ready, so they can change in the next cycle.
 
 Ring counts
 -----------
