@@ -225,4 +225,19 @@ module compare_harness
     end
   end
 
+  // a result beat that is not taken stays on the port unchanged
+  logic         stalled = 1'b0;
+  logic [159:0] stalled_data;
+
+  always_ff @(posedge clk) begin
+    stalled <= !reset && result_valid && !result_ready;
+    stalled_data <= result_data;
+  end
+
+  always_comb begin
+    if (reset_done && stalled) begin
+      assert (result_valid && result_data == stalled_data);
+    end
+  end
+
 endmodule

@@ -139,6 +139,21 @@ module store_harness
     end
   end
 
+  // a beat that is not taken stays on the port unchanged
+  logic        stalled = 1'b0;
+  logic [63:0] stalled_data;
+
+  always_ff @(posedge clk) begin
+    stalled <= !reset && vector_valid && !vector_ready;
+    stalled_data <= vector_data;
+  end
+
+  always_comb begin
+    if (reset_done && stalled) begin
+      assert (vector_valid && vector_data == stalled_data);
+    end
+  end
+
 `ifdef STORE_DRAIN
   // the last vector of a pass leaves the queue within SETTLE cycles
   always_comb begin

@@ -65,9 +65,12 @@ mutants: $(PLACED_DEF) $(PLACED_CONFIG)
 bench-columns3: $(PLACED_DEF) $(PLACED_CONFIG)
 	signoff run -j $(SIGNOFF_JOBS) $(PLACED_CONFIG) -D design=$(DESIGN_FILE_COLUMNS3) -D def=$(PLACED_DEF) --only lock,design,bench,goals,placement --out $(CHECKS)/signoff-bench-columns3
 
-# vector queue occupancy and the fill control mutant that no port tells apart
+# vector queue occupancy, the fill control mutant that no port tells apart, and
+# the tasks of the 1.5 GHz grade's deep pipeline, each under a minute
 FORMAL_DIR := $(CHECKS)/formal
-FORMAL_TASKS ?= prove_columns4 prove_columns3 deep_columns4 fill_columns4 word_last word_last_cover
+FORMAL_TASKS ?= prove_columns4 prove_columns3 deep_columns4 fill_columns4 word_last word_last_cover \
+	prove_deep_columns4 prove_deep_columns3 word_last_deep word_last_deep_columns3 word_last_cover_deep \
+	stream_deep cu_order_deep cu_compare_deep store_drain_deep store_memory_deep
 
 # the lemmas by which the stuck write enable of vector memory 1 changes no port,
 # about 17 minutes, so they stay out of the list above
