@@ -120,10 +120,9 @@ module pass_sequencer
   assign cand_ready = ready_q;
 
   // In the deep pipeline the intake gates open whenever the port is ready for
-  // their kind of beat, so that no port input reaches a clock gate. Only the
-  // CU slots hold when no header comes. The other intake registers may load
-  // an idle bus, because the entry at the tail is free while the port is
-  // ready and the estimator has taken its inputs a cycle after each candidate.
+  // their kind of beat, so that no port input reaches a clock gate. The CU
+  // slots hold without a header, while the other intake registers may load an
+  // idle bus, because the tail entry is free and the estimator has its inputs.
   logic header_open;
   logic candidate_open;
 

@@ -292,11 +292,11 @@ module reference_fetch
 
     // Ready falls right after a beat that can be the last, so that no beat of
     // the next fill is taken. A one-word fill can only guess before its tag
-    // compare, and ready rises again when the guess was wrong. The port valid
-    // enters at the last gate, since it arrives late.
+    // compare, and ready rises again when the guess was wrong.
     assign ready_kept = fill_arm || (port_ready ? !port_last : fill_armed && beat_valid && !(fill_take && fill_last));
     assign ready_idle = port_ready && port_last;
 
+    // the late port valid at the last gate
     always_ff @(posedge clk) begin
       if (reset)
         port_ready <= 1'b0;
