@@ -448,49 +448,119 @@ than a stage holds at any Vt mix within the SLVT limit. The handshake and fill
 inputs reach clock-gate enables through logic: such an input arrives 340 or
 420 ps after the clock at the port registers, and a gate's clock pin is about
 145 ps earlier in the tree than a register's, so an enable has no room for
-logic behind a port. The grade therefore adds these stages:
+logic behind a port. The grade therefore adds three register stages to the
+datapath and takes every core input off the clock-gate enables:
 
-====================== ================================================ ========== ========== ===============================
-unit                   added stage                                      4 columns  3 columns  latency item
-====================== ================================================ ========== ========== ===============================
-interpolation_column   horizontal sum: two registered partial sums      +1         +1         last row read to result beat
-interpolation_column   vertical sum: two registered partial sums        +1         +1         last row read to result beat
-residual_hadamard      coefficient magnitude: registered pair sums      +1         +1         last row read to result beat
-pass_sequencer         candidate beat in a port register                +1         +1         acceptance to first row read
-reference_fetch        fill beat in a port register                     0          0          none (the window is in place)
-original_store         fill beat in a port register                     0          0          none (the original is in place)
-vector_store           ``vector_ready`` only in the beat register's D   0          0          none
-cost_compare           ``result_ready`` only in the beat register's D   0          0          none
-====================== ================================================ ========== ========== ===============================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 9 9 20
 
-Every fixed delay that follows the datapath's latency moves with the column and
-residual stages: the original of a subblock is loaded into the residual unit
-two cycles later, and the sequencer's limit for the next CU's original writes
-(13 cycles behind the last pass's jobs) grows by the same two cycles. The
-added registers of the columns and of the Hadamard coefficients belong to their
-column's bit slice.
+   * - unit
+     - change
+     - 4 columns
+     - 3 columns
+     - latency item
+   * - interpolation_column
+     - horizontal sum: two registered partial sums
+     - +1
+     - +1
+     - last row read to result beat
+   * - interpolation_column
+     - vertical sum: two registered halves, the rounding constant in the first
+     - +1
+     - +1
+     - last row read to result beat
+   * - interpolation_column
+     - vertical taps 2 and 3 held as radix-4 digits, recoded when loaded once a subblock
+     - 0
+     - 0
+     - none
+   * - residual_hadamard
+     - coefficient magnitude: two registered pair sums
+     - +1
+     - +1
+     - last row read to result beat
+   * - original_store
+     - each read made two cycles after its request, with the address copied at the request
+     - 0
+     - 0
+     - none
+   * - reference_fetch
+     - fill beat in port registers, with the tag compare, count and write gate from them
+     - 0
+     - 0
+     - none (the window is in place)
+   * - original_store
+     - fill beat in the hold registers at the port, with the tag compare one cycle later
+     - 0
+     - 0
+     - none (the original is in place)
+   * - pass_sequencer
+     - intake, slot, predictor and estimate gates open while the port is ready for their kind of beat
+     - 0
+     - 0
+     - none
+   * - vector_store
+     - ``vector_ready`` only in the beat register's D
+     - 0
+     - 0
+     - none
+   * - cost_compare
+     - ``result_ready`` only in the beat register's D
+     - 0
+     - 0
+     - none
+
+No input port of ``clk`` reaches a clock-gate enable. A port register's gate
+opens on registered state (the port's own registered ready, or a beat
+waiting), and the handshake only selects between hold and load in the
+registers' D.
+
+Every fixed delay that follows the datapath's latency moves with the two
+column stages. The original store makes each read two cycles after its
+request, so that the residual unit loads the next subblock's original after
+the last prediction row of the current one at three columns, and original
+reads fall within ``t + 14`` of a job at ``t``. The sequencer's limit for the
+next CU's original writes follows the last pass's jobs by 15 cycles instead of
+13. A pass's SATD reaches the cost compare 16 cycles after its last row read
+at four columns and 21 at three (at most 23), three cycles later than in the
+other grades. The residual unit's queue of four job descriptors is enough,
+since at most three jobs are in flight. The added registers of the columns and
+of the Hadamard coefficients belong to their column's bit slice.
 
 Latency of the grade, counted as in the latency table above:
 
 ================================== ============ ============
 item                               4 columns    3 columns
 ================================== ============ ============
-acceptance to first row read       at most 9    at most 9
+acceptance to first row read       at most 8    at most 8
 row reads, 8x8 CU (4 x 3 passes)   108          144
 last row read to result beat       at most 29   at most 29
-total                              at most 146  at most 182
+total                              at most 145  at most 181
 limit                              150          190
 ================================== ============ ============
 
-At the ports the grade is the other grades' unit with a longer pipeline. Every
-port takes and drops the same beats for the same inputs, the results and
-vectors are bit-exact, and a subblock still takes 9 cycles (12 at three
-columns), which at 1.5 GHz is 2.67 G luma samples a second. A result beat comes
-four cycles later than in the other grades on an idle unit (137 cycles for an
-8x8 candidate at four columns, 175 at three). ``cand_ready`` counts the beat
-held in the port register, so it may fall one cycle earlier when the intake is
-nearly full. A fill's completion reaches the sequencer one cycle later, so a CU
-whose window or original arrives last starts one cycle later.
+At the ports the grade is the other grades' unit with a longer pipeline. The
+results and vectors are bit-exact, a subblock still takes 9 cycles (12 at three
+columns), which at 1.5 GHz is 2.67 G luma samples a second, and a result beat
+comes three cycles later on an idle unit (136 cycles for an 8x8 candidate at
+four columns, 174 at three). Every port takes and drops the same beats in the
+same order, with these differences in when it is ready:
+
+- ``ref_fill_ready`` falls in the cycle after a beat that can be the fill's
+  last. Once the fill's first beat is known that is exactly its last beat. A
+  fill of one word (one group and one row) is guessed, and ready returns one
+  cycle later when the guess was wrong.
+- ``org_fill_ready`` stays low while a taken beat is compared, so the port
+  takes at most one beat in three cycles (one in two in the other grades).
+  A subblock needs two beats in nine cycles.
+- ``ref_filled``, ``org_filled`` and ``org_written`` reach the sequencer one
+  cycle later, so a CU whose window or original arrives last starts one cycle
+  later.
+
+``cand_ready``, ``result_valid`` and ``vector_valid`` follow the same rules as
+in the other grades. The 64 quiet cycles after a core reset are kept (see
+Handshakes).
 
 Floorplan
 ---------
