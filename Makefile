@@ -332,6 +332,7 @@ signoff:
 	$(MAKE) --no-print-directory compare-liberty || status=1; \
 	$(MAKE) --no-print-directory scan-enable-budget || status=1; \
 	$(if $(filter $(GRADES),$(GRADE)),$(MAKE) --no-print-directory compare-lef || status=1;) \
+	$(if $(filter $(DEEP_GRADES),$(GRADE)),$(MAKE) --no-print-directory check-gate-enables || status=1;) \
 	echo "project checks and sign-off: $$(test $$status -eq 0 && echo passed || echo failed)"; \
 	exit $$status
 

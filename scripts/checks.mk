@@ -4,7 +4,7 @@ FINAL_DEF ?= $(EXPORTS)/final.def
 SIGNOFF_CONFIG := signoff/$(NAME).toml
 SIGNOFF_JOBS ?= 2
 
-.PHONY: check-base base-digest eco-checks check-floorplan check-layout check-spares slvt early bench mutants bench-columns3 scan-shift four-state memory-idle compare-liberty check-sdc check-sdc-no-drive compare-lef check-constraints scan-enable-budget formal-queue formal-store
+.PHONY: check-gate-enables check-base base-digest eco-checks check-floorplan check-layout check-spares slvt early bench mutants bench-columns3 scan-shift four-state memory-idle compare-liberty check-sdc check-sdc-no-drive compare-lef check-constraints scan-enable-budget formal-queue formal-store
 
 check-floorplan:
 	scripts/check_floorplan $(PLACED_DEF)
@@ -207,6 +207,15 @@ check-sdc-no-drive:
 	else \
 	  echo "check-sdc-no-drive: FAIL the copy without drive and load did not fail that check alone"; exit 1; \
 	fi
+
+# levels whose RTL keeps every core input off the clock-gate enables
+DEEP_GRADES := 1500
+GATE_DEF ?= $(firstword $(wildcard $(FINAL_DEF)) $(PLACED_DEF))
+check-gate-enables:
+	mkdir -p $(CHECKS)
+	GATE_DEF=$(GATE_DEF) GATE_SDC=$(SDC) openroad -no_init -no_splash -exit -threads 4 scripts/check_gate_enables.tcl \
+	  > $(CHECKS)/gate_enables.log 2>&1; status=$$?; grep "^check_gate_enables" $(CHECKS)/gate_enables.log; \
+	test $$status -eq 0 && grep -q "^check_gate_enables: PASS" $(CHECKS)/gate_enables.log
 
 # the grade against the 1.188 GHz macro: abstract and slices, which must be drop-ins
 REFERENCE_VIEWS := build/ame/views
