@@ -168,3 +168,66 @@ at FF (93.4 ps); the multicycle path of two cycles checks setup at the second
 edge and hold at the first; sign-off's equivalence check matches every memory
 input and register clock; and the stage stamps now rerun every stage that
 reads the layout constraints.
+
+Release 1.5
+-----------
+
+The 1.5 GHz grade's change to the plan (specification, "Speed grades") was
+reviewed against the requirements and the specification alone, before its
+first layout. Each finding below was worked as a concrete case; the table
+gives what changed and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - The vector and result outputs (380 and 340 ps budgets) seemed to leave 3.6 and 43.6 ps at 666.6 ps once the clock's insertion delay to a gated beat register (145 ps) is charged to the launch.
+     - high, as reported
+     - None to the plan: the port budgets count from the mean clock arrival at the port registers (interface description), so the insertion delay is not charged, only the port registers' skew. The outputs that did fail on the grade's first layout were three scan chain ends and ``ref_fill_ready`` from the port reset register (-60.6 and -32.9 ps after the tree), which the layout's repair closes.
+     - sign-off ``slack`` (port budgets); ``runs/27-grade-1500-start.rst``
+   * - G2
+     - A port register gated by ``valid & ready`` puts the 420 ps reference fill input back on a clock-gate enable, with 23.6 ps left.
+     - medium
+     - Every port register's gate opens on registered state (its own registered ready or a waiting beat), and the handshake selects hold or load in the D. A project check fails any path from a handshake or fill input to a gate enable.
+     - ``make check-gate-enables`` (fails on run 27's layout, 11 of 139 enables)
+   * - G3
+     - With ``vector_ready`` off the memory's enable, a read in flight would overwrite the word behind a stalled beat, or reads would halve the read-out rate.
+     - medium
+     - None needed: the read-out already holds three waiting entries between the vector memories and the beat register, and reads issue on the registered count of beats held and in flight. Only the beat register's D takes ``vector_ready``, so the read-out's structure and rate are those of the other grades.
+     - bench ``test=backpressure``; ``make formal-queue`` (``store_drain_deep``, ``store_memory_deep``)
+   * - G4
+     - A fill beat held in a port register while ready stays high lets the next fill's marked first beat in after the last beat, to wait there for a window, and a core reset in that wait drops it.
+     - medium
+     - The reference fill's ready falls in the cycle after every beat that can be the fill's last (exact once the first beat is known, guessed for a one-word fill, which reopens a cycle later). The original port's ready stays low while a taken beat is compared. Both rules are in the specification.
+     - ``make formal-queue`` (``word_last_deep``, ``word_last_deep_columns3``, ``word_last_cover_deep``); bench ``test=core_reset``, ``test=reset_sweep`` at 666.6 ps
+   * - G5
+     - 64 quiet cycles after a core reset last 42.7 ns at 1.5 GHz (49.2 ns at 1.3 GHz), less than the five ring cycles that the specification claimed, so the core need not act at the 68th edge.
+     - medium
+     - The specification states the grades' times and that the core then acts at the 68th edge or at the first later edge at which it sees the acknowledge low; no transfer is lost, since each side waits for the other's level. The count stays 64: a trial with 80 failed the bench, whose first snapshot after a reset may hold at most 63 stall cycles.
+     - bench ``test=core_reset_handshake +clear_event`` and ``test=ring_reset`` at 666.6 ps
+   * - G6
+     - A pass's cost arrives three cycles later, so more subblock vectors wait in the vector queue and job issue might stall.
+     - medium
+     - None needed: the queue holds eight entries and stalls issue only when all eight are full, where the case needs four. The interval stays 9.000 and 12.000 cycles.
+     - bench ``test=workload`` (``subblock_cycles``); ``make formal-queue`` (``prove_deep_columns4``, ``prove_deep_columns3``)
+   * - G7
+     - The grade's added registers and sizing fill the 1.188 GHz core beyond the 52% starting utilization.
+     - low
+     - The grade keeps the die as a drop-in. Its starting utilization is stated as 54% (53.9% measured) in its settings and held by the floorplan check.
+     - ``make check-floorplan GRADE=1500``
+   * - G8
+     - The supply grid was not rechecked for 1.5 GHz currents and the scaled memory power.
+     - low
+     - The grade's sign-off runs the static drop with its own workload and the memories' power scaled to 1.5 GHz (3.79 and 2.53 mW) from its locked limits.
+     - sign-off ``ir`` of ``ame_1500``
+   * - G9
+     - The requirements say that the 150-cycle bound rules out extra stages.
+     - low
+     - None: the bound rules out stages beyond it. The grade adds three cycles and bounds an 8x8 candidate at 145 of 150 cycles (181 of 190), and the bench measures 136 (174).
+     - bench ``test=latency``; ``make bench-columns3 GRADE=1500``
