@@ -1,6 +1,9 @@
 module compare_helpers
   import ame_pkg::*;
-(
+#(
+  parameter int PASS_DELAY,
+  parameter int DECISION_DELAY = PASS_DELAY + 4
+) (
   input logic                            clk,
   input logic                            reset,
   input logic                            reset_done,
@@ -12,9 +15,9 @@ module compare_helpers
   input logic [2:0]                      credits_left,
   input logic                            returned,
   input logic                            credit_return,
-  input logic                            jobs [23],
-  input logic                            lasts [23],
-  input logic [PASS_TAG_BITS-1:0]        passes [23],
+  input logic                            jobs [PASS_DELAY + 1],
+  input logic                            lasts [PASS_DELAY + 1],
+  input logic [PASS_TAG_BITS-1:0]        passes [PASS_DELAY + 1],
   input logic                            pass_keep,
   input logic                            pass_drop,
   input logic [PASS_TAG_BITS-1:0]        decided_tag,
@@ -52,7 +55,7 @@ module compare_helpers
           stage[since_end[t]] = 1'b1;
         end
         if (ended[t]) begin
-          assert (since_end[t] <= 5'd26);
+          assert (since_end[t] <= 5'(DECISION_DELAY));
           assert (!(open && open_tag == PASS_TAG_BITS'(t)));
           if (open) begin
             assert (following(PASS_TAG_BITS'(t)) == open_tag);
@@ -62,35 +65,35 @@ module compare_helpers
             assert (since_job == ((since_end[t] > 5'd15) ? 4'd15 : 4'(since_end[t])));
           end
         end
-        for (int d = 1; d <= 22; d++) begin
+        for (int d = 1; d <= PASS_DELAY; d++) begin
           if (jobs[d] && lasts[d] && passes[d] == PASS_TAG_BITS'(t)) begin
             assert (ended[t] && since_end[t] == 5'(d - 1));
           end
         end
-        if (ended[t] && since_end[t] <= 5'd21) begin
+        if (ended[t] && since_end[t] < 5'(PASS_DELAY)) begin
           assert (jobs[since_end[t] + 1] && lasts[since_end[t] + 1] && passes[since_end[t] + 1] == PASS_TAG_BITS'(t));
         end
-        if (ended[t] && since_end[t] == 5'd22) begin
+        if (ended[t] && since_end[t] == 5'(PASS_DELAY)) begin
           assert (u_compare.satd_valid && u_compare.satd_tag == PASS_TAG_BITS'(t));
         end
-        if (ended[t] && since_end[t] == 5'd23) begin
+        if (ended[t] && since_end[t] == 5'(PASS_DELAY + 1)) begin
           assert (u_compare.cost_valid && u_compare.cost_tag == PASS_TAG_BITS'(t));
         end
-        if (ended[t] && since_end[t] == 5'd24) begin
+        if (ended[t] && since_end[t] == 5'(PASS_DELAY + 2)) begin
           assert (u_compare.ranked_valid && u_compare.ranked_tag == PASS_TAG_BITS'(t));
         end
-        if (ended[t] && since_end[t] == 5'd25) begin
+        if (ended[t] && since_end[t] == 5'(PASS_DELAY + 3)) begin
           assert ((pass_keep || pass_drop) && decided_tag == PASS_TAG_BITS'(t));
         end
         // a pass is in flight from its first job until its decision is seen
-        assert (u_cu_tracker.pending[t] == ((open && open_tag == PASS_TAG_BITS'(t)) || (ended[t] && since_end[t] <= 5'd25)));
+        assert (u_cu_tracker.pending[t] == ((open && open_tag == PASS_TAG_BITS'(t)) || (ended[t] && since_end[t] <= 5'(PASS_DELAY + 3))));
       end
       assert (ends <= 1);
-      assert (u_compare.satd_valid == stage[22]);
-      assert (u_compare.cost_valid == stage[23]);
-      assert (u_compare.ranked_valid == stage[24]);
-      assert ((pass_keep || pass_drop) == stage[25]);
-      for (int d = 1; d <= 22; d++) begin
+      assert (u_compare.satd_valid == stage[PASS_DELAY]);
+      assert (u_compare.cost_valid == stage[PASS_DELAY + 1]);
+      assert (u_compare.ranked_valid == stage[PASS_DELAY + 2]);
+      assert ((pass_keep || pass_drop) == stage[PASS_DELAY + 3]);
+      for (int d = 1; d <= PASS_DELAY; d++) begin
         if (jobs[d] && lasts[d]) begin
           assert (ends == 1);
         end
@@ -166,4 +169,4 @@ module compare_helpers
 
 endmodule
 
-bind compare_harness compare_helpers u_compare_helpers (.*);
+bind compare_harness compare_helpers #(.PASS_DELAY(PASS_DELAY), .DECISION_DELAY(DECISION_DELAY)) u_compare_helpers (.*);

@@ -140,7 +140,7 @@ module stream_helpers
               assert (!u_sequencer.u_stream_properties.ended[u]);
             end
           end
-          assert (u_sequencer.u_stream_properties.since_end[t] <= 5'(26));
+          assert (u_sequencer.u_stream_properties.since_end[t] <= 5'(u_sequencer.u_stream_properties.DECISION_DELAY));
           assert (!(u_sequencer.loaded && run_tag == 4'(t)));
           if (u_sequencer.loaded) begin
             assert (run_tag == following_tag(4'(t)));
