@@ -325,6 +325,7 @@ signoff:
 	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory check-floorplan PLACED_DEF=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory check-spares || status=1; \
+	$(MAKE) --no-print-directory check-places || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory check-sdc || status=1; \

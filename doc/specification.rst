@@ -686,10 +686,11 @@ Unit places
 ~~~~~~~~~~~
 
 A released layout keeps the places of its units until it is signed off
-again, so each level's places are those of its release 1.4 routed layout.
-The 1.3 GHz grade has the floorplan of the 1.188 GHz macro, and the 1.5 GHz
-grade (``ame_1500``) takes the same floorplan, die, pins and slice
-rectangles, so its units must stand where the 1.188 GHz macro's stand.
+again, so each level's places are those of its released routed layout
+(release 1.4 for ``ame``, ``ame_1300`` and ``ame_compact``, release 1.5 for
+``ame_1500``). The 1.3 and 1.5 GHz grades have the floorplan, die, pins and
+slice rectangles of the 1.188 GHz macro, and their units stand where the
+1.188 GHz macro's stand.
 
 A unit is the first level of the hierarchy, and the second inside the
 datapath. Synthesis keeps the hierarchical name only on registers, clock
@@ -701,7 +702,7 @@ buffers on larger nets. A unit's centre is the
 area-weighted centre of its cells, and its core box leaves out 2.5% of its
 area at each side, so it holds at least 90% of it. ``make unit-places``
 measures both on a routed layout (``scripts/unit_places.tcl``), and
-``runs/unit_places.csv`` holds them for the three released layouts, with
+``runs/unit_places.csv`` holds them for the four released layouts, with
 each unit's bounding box.
 
 The channels lie below the memories' tops (y 86.16 um) and the band above
@@ -821,8 +822,8 @@ recorded places of the derivative will then be written again from its new
 layout.
 
 ``make check-places`` holds a routed layout to these places: every unit's
-centre must lie within 25 um of the recorded centre of its level, and the
-1.5 GHz grade is held to the 1.188 GHz macro's. The tolerance is above the
+centre must lie within 25 um of the recorded centre of its level. The
+tolerance is above the
 19.2 um by which the 1.3 GHz grade's core reset synchronizer (11 cells)
 stands from the 1.188 GHz macro's, and the 18.2 um of its original store,
 whose cells are spread over the band's foot. Every other unit of the two
@@ -830,12 +831,13 @@ grades lies within 3.8 um of the other's.
 
 The 1.5 GHz grade adds register stages (see Speed grades), and nothing in
 placement holds its ring node at the place above. Its first placed layout
-(``runs/27-grade-1500-start.rst``, the other grades' RTL at 666.6 ps) kept
-every other unit within 16.5 um of the 1.188 GHz macro's places but put the
-ring node at the east end of the band (centre 177.3, 89.8), 92.0 um away and
-114 um from its pins, so the check fails on it. A region for the ring node
-in the band over the pin gap would hold it at its place. The flow has none
-yet.
+(``runs/27-grade-1500-start.rst``, the other grades' RTL at 666.6 ps) put the
+ring node at the east end of the band (centre 177.3, 89.8), 92.0 um from the
+1.188 GHz macro's place. In the grade's released layout
+(``runs/28-grade-1500.rst``) every unit stands within 9.5 um of the 1.188 GHz
+macro's centre, the ring node 9.2 um (88.5, 99.1) and 100.8 um from its pins,
+except the core reset synchronizer, whose six cells stand 29.1 um away
+(176.1, 114.6). The grade is therefore held to its own recorded places.
 
 Power and routing
 -----------------

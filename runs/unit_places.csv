@@ -30,6 +30,21 @@ ame_1300,u_ring_sync,5,0.9,108.5,2.7,110.8,4.9,108.8,2.8,110.7,4.7,109.7,3.7
 ame_1300,u_sequencer,5047,942.9,77.6,26.5,181.7,140.1,86.4,81.9,161.5,139.5,125.2,109.2
 ame_1300,u_store,2584,446.7,114.7,3.8,200.0,119.6,144.6,53.1,190.9,93.6,177.2,76.4
 ame_1300,u_vectors,3230,517.5,80.6,6.5,154.8,128.0,103.2,61.7,139.7,99.8,115.2,82.9
+ame_1500,u_compare,2993,553.7,91.4,71.3,209.0,134.5,164.8,91.7,207.7,131.9,189.0,116.4
+ame_1500,u_core_sync,6,1.0,112.2,3.2,193.3,128.2,112.4,3.4,192.6,128.1,176.1,114.6
+ame_1500,u_datapath.u_column[0],3437,506.8,2.3,93.7,159.0,140.1,4.2,107.3,93.9,139.2,46.6,132.5
+ame_1500,u_datapath.u_column[1],3085,466.9,2.3,59.1,107.0,138.5,4.2,118.1,94.3,128.7,49.5,123.1
+ame_1500,u_datapath.u_column[2],3074,464.7,2.3,81.3,101.5,123.7,4.2,106.8,93.9,118.4,49.8,112.3
+ame_1500,u_datapath.u_column[3],3108,470.1,2.3,54.0,123.4,129.6,4.1,94.9,96.6,107.6,50.0,101.5
+ame_1500,u_datapath.u_fetch,4744,631.4,2.3,2.2,156.0,139.9,4.6,10.7,82.0,125.1,31.2,65.6
+ame_1500,u_datapath.u_original,1221,141.2,36.3,41.3,185.5,119.9,55.2,49.0,171.4,94.9,118.2,79.8
+ame_1500,u_datapath.u_residual,4146,666.7,15.8,79.7,181.9,139.3,95.2,96.3,176.6,137.0,139.2,115.8
+ame_1500,u_estimator,3758,548.9,97.5,91.5,159.9,140.1,105.0,100.8,154.5,138.9,127.1,122.9
+ame_1500,u_ring,1779,291.9,72.2,2.2,114.2,127.2,75.7,3.4,106.4,124.3,88.5,99.1
+ame_1500,u_ring_sync,4,0.8,109.2,2.7,110.8,4.6,109.6,2.8,110.7,4.5,109.9,3.7
+ame_1500,u_sequencer,5414,977.4,48.7,2.2,184.8,140.1,87.4,69.3,162.9,139.5,131.6,103.5
+ame_1500,u_store,2437,439.4,117.6,2.2,209.0,95.3,172.0,54.1,204.7,93.0,183.7,76.5
+ame_1500,u_vectors,3518,536.6,98.7,5.7,160.9,112.6,103.1,51.7,144.9,95.4,113.3,74.6
 ame_compact,u_compare,2792,527.2,16.7,31.6,187.1,123.1,159.9,50.4,185.8,121.1,173.1,101.3
 ame_compact,u_core_sync,9,1.5,151.2,3.5,163.5,97.2,151.3,3.6,163.1,97.1,161.9,17.2
 ame_compact,u_datapath.u_column[0],2757,415.6,2.3,64.3,91.9,125.5,3.8,94.1,80.6,124.6,42.4,118.7

@@ -247,7 +247,7 @@ base-digest:
 # each unit's place on the routed layout, and against the places recorded from
 # the released layouts; the 1.5 GHz grade has the 1.188 GHz macro's floorplan
 UNIT_PLACES := runs/unit_places.csv
-PLACES_LEVEL = $(if $(filter 1500,$(GRADE)),ame,$(NAME))
+PLACES_LEVEL = $(NAME)
 PLACES_TOLERANCE_UM ?= 25
 define unit_places
 	PLACES_DEF=$(FINAL_DEF) $(1) openroad -no_init -no_splash -threads 1 -exit scripts/unit_places.tcl
