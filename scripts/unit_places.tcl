@@ -96,8 +96,12 @@ while {$head < [llength $queue]} {
 # cells by unit
 set cells [dict create]
 set named_counts [dict create]
+set slvt_counts [dict create]
 foreach inst $logic {
   set label [expr {[info exists unit($inst)] ? $unit($inst) : "(none)"}]
+  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    dict incr slvt_counts $label
+  }
   set box [$inst getBBox]
   set area [expr {[um [$box getDX]] * [um [$box getDY]]}]
   dict lappend cells $label [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] $area]
@@ -221,6 +225,21 @@ foreach label [lsort [dict keys $places]] {
     }
   }
   puts $text
+}
+
+# SLVT cells by unit
+set slvt_total 0
+foreach label [dict keys $cells] {
+  if {[dict exists $slvt_counts $label]} {
+    incr slvt_total [dict get $slvt_counts $label]
+  }
+}
+puts "\nSLVT cells by unit: count, share of the unit's cells, share of all SLVT cells"
+foreach label [lsort [dict keys $places]] {
+  set count [expr {[dict exists $slvt_counts $label] ? [dict get $slvt_counts $label] : 0}]
+  set unit_cells [llength [dict get $cells $label]]
+  puts [format "%-24s %6d %5.1f%% %5.1f%%" $label $count [expr {100.0 * $count / $unit_cells}] \
+    [expr {$slvt_total > 0 ? 100.0 * $count / $slvt_total : 0.0}]]
 }
 
 # the ring node's interface pins
