@@ -48,6 +48,8 @@ run record                       commit    stage reached    timing from WNS     
 25r ``25-release.rst``           6bb6eb8   release, pass    sign-off    as above 0        as above     n/a   0, 56-71%
 26  ``26-delivered-sdc-corners`` e0d295e   views            sign-off    as 25    0        as 25        n/a   n/a
 27  ``27-grade-1500-start.rst``  4093f85   global rt., stop global rt.  -79.5 ps -3340 ps +9.7 ps      2     n/a, 57%
+28a ``28-grade-1500.rst``        f1b9724   ECO              extracted   +1.3 ps  0        +8.7 ps FF   8     n/a, 58%
+28  ``28-grade-1500.rst``        927dd23   sign-off (rec.)  sign-off    +12.0 ps 0        +9.8 ps FF   8     0, 59%
 === ============================ ========= ================ =========== ======== ======== ============ ===== ===========
 
 Run 03 stands for its three trials; the row gives the one with the lower
@@ -95,12 +97,18 @@ Run 27 is the RTL of release 1.4 built as the 1.5 GHz grade, at 666.6 ps in
 the 1.188 GHz macro's floorplan, before any change to it; the route settings
 stopped it after global route.
 
+Runs 28a and 28 are the 1.5 GHz grade's layouts with its own RTL: 28a the
+two halves of the change before the last datapath fix (``f1b9724`` merged
+with ``90060a0`` on a trial branch), and 28 the merged RTL, which sign-off passed in every item but the
+record, which only a ``--record`` run writes.
+
 Pictures: ``ame-placed.png`` (detailed placement of run 12), ``ame-routed.png``
 and ``ame_1300-routed.png`` (the layouts of runs 22 and 22g, without the supply
 grid and blockages), ``ame_eco-patch.png`` and
 ``ame_1300_eco-patch.png`` (the patch areas of runs 18 and 18g, with the changed
 nets and the spares used), ``ame_compact-placed.png`` (detailed placement of
-run 25c, the released layout) and ``ame_compact-routed.png`` (run 24b).
+run 25c, the released layout) and ``ame_compact-routed.png`` (run 24b), and ``ame_1500-placed.png`` and
+``ame_1500-routed.png`` (run 28).
 ``make picture`` draws both pictures of a level 520 pixels wide in the
 viewer's detailed view, because the viewer otherwise leaves out every cell
 less than a pixel tall. At that width this is every standard cell, so the
