@@ -97,17 +97,17 @@ Run 27 is the RTL of release 1.4 built as the 1.5 GHz grade, at 666.6 ps in
 the 1.188 GHz macro's floorplan, before any change to it; the route settings
 stopped it after global route.
 
-Runs 28a and 28 are the 1.5 GHz grade's layouts with its own RTL: 28a the
-two halves of the change before the last datapath fix (``f1b9724`` merged
-with ``90060a0`` on a trial branch), and 28 the merged RTL, which sign-off passed in every item but the
-record, which only a ``--record`` run writes.
+Runs 28a and 28 are the 1.5 GHz grade's layouts with its own RTL: 28a the two
+halves of the change before the last datapath fix (``f1b9724`` merged with
+``90060a0`` on a trial branch), and 28 the merged RTL, which sign-off passed in
+every item but the record, which only a ``--record`` run writes.
 
 Pictures: ``ame-placed.png`` (detailed placement of run 12), ``ame-routed.png``
 and ``ame_1300-routed.png`` (the layouts of runs 22 and 22g, without the supply
-grid and blockages), ``ame_eco-patch.png`` and
-``ame_1300_eco-patch.png`` (the patch areas of runs 18 and 18g, with the changed
-nets and the spares used), ``ame_compact-placed.png`` (detailed placement of
-run 25c, the released layout) and ``ame_compact-routed.png`` (run 24b), and ``ame_1500-placed.png`` and
+grid and blockages), ``ame_eco-patch.png`` and ``ame_1300_eco-patch.png`` (the
+patch areas of runs 18 and 18g, with the changed nets and the spares used),
+``ame_compact-placed.png`` (detailed placement of run 25c, the released layout)
+and ``ame_compact-routed.png`` (run 24b), and ``ame_1500-placed.png`` and
 ``ame_1500-routed.png`` (run 28).
 ``make picture`` draws both pictures of a level 520 pixels wide in the
 viewer's detailed view, because the viewer otherwise leaves out every cell
