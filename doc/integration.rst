@@ -370,6 +370,54 @@ reference register 45 ps later than in the 1.188 GHz macro, well inside the
 ring's 5 ns budgets. ``scan_en`` may change up to 58.9 ps (``clk``) and 153.5 ps
 (``ring_clk``) before the last edge that must see its old value, at FF.
 
+The 1.5 GHz grade
+-----------------
+
+``ame_1500`` closes with ``clk`` at 666.6 ps in the 1.188 GHz macro's die,
+pins, supply straps, M7 reservation and slice rectangles
+(``scripts/compare_lef`` finds its abstract and slice rectangles equal, with
+675 to 688 registers a slice where the 1.188 GHz macro has 540 to 550). Its
+RTL adds three register stages to the datapath, so a result beat comes three
+cycles later on an idle unit, and it keeps every handshake and fill input of
+``clk`` off the clock gates. At the ports it differs only in when some readies
+are high (specification, "Speed grades"): ``ref_fill_ready`` falls in the cycle
+after a beat that can be a fill's last, and the original port takes at most
+one beat in three cycles. A fill source that holds its beats while ready is
+low, as the interface requires, sees no other change.
+
+Its constraints differ from the 1.188 GHz ones only in the period, and the
+port budgets are the same absolute times, so the block's part of each
+interface path is 175.1 ps shorter: 246.6 ps of the period after the
+reference fill's 420 ps, 326.6 ps after the candidates' and results' 340 ps,
+before the 25 ps uncertainty. From the record run of ``runs/29-release.rst``:
+
+================================== ====================== ======================
+figure                             1.188 GHz              1.5 GHz
+================================== ====================== ======================
+views                              ``ame_*``              ``ame_1500_*``
+setup slack, SS, at its period     +36.5 ps               +12.0 ps
+hold slack, FF                     +11.5 ps               +9.8 ps
+clock insertion, ``clk``, SS       277.4 ps               280.6 ps
+reference arrival, SS late         297.2 ps               302.5 ps
+reference arrival, FF early        157.9 ps               160.2 ps
+latency, 8x8 candidate             133 cycles             136 cycles
+power at the workload, TT          41.3 mW                53.6 mW
+memories' power, specification     22.0 mW                27.8 mW
+static drop, ``VDD`` and ``VSS``   1.38%, 0.84%           1.74%, 1.09%
+chip's share of 3%                 1.62%, 2.16%           1.26%, 1.91%
+SLVT share                         4.4%                   11.9%
+``scan_en`` before capture         1,101.0 ps             807.1 ps
+================================== ====================== ======================
+
+The grade drops 0.36 points more on ``VDD`` than the 1.188 GHz macro, which
+leaves the chip grid 8.8 mV where the 1.188 GHz macro leaves it 11.3 mV. Its
+power includes the memories at the specification's figures scaled to
+1.5 GHz (3.79 mW for each 256x128 and 2.53 mW for each 256x64 memory), so it
+is an estimate like every figure that rests on the memories' typical views.
+``scan_en`` must settle two core cycles (1,333.2 ps) before a capture edge,
+as in the other grades, and the layout needs 807.1 ps on ``clk`` and
+953.5 ps on ``ring_clk``.
+
 Release 1.3
 -----------
 
@@ -415,4 +463,22 @@ compact derivative. For the chip this means:
 - The compact derivative is a new macro with its own abstract and pin places
   (section "The compact derivative"), built from the same RTL as the
   1.188 GHz macro.
+
+Release 1.5
+-----------
+
+Release 1.5 adds the 1.5 GHz grade and keeps the layouts of release 1.4's
+three levels (their digests are equal). For the chip this means:
+
+- ``ame``, ``ame_1300`` and ``ame_compact`` keep their GDS, netlists,
+  parasitics, abstracts, slice tables and timing views.
+- Every level's delivered constraints come as one file for each mode and
+  corner (``*_func_SS.sdc``, ``_TT``, ``_FF`` and the same for ``shift``),
+  each with that corner's early and late reference arrivals, and the chip
+  must time each corner with its own file. Release 1.4's single files held
+  the SS late arrival for ``-max`` and the FF early one for ``-min``, so they
+  read hold at SS down to -52.9 ps where sign-off reads +30.8 ps, and setup at
+  FF up to 115.5 ps wrong (``runs/26-delivered-sdc-corners.rst``).
+- ``ame_1500`` drops into the slot of the 1.188 GHz macro with the same
+  abstract, and needs its own views and the ready rules above.
 
