@@ -73,9 +73,10 @@ FORMAL_TASKS ?= prove_columns4 prove_columns3 deep_columns4 fill_columns4 word_l
 	stream_deep cu_order_deep cu_compare_deep store_drain_deep store_memory_deep
 
 # the lemmas by which the stuck write enable of vector memory 1 changes no port,
-# about 17 minutes, so they stay out of the list above
+# about 28 minutes, so they stay out of the list above
 FORMAL_STORE_CU_TASKS := $(addprefix store_cu_,live areas releases flight sizes target passes bounds queued)
-FORMAL_STORE_TASKS ?= stream cu_order timing timing_deep timing_deep_columns3 cu_compare store_drain $(FORMAL_STORE_CU_TASKS) store_memory
+FORMAL_STORE_TASKS ?= stream cu_order timing timing_deep timing_deep_columns3 cu_compare store_drain $(FORMAL_STORE_CU_TASKS) store_memory \
+	$(addsuffix _deep,$(FORMAL_STORE_CU_TASKS))
 
 define run_formal
 	mkdir -p $(FORMAL_DIR)
