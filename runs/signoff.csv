@@ -35,6 +35,24 @@ ame_1300,subblock_interval,36
 ame_1300,synth_cells,33167
 ame_1300,timed_endpoints,34176
 ame_1300,wire_length_um,306507
+ame_1500,bench_columns,4
+ame_1500,bench_latency_8x8_cycles,136
+ame_1500,bench_subblock_cycles,9
+ame_1500,cell_area_um2,6893.29
+ame_1500,core_area_um2,28549.9
+ame_1500,die_area_um2,29910.4
+ame_1500,excepted_endpoints,540
+ame_1500,exceptions,18
+ame_1500,hold_slack_ns,0.00981
+ame_1500,latency_8x8,296
+ame_1500,max_delays_ns,0.6666
+ame_1500,period_ns,0.6666
+ame_1500,power_mw,53.6348
+ame_1500,setup_slack_ns,0.012015
+ame_1500,subblock_interval,36
+ame_1500,synth_cells,37261
+ame_1500,timed_endpoints,36888
+ame_1500,wire_length_um,315348
 ame_compact,bench_columns,4
 ame_compact,bench_latency_8x8_cycles,133
 ame_compact,bench_subblock_cycles,9
