@@ -104,9 +104,8 @@ mutants, all and control              29 of 30, 20 of 20     29 of 30, 19 of 20
 Power is within the grade's goal of 55.6 mW: 38.05 mW in the memories
 (27.78 mW of the specification's figure scaled to 1.5 GHz, and the rest from
 their views) and 15.59 mW in the standard cells. Mutant 105 (``fill_arm``
-stuck at 1), which sign-off set aside in the other grades' record runs,
-counted here as a control survivor (19 of 20, above the 70% bar); mutant 14
-survives as in every level.
+stuck at 1) counted here as a control survivor (19 of 20, above the 70%
+bar); mutant 14 survives as in every level.
 
 Where the SLVT went
 -------------------

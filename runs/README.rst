@@ -50,6 +50,10 @@ run record                       commit    stage reached    timing from WNS     
 27  ``27-grade-1500-start.rst``  4093f85   global rt., stop global rt.  -79.5 ps -3340 ps +9.7 ps      2     n/a, 57%
 28a ``28-grade-1500.rst``        f1b9724   ECO              extracted   +1.3 ps  0        +8.7 ps FF   8     n/a, 58%
 28  ``28-grade-1500.rst``        927dd23   sign-off (rec.)  sign-off    +12.0 ps 0        +9.8 ps FF   8     0, 59%
+29  ``29-release.rst``           c0d222c   sign-off, pass   sign-off    +36.5 ps 0        +11.5 ps FF  6     0, 56%
+29g ``29-release.rst``           c0d222c   sign-off, pass   sign-off    +20.7 ps 0        +10.6 ps FF  4     0, 57%
+29c ``29-release.rst``           c0d222c   sign-off, pass   sign-off    +23.0 ps 0        +8.9 ps FF   10    0, 71%
+29f ``29-release.rst``           c0d222c   sign-off, pass   sign-off    +12.0 ps 0        +9.8 ps FF   8     0, 59%
 === ============================ ========= ================ =========== ======== ======== ============ ===== ===========
 
 Run 03 stands for its three trials; the row gives the one with the lower
@@ -101,6 +105,12 @@ Runs 28a and 28 are the 1.5 GHz grade's layouts with its own RTL: 28a the two
 halves of the change before the last datapath fix (``f1b9724`` merged with
 ``90060a0`` on a trial branch), and 28 the merged RTL, which sign-off passed in
 every item but the record, which only a ``--record`` run writes.
+
+Runs 29, 29g, 29c and 29f are the record runs of release 1.5's four levels,
+of which the first three rebuilt release 1.4's layouts and 29f run 28's, and
+29r the rebuilds of the release commit from nothing and the release runs on
+them. ``signoff.csv`` holds the main figures of runs 29 to 29f for the record
+check, and ``base_digest.csv`` the digests of their routed layouts.
 
 Pictures: ``ame-placed.png`` (detailed placement of run 12), ``ame-routed.png``
 and ``ame_1300-routed.png`` (the layouts of runs 22 and 22g, without the supply
