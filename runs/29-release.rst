@@ -45,3 +45,21 @@ check-gate-enables`` found none of ``ame_1500``'s 153 clock-gate enables
 reached from a port. ``make check-sdc`` compared setup and hold at SS and FF
 with the delivered files of each level within 0.001 ps.
 
+Release runs
+------------
+
+Four clean checkouts of ``2919a34``, the release commit, ran ``make signoff``
+for the four levels side by side and then ``signoff run --release`` on each
+build. Every level rebuilt the recorded layout (``layout_digest`` equal to
+``runs/base_digest.csv`` for all four), every project check passed again, and
+the release runs ended:
+
+::
+
+  SIGNOFF PASS ame: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ame_1300: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ame_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ame_1500: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  lock         3 of 3 items passed
+  PASS  record       20 of 20 items passed    (each of the four)
+

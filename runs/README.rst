@@ -54,6 +54,7 @@ run record                       commit    stage reached    timing from WNS     
 29g ``29-release.rst``           c0d222c   sign-off, pass   sign-off    +20.7 ps 0        +10.6 ps FF  4     0, 57%
 29c ``29-release.rst``           c0d222c   sign-off, pass   sign-off    +23.0 ps 0        +8.9 ps FF   10    0, 71%
 29f ``29-release.rst``           c0d222c   sign-off, pass   sign-off    +12.0 ps 0        +9.8 ps FF   8     0, 59%
+29r ``29-release.rst``           2919a34   release, pass    sign-off    as above 0        as above     n/a   0, 56-71%
 === ============================ ========= ================ =========== ======== ======== ============ ===== ===========
 
 Run 03 stands for its three trials; the row gives the one with the lower
