@@ -21,6 +21,8 @@ class Cu:
     candidates: list
     window: list
     original: list
+    ref_dropped: list = dataclasses.field(default_factory=list)
+    org_dropped: list = dataclasses.field(default_factory=list)
 
 
 # content
@@ -342,6 +344,53 @@ def edges_case():
     return cus
 
 
+# fill sizes: one-word windows and 8x8 originals back to back, after and before the largest window (7 x 73, 511 words) and
+# the largest original (64x64, 512 beats); beats ahead of a fill that the armed window or original drops, unmarked or
+# marked with another tag, make the 1.5 GHz grade's one-word guess wrong
+def stray_window_word(rng, first, tag):
+    return model.pack_reference_fill([rng.randint(0, model.SAMPLE_MAX) for _ in range(model.GROUP_SAMPLES)], first, tag)
+
+
+def stray_original_beat(rng, first, tag):
+    return model.pack_original_fill([rng.randint(0, model.SAMPLE_MAX) for _ in range(8)], first, tag)
+
+
+def one_word_cu(rng, tag, width, height, lambda_, vector_sets):
+    identifiers = range(16 * tag, 16 * tag + len(vector_sets))
+    return fixed_cu(rng, tag, width, height, 1, 1, 2, 0, lambda_, [[4, -4], [0, 0], [0, 0]], vector_sets, identifiers)
+
+
+def fills_case():
+    rng = random.Random(1909)
+    pair = [(False, translation(21, -13)), (True, [[-6, 9], [30, 2], [-11, 44]])]
+    cus = []
+
+    largest = natural_cu(rng, 0, 64, 64, 1800, [True], identifier=0)
+    if largest.header.words != 511:
+        raise RuntimeError("fills: the largest window has %d words" % largest.header.words)
+    cus.append(largest)
+
+    for tag in (1, 2, 3):
+        cus.append(one_word_cu(rng, tag, 8, 8, 300 + 50 * tag, pair))
+    cus[1].ref_dropped = [stray_window_word(rng, False, 1)]
+    cus[2].ref_dropped = [stray_window_word(rng, True, 9)]
+    cus[2].org_dropped = [stray_original_beat(rng, False, 2)]
+    cus[3].ref_dropped = [stray_window_word(rng, False, 3), stray_window_word(rng, True, 2), stray_window_word(rng, False, 0)]
+
+    # a 64x64 cu with a one-word window, whose original is the largest, then the largest window for an 8x8 cu
+    cus.append(one_word_cu(rng, 4, 64, 64, 2400, [(True, [[18, -7], [52, 3], [9, 40]])]))
+    cus[4].ref_dropped = [stray_window_word(rng, True, 5)]
+    vector_sets = [(False, translation(SIXTEENTH * 5 + 3, -SIXTEENTH * 9 + 11)), (True, [[40, -24], [71, -30], [33, 9]])]
+    cus.append(fixed_cu(rng, 5, 8, 8, 7, 73, 38, 32, 700, [[0, 0]] * 3, vector_sets, (80, 81)))
+    cus[5].ref_dropped = [stray_window_word(rng, False, 5)]
+
+    for tag in (6, 7):
+        cus.append(one_word_cu(rng, tag, 8, 8, 300 + 50 * tag, pair))
+    cus[6].ref_dropped = [stray_window_word(rng, True, 0), stray_window_word(rng, False, 11)]
+    cus[6].org_dropped = [stray_original_beat(rng, True, 3)]
+    return cus
+
+
 # files
 
 def write_hex(folder, name, beats, digits):
@@ -360,7 +409,9 @@ def write_case(name, cus):
     for cu in cus:
         cand_beats.append(model.pack_header(cu.header))
         cand_beats.extend(model.pack_candidate(candidate) for candidate in cu.candidates)
+        ref_beats.extend(cu.ref_dropped)
         ref_beats.extend(model.reference_fill_beats(cu.window, cu.header))
+        org_beats.extend(cu.org_dropped)
         org_beats.extend(model.original_fill_beats(cu.original, cu.header))
         results, vectors = model.search_cu(cu.header, cu.candidates, cu.window, cu.original)
         result_beats.extend(results)
@@ -406,12 +457,13 @@ def main():
         ("lambda", lambda_case()),
         ("resets", reset_case()),
         ("queue", queue_case()),
+        ("fills", fills_case()),
     ]
     for name, cus in cases:
         for number, cu in enumerate(cus):
             if cu.header.tag != number % 16:
                 raise RuntimeError("%s: cu %d has tag %d" % (name, number, cu.header.tag))
-        if name in ("workload", "stream"):
+        if name in ("workload", "stream", "fills"):
             check_fill_rate(name, cus)
         counts, results = write_case(name, cus)
         summary(name, cus, counts, results)
