@@ -139,10 +139,13 @@ module ame_tb;
   logic [3:0] cu_tag [0:CU_DEPTH-1];
   int cu_ref_start [0:CU_DEPTH-1];
   int cu_org_start [0:CU_DEPTH-1];
+  int cu_ref_first [0:CU_DEPTH-1];
+  int cu_org_first [0:CU_DEPTH-1];
   int cu_result_start [0:CU_DEPTH-1];
   int cu_vector_start [0:CU_DEPTH-1];
   int cand_cu [0:CAND_DEPTH-1];
   int ref_cu [0:FILL_DEPTH-1];
+  bit ref_fill_last [0:FILL_DEPTH-1];
   int org_cu [0:FILL_DEPTH-1];
   int result_cu [0:RESULT_DEPTH-1];
   int vector_cu [0:VECTOR_DEPTH-1];
@@ -217,6 +220,10 @@ module ame_tb;
   int ref_fired_cu = -1;
   int org_fired_cu = -1;
   int vector_fired_cu = -1;
+
+  // edges left for ref_fill_ready to rise after a beat that was not its fill's last
+  int ref_reopen_edges = 0;
+  int ref_reopen_beat = 0;
 
   // ring bookkeeping
   longint ring_cycle = 0;
@@ -401,53 +408,52 @@ module ame_tb;
       end
     end
 
-    // reference fills
-    fill = -1;
-    for (int i = 0; i < ref_total; i++) begin
-      if (ref_beats[i][REF_FIRST]) begin
-        fill = fill + 1;
-        if (fill < cus) begin
-          cu_ref_start[fill] = i;
-          if (ref_beats[i][REF_TAG_LSB +: TAG_BITS] != cu_tag[fill]) begin
-            fail($sformatf("case: window fill %0d has tag %0d", fill, ref_beats[i][REF_TAG_LSB +: TAG_BITS]));
-          end
-        end
-      end
-      ref_cu[i] = (fill < 0) ? 0 : fill;
-    end
-    if (fill != cus - 1 || !ref_beats[0][REF_FIRST]) begin
-      fail($sformatf("case: %0d window fills for %0d cus", fill + 1, cus));
-    end
-
-    // original fills
-    fill = -1;
-    for (int i = 0; i < org_total; i++) begin
-      if (org_beats[i][ORG_FIRST]) begin
-        fill = fill + 1;
-        if (fill < cus) begin
-          cu_org_start[fill] = i;
-          if (org_beats[i][ORG_TAG_LSB +: TAG_BITS] != cu_tag[fill]) begin
-            fail($sformatf("case: original fill %0d has tag %0d", fill, org_beats[i][ORG_TAG_LSB +: TAG_BITS]));
-          end
-        end
-      end
-      org_cu[i] = (fill < 0) ? 0 : fill;
-    end
-    if (fill != cus - 1 || !org_beats[0][ORG_FIRST]) begin
-      fail($sformatf("case: %0d original fills for %0d cus", fill + 1, cus));
-    end
-
-    // fill lengths against the headers
+    // a fill starts at the first marked beat with its cu's tag and has its header's length, and the unit drops the beats before it
+    position = 0;
     for (int u = 0; u < cus; u++) begin
       beat = cand_beats[cu_header_beat[u]];
-      position = ((u + 1 < cus) ? cu_ref_start[u + 1] : ref_total) - cu_ref_start[u];
-      if (position != int'(beat[HDR_GROUPS_LSB +: 3]) * int'(beat[HDR_ROWS_LSB +: 7])) begin
-        fail($sformatf("case: cu %0d window fill of %0d words", u, position));
+      cu_ref_start[u] = position;
+      while (position < ref_total && !(ref_beats[position][REF_FIRST] && ref_beats[position][REF_TAG_LSB +: TAG_BITS] == cu_tag[u])) begin
+        ref_cu[position] = u;
+        ref_fill_last[position] = 1'b0;
+        position = position + 1;
       end
-      position = ((u + 1 < cus) ? cu_org_start[u + 1] : org_total) - cu_org_start[u];
-      if (position != 2 * cu_subblocks[u]) begin
-        fail($sformatf("case: cu %0d original fill of %0d beats", u, position));
+      cu_ref_first[u] = position;
+      fill = int'(beat[HDR_GROUPS_LSB +: 3]) * int'(beat[HDR_ROWS_LSB +: 7]);
+      if (fill == 0 || position + fill > ref_total) begin
+        fail($sformatf("case: window fill of cu %0d (%0d words) not found whole from beat %0d", u, fill, cu_ref_start[u]));
+        break;
       end
+      for (int i = position; i < position + fill; i++) begin
+        ref_cu[i] = u;
+        ref_fill_last[i] = i == position + fill - 1;
+      end
+      position = position + fill;
+    end
+    if (errors == 0 && position != ref_total) begin
+      fail($sformatf("case: %0d window beats after the last fill", ref_total - position));
+    end
+
+    position = 0;
+    for (int u = 0; u < cus; u++) begin
+      cu_org_start[u] = position;
+      while (position < org_total && !(org_beats[position][ORG_FIRST] && org_beats[position][ORG_TAG_LSB +: TAG_BITS] == cu_tag[u])) begin
+        org_cu[position] = u;
+        position = position + 1;
+      end
+      cu_org_first[u] = position;
+      fill = 2 * cu_subblocks[u];
+      if (position + fill > org_total) begin
+        fail($sformatf("case: original fill of cu %0d (%0d beats) not found whole from beat %0d", u, fill, cu_org_start[u]));
+        break;
+      end
+      for (int i = position; i < position + fill; i++) begin
+        org_cu[i] = u;
+      end
+      position = position + fill;
+    end
+    if (errors == 0 && position != org_total) begin
+      fail($sformatf("case: %0d original beats after the last fill", org_total - position));
     end
 
     // results
@@ -854,14 +860,30 @@ module ame_tb;
         fail($sformatf("beat offered after a core reset and before the next cu header: result %b vector %b", result_valid, vector_valid));
       end
 
+      // ref_fill_ready back by the second edge after a beat that is not its fill's last
+      if (ref_reopen_edges > 0) begin
+        if (disturbed || ref_fill_ready === 1'b1) begin
+          ref_reopen_edges = 0;
+        end else begin
+          ref_reopen_edges = ref_reopen_edges - 1;
+          if (ref_reopen_edges == 0) begin
+            fail($sformatf("ref_fill_ready low at the second edge after window beat %0d, which is not the last of a fill", ref_reopen_beat));
+          end
+        end
+      end
+      if (ref_taken && !disturbed && core_high_cycles > QUIET_AFTER_ASSERT && !ref_fill_last[ref_next % ref_total]) begin
+        ref_reopen_edges = 2;
+        ref_reopen_beat = ref_next;
+      end
+
       // fills
       if (ref_taken) begin
         ref_fired_cu = cu_of_ref(ref_next);
-        ref_fired_position = ref_next - ref_start(ref_fired_cu);
+        ref_fired_position = ref_next - ref_start(ref_fired_cu) - (cu_ref_first[ref_fired_cu % cus] - cu_ref_start[ref_fired_cu % cus]);
       end
       if (org_taken) begin
         org_fired_cu = cu_of_org(org_next);
-        org_fired_position = org_next - org_start(org_fired_cu);
+        org_fired_position = org_next - org_start(org_fired_cu) - (cu_org_first[org_fired_cu % cus] - cu_org_start[org_fired_cu % cus]);
       end
 
       // latency
@@ -1426,6 +1448,22 @@ module ame_tb;
     wait_all();
   endtask
 
+  // window and original fills from one word and four subblocks to the largest, some after beats that the unit drops, with
+  // gaps on every input and stretches of stall on both output readies
+  task automatic run_fills();
+    if (errors > 0) begin
+      return;
+    end
+    next_case("fills");
+    gap_percent = 30;
+    gap_longest = 10;
+    ready_stretches = 1'b1;
+    result_hold = 1'b0;
+    vector_hold = 1'b0;
+    free_run();
+    wait_all();
+  endtask
+
   task automatic check_idle_ring();
     logic [15:0] value;
     bit answered;
@@ -1885,6 +1923,9 @@ module ame_tb;
         $finish;
       end
     endcase
+    if ($test$plusargs("fills")) begin
+      watchdog_ns = watchdog_ns + 60000.0;
+    end
     load_case();
     index_case();
     repeat_case(1);
@@ -1926,6 +1967,9 @@ module ame_tb;
     endcase
     if ($test$plusargs("clear_event")) begin
       run_clear_event();
+    end
+    if ($test$plusargs("fills")) begin
+      run_fills();
     end
     finish_run();
   end
