@@ -40,7 +40,7 @@
       "+test=edges",
       "+test=sizes +full_queue",
       "+test=lambda",
-      "+test=backpressure",
+      "+test=backpressure +fills",
       "+test=core_reset",
       "+test=ring",
       "+test=ring_reset",

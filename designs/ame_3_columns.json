@@ -60,7 +60,7 @@
       "+test=edges",
       "+test=sizes",
       "+test=lambda",
-      "+test=backpressure",
+      "+test=backpressure +fills",
       "+test=core_reset",
       "+test=ring",
       "+test=ring_reset",
