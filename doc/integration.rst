@@ -380,9 +380,9 @@ pins, supply straps, M7 reservation and slice rectangles
 RTL adds three register stages to the datapath, so a result beat comes three
 cycles later on an idle unit, and it keeps every handshake and fill input of
 ``clk`` off the clock gates. At the ports it differs only in when some readies
-are high (specification, "Speed grades"): ``ref_fill_ready`` falls in the cycle
-after a beat that can be a fill's last, and the original port takes at most
-one beat in three cycles. A fill source that holds its beats while ready is
+are high (interface description, "Fill sizes"): ``ref_fill_ready`` falls in
+the cycle after a beat that can be a fill's last, and the original port takes
+at most one beat in three cycles. A fill source that holds its beats while ready is
 low, as the interface requires, sees no other change.
 
 Its constraints differ from the 1.188 GHz ones only in the period, and the

@@ -134,6 +134,158 @@ CU's last pass has started (or no CU is running). Each word is written behind
 the reads of that last pass, in the idle cycles of its bank. Like a window fill,
 it drops beats until a marked first beat with its CU's tag.
 
+Fill sizes
+----------
+
+The CU header sets the length of both fills. A window fill is ``groups x rows``
+words and an original fill is two beats per subblock of the CU:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - fill
+     - smallest
+     - largest
+     - set by
+   * - window
+     - 1 word (1 group, 1 row)
+     - 511 words (7 groups, 73 rows)
+     - ``groups`` 1 to 7, ``rows`` 1 to 127, ``groups x rows`` at most 512
+   * - original
+     - 8 beats (8x8 CU, 4 subblocks)
+     - 512 beats (64x64 CU, 256 subblocks)
+     - ``log2w`` and ``log2h``
+
+No window reaches 512 words, because 512 has no factor pair within the ranges
+of ``groups`` and ``rows``. The rows that each window width allows are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - groups
+     - rows
+     - words
+   * - 1
+     - 1 to 127
+     - 1 to 127
+   * - 2
+     - 1 to 127
+     - 2 to 254
+   * - 3
+     - 1 to 127
+     - 3 to 381
+   * - 4
+     - 1 to 127
+     - 4 to 508
+   * - 5
+     - 1 to 102
+     - 5 to 510
+   * - 6
+     - 1 to 85
+     - 6 to 510
+   * - 7
+     - 1 to 73
+     - 7 to 511
+
+A header with ``groups`` or ``rows`` of zero, or with more than 512 words, is
+outside the interface. The unit does not detect it.
+
+An original fill has twice as many beats as the CU has subblocks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - subblocks
+     - width 8
+     - width 16
+     - width 32
+     - width 64
+   * - height 8
+     - 4
+     - 8
+     - 16
+     - 32
+   * - height 16
+     - 8
+     - 16
+     - 32
+     - 64
+   * - height 32
+     - 16
+     - 32
+     - 64
+     - 128
+   * - height 64
+     - 32
+     - 64
+     - 128
+     - 256
+
+Every size in these tables is taken at the same rate and with the same ready
+rules, which differ between the 1.5 GHz grade and the others. In the table,
+a beat that is dropped is one that an armed fill takes before its marked first
+beat with the CU's tag (an unmarked beat, or a marked beat with another tag).
+Edges are counted from the rising edge at which the beat transfers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - beat taken
+     - 1.188 and 1.3 GHz grades
+     - 1.5 GHz grade
+   * - window, dropped, fill of two or more words
+     - ready stays high
+     - ready stays high
+   * - window, dropped, one-word fill
+     - ready stays high
+     - ready is low in the next cycle and high again at the second edge
+   * - window, word before the last
+     - ready stays high
+     - ready stays high
+   * - window, last word
+     - ready low until the next window is armed
+     - ready low until the next window is armed
+   * - original, dropped
+     - ready stays high
+     - ready is low in the next cycle and high again at the second edge
+   * - original, beat before the last
+     - ready low in the next cycle, high again at the second edge at the
+       earliest
+     - ready low in the next two cycles, high again at the third edge at the
+       earliest
+   * - original, last beat
+     - ready low until the next original is armed
+     - ready low until the next original is armed
+
+The window port of the 1.5 GHz grade holds each beat in a port register and
+compares its tag a cycle later, so its ready must fall in the cycle after any
+beat that can be the fill's last. Once the first word has been taken, the
+count of words is known and ready falls exactly after the last word, so a fill
+of two or more words keeps ready high from its arm to its last word. Before
+the first word of a one-word fill, every beat taken can be that word, and ready
+falls after each one. When the beat was dropped, ready rises again in the
+following cycle, so the port takes at most one beat in two cycles until the
+word arrives. In every grade, ``ref_fill_ready`` is therefore high again by the
+second rising edge after a window beat that is not the last word of its fill,
+unless a core reset intervenes.
+
+The original port of the 1.5 GHz grade also compares the tag a cycle after the
+port, and its ready stays low while a taken beat waits to be written, so it
+takes at most one beat in three cycles (one in two in the other grades). A
+subblock needs two beats in nine cycles at four columns. In every grade a beat
+waits longer where the original memory's bank is read in that cycle or the
+word has not yet been read by the last pass of the CU before (see Sustained
+rate).
+
+Within a fill, after its first word, the mark and tag of a beat are not read.
+A marked beat there is a word of the fill like any other, so a source that
+ends a fill early does not start the next fill with its next marked beat, and
+only a core reset brings the port back to the marks.
+
 Result port
 -----------
 
@@ -227,6 +379,15 @@ case                                             outcome
 fill offered for a window still being read       not taken: ``ref_fill_ready`` stays low until the window is free and armed
 original offered before the last pass starts     not taken: ``org_fill_ready`` stays low
 original word k while the last pass reads k      written in a later cycle of that bank, after the read
+next window armed as a fill's last word is taken cannot happen: a window is armed only after the last word of the fill before it has
+                                                 been written, so the next fill's first beat transfers at the sixth rising edge after that
+                                                 word at the earliest (the seventh in the 1.5 GHz grade), whatever the two sizes
+next original armed as its last beat is taken    cannot happen: the next original is armed once the last pass of the running CU starts,
+                                                 and that pass starts only when the CU's own original is complete
+window beat and original beat in one cycle       both taken; the two fills are independent and their order is free
+one-word fill after a core reset                 ``ref_fill_ready`` stays low until the first header after the reset is taken and its window
+                                                 armed; beats from before the reset are then dropped up to the marked beat with the new
+                                                 CU's tag, each with the ready rule of a dropped beat (see Fill sizes)
 next CU's pass reaches subblock k not yet filled waits (a stall cycle)
 vector write against read-out of the same area   cannot happen: a pass writes only to a free area, and waits for one
 result port held low                             results queue; once the queue is full, the next candidate waits

@@ -547,13 +547,10 @@ comes three cycles later on an idle unit (136 cycles for an 8x8 candidate at
 four columns, 174 at three). Every port takes and drops the same beats in the
 same order, with these differences in when it is ready:
 
-- ``ref_fill_ready`` falls in the cycle after a beat that can be the fill's
-  last. Once the fill's first beat is known that is exactly its last beat. A
-  fill of one word (one group and one row) is guessed, and ready returns one
-  cycle later when the guess was wrong.
-- ``org_fill_ready`` stays low while a taken beat is compared, so the port
-  takes at most one beat in three cycles (one in two in the other grades).
-  A subblock needs two beats in nine cycles.
+- ``ref_fill_ready`` falls after every beat that can be a fill's last, which
+  before the first word of a one-word fill is every beat, and
+  ``org_fill_ready`` stays low while a taken beat is compared. The interface
+  description gives both rules for every fill size (section "Fill sizes").
 - ``ref_filled``, ``org_filled`` and ``org_written`` reach the sequencer one
   cycle later, so a CU whose window or original arrives last starts one cycle
   later.
