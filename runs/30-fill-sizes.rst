@@ -47,9 +47,11 @@ Results
 
 Each configuration ran ``signoff run -j 4 CONFIG [-D design=FILE] --only
 lock,design,bench --out build/checks/NAME``, before on ``main`` (``29a2d53``)
-and after on ``efa01f2``. Every one passed (lock 2 of 2, design 14 of 14,
-bench 16 of 16), with the same figures as before (subblock cycles 9, 8x8
-latency 133 cycles, 136 in the 1.5 GHz grade).
+and after on ``efa01f2``. Every one passed design (14 of 14) and bench (16 of
+16) with the same figures before and after (subblock cycles 9, 8x8 latency 133
+cycles, 136 in the 1.5 GHz grade). The runs after passed the lock (2 of 2).
+The runs before were made from a copy of ``main`` outside the repository, where
+the lock reads N/A because it is found beside the repository.
 
 .. list-table::
    :header-rows: 1
