@@ -204,8 +204,8 @@ gives what changed and what covers it.
    * - G4
      - A fill beat held in a port register while ready stays high lets the next fill's marked first beat in after the last beat, to wait there for a window, and a core reset in that wait drops it.
      - medium
-     - The reference fill's ready falls in the cycle after every beat that can be the fill's last (exact once the first beat is known, guessed for a one-word fill, which reopens a cycle later). The original port's ready stays low while a taken beat is compared. Both rules are in the specification.
-     - ``make formal-queue`` (``word_last_deep``, ``word_last_deep_columns3``, ``word_last_cover_deep``); bench ``test=core_reset``, ``test=reset_sweep`` at 666.6 ps
+     - The reference fill's ready falls in the cycle after every beat that can be the fill's last (exact once the first beat is known, guessed for a one-word fill, which reopens a cycle later). The original port's ready stays low while a taken beat is compared. Both rules are in the interface description, section "Fill sizes".
+     - ``make formal-queue`` (``word_last_deep``, ``word_last_deep_columns3``, ``word_last_cover_deep``); bench ``test=core_reset``, ``test=reset_sweep`` at 666.6 ps, and ``test=backpressure +fills`` (one-word windows with dropped beats, the reopen check)
    * - G5
      - 64 quiet cycles after a core reset last 42.7 ns at 1.5 GHz (49.2 ns at 1.3 GHz), less than the five ring cycles that the specification claimed, so the core need not act at the 68th edge.
      - medium

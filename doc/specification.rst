@@ -12,7 +12,7 @@ single-port SRAMs. Faster grades of the same unit run at 1.3 and 1.5 GHz (see
 Speed grades).
 
 The ports, beat layouts and the outcome of every conflict at the ports are in
-the interface description (``doc/interface.rst``). This document gives the
+the interface description, "Kimberlite-AME interface". This document gives the
 arithmetic, the schedule, the memories, the clocks and resets, and the physical
 plan. Results are bit-exact against the reference model in ``model/``.
 
