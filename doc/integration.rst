@@ -148,12 +148,14 @@ its own.
 The figures of the delivered files here and in section "Scan" come from those
 written again by ``make views`` from release 1.4's layouts
 (``runs/26-delivered-sdc-corners.rst``), which left every other view unchanged.
-``scripts/check_sdc`` reads the SS and FF files in a timing session of the
-delivered netlist and parasitics with nothing else loaded, and the worst setup
-and hold slack at each of the two corners, and the slack at each of the 25,777
-ports and register data pins (25,780 in the compact derivative), equal those
-of the project's own constraints within 0.01 ps (0.001 ps at most on these
-layouts), in every level. The TT files were compared in the same way once.
+``scripts/check_sdc`` reads the SS, TT and FF files in a timing session of
+the delivered netlist and parasitics with nothing else loaded. At each of the
+three corners the worst setup and hold slack, and the slack at each of the
+25,777 ports and register data pins (25,780 in the compact derivative, 27,808
+in the 1.5 GHz grade), equal those of the project's own constraints within
+0.01 ps (0.001 ps at most on these layouts), in every level. Sign-off times
+only SS and FF, so at TT the project's constraints are read in the check's
+own session, as sign-off would read them at that corner.
 
 Up to release 1.4 each mode had a single file, ``ame_func.sdc`` or
 ``ame_shift.sdc``, with the late arrival at SS for ``-max`` and the early
