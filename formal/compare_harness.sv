@@ -1,8 +1,9 @@
 module compare_harness
   import ame_pkg::*;
 #(
-  parameter int PASS_DELAY = 22 + (DEEP_PIPELINE ? 3 : 0),
+  parameter int PASS_DELAY = ((COLUMNS == 4) ? 22 : 27) + (DEEP_PIPELINE ? 3 : 0),
   parameter int DECISION_DELAY = PASS_DELAY + 4,
+  parameter int END_BITS = $clog2(DECISION_DELAY + 1),
   parameter int CREDIT_COUNT = 4
 ) (
   input  logic         clk,
@@ -87,7 +88,7 @@ module compare_harness
   logic [7:0]               last_index;
   logic [PASS_TAG_BITS-1:0] open_tag;
   logic [TAGS-1:0]          ended;
-  logic [4:0]               since_end [TAGS];
+  logic [END_BITS-1:0]      since_end [TAGS];
   logic [PASS_TAG_BITS-1:0] next_tag;
   logic [2:0]               credits_left;
   logic                     returned;
@@ -116,11 +117,11 @@ module compare_harness
       for (int t = 0; t < TAGS; t++) begin
         if (job_valid && job_last && job_pass == PASS_TAG_BITS'(t)) begin
           ended[t] <= 1'b1;
-          since_end[t] <= 5'd0;
-        end else if (ended[t] && since_end[t] == 5'(DECISION_DELAY)) begin
+          since_end[t] <= '0;
+        end else if (ended[t] && since_end[t] == END_BITS'(DECISION_DELAY)) begin
           ended[t] <= 1'b0;
         end else begin
-          since_end[t] <= since_end[t] + 5'd1;
+          since_end[t] <= since_end[t] + 1'b1;
         end
       end
       returned <= credit_return;

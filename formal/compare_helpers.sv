@@ -2,7 +2,8 @@ module compare_helpers
   import ame_pkg::*;
 #(
   parameter int PASS_DELAY,
-  parameter int DECISION_DELAY = PASS_DELAY + 4
+  parameter int DECISION_DELAY = PASS_DELAY + 4,
+  parameter int END_BITS = $clog2(DECISION_DELAY + 1)
 ) (
   input logic                            clk,
   input logic                            reset,
@@ -11,7 +12,7 @@ module compare_helpers
   input logic [PASS_TAG_BITS-1:0]        open_tag,
   input logic [PASS_TAG_BITS-1:0]        next_tag,
   input logic [(1 << PASS_TAG_BITS)-1:0] ended,
-  input logic [4:0]                      since_end [1 << PASS_TAG_BITS],
+  input logic [END_BITS-1:0]             since_end [1 << PASS_TAG_BITS],
   input logic [2:0]                      credits_left,
   input logic                            returned,
   input logic                            credit_return,
@@ -44,7 +45,7 @@ module compare_helpers
     logic [1:0] issued;
     logic       complete;
     int         ends;
-    logic [31:0] stage;
+    logic [(1 << END_BITS)-1:0] stage;
     if (reset_done && !reset) begin
       // the last job of at most one pass is in the pipeline, and the pipeline follows it
       ends = 0;
@@ -55,38 +56,38 @@ module compare_helpers
           stage[since_end[t]] = 1'b1;
         end
         if (ended[t]) begin
-          assert (since_end[t] <= 5'(DECISION_DELAY));
+          assert (since_end[t] <= END_BITS'(DECISION_DELAY));
           assert (!(open && open_tag == PASS_TAG_BITS'(t)));
           if (open) begin
             assert (following(PASS_TAG_BITS'(t)) == open_tag);
-            assert (int'(since_end[t]) >= int'(since_job) + 9 * int'(next_index));
+            assert (int'(since_end[t]) >= int'(since_job) + SUBBLOCK_CYCLES * int'(next_index));
           end else begin
             assert (following(PASS_TAG_BITS'(t)) == next_tag);
-            assert (since_job == ((since_end[t] > 5'd15) ? 4'd15 : 4'(since_end[t])));
+            assert (since_job == ((since_end[t] > END_BITS'(15)) ? 4'd15 : 4'(since_end[t])));
           end
         end
         for (int d = 1; d <= PASS_DELAY; d++) begin
           if (jobs[d] && lasts[d] && passes[d] == PASS_TAG_BITS'(t)) begin
-            assert (ended[t] && since_end[t] == 5'(d - 1));
+            assert (ended[t] && since_end[t] == END_BITS'(d - 1));
           end
         end
-        if (ended[t] && since_end[t] < 5'(PASS_DELAY)) begin
+        if (ended[t] && since_end[t] < END_BITS'(PASS_DELAY)) begin
           assert (jobs[since_end[t] + 1] && lasts[since_end[t] + 1] && passes[since_end[t] + 1] == PASS_TAG_BITS'(t));
         end
-        if (ended[t] && since_end[t] == 5'(PASS_DELAY)) begin
+        if (ended[t] && since_end[t] == END_BITS'(PASS_DELAY)) begin
           assert (u_compare.satd_valid && u_compare.satd_tag == PASS_TAG_BITS'(t));
         end
-        if (ended[t] && since_end[t] == 5'(PASS_DELAY + 1)) begin
+        if (ended[t] && since_end[t] == END_BITS'(PASS_DELAY + 1)) begin
           assert (u_compare.cost_valid && u_compare.cost_tag == PASS_TAG_BITS'(t));
         end
-        if (ended[t] && since_end[t] == 5'(PASS_DELAY + 2)) begin
+        if (ended[t] && since_end[t] == END_BITS'(PASS_DELAY + 2)) begin
           assert (u_compare.ranked_valid && u_compare.ranked_tag == PASS_TAG_BITS'(t));
         end
-        if (ended[t] && since_end[t] == 5'(PASS_DELAY + 3)) begin
+        if (ended[t] && since_end[t] == END_BITS'(PASS_DELAY + 3)) begin
           assert ((pass_keep || pass_drop) && decided_tag == PASS_TAG_BITS'(t));
         end
         // a pass is in flight from its first job until its decision is seen
-        assert (u_cu_tracker.pending[t] == ((open && open_tag == PASS_TAG_BITS'(t)) || (ended[t] && since_end[t] <= 5'(PASS_DELAY + 3))));
+        assert (u_cu_tracker.pending[t] == ((open && open_tag == PASS_TAG_BITS'(t)) || (ended[t] && since_end[t] <= END_BITS'(PASS_DELAY + 3))));
       end
       assert (ends <= 1);
       assert (u_compare.satd_valid == stage[PASS_DELAY]);
@@ -169,4 +170,4 @@ module compare_helpers
 
 endmodule
 
-bind compare_harness compare_helpers #(.PASS_DELAY(PASS_DELAY), .DECISION_DELAY(DECISION_DELAY)) u_compare_helpers (.*);
+bind compare_harness compare_helpers #(.PASS_DELAY(PASS_DELAY), .DECISION_DELAY(DECISION_DELAY), .END_BITS(END_BITS)) u_compare_helpers (.*);

@@ -140,19 +140,19 @@ module stream_helpers
               assert (!u_sequencer.u_stream_properties.ended[u]);
             end
           end
-          assert (u_sequencer.u_stream_properties.since_end[t] <= 5'(u_sequencer.u_stream_properties.DECISION_DELAY));
+          assert (int'(u_sequencer.u_stream_properties.since_end[t]) <= u_sequencer.u_stream_properties.DECISION_DELAY);
           assert (!(u_sequencer.loaded && run_tag == 4'(t)));
           if (u_sequencer.loaded) begin
             assert (run_tag == following_tag(4'(t)));
           end else begin
             assert (run_tag == 4'(t));
           end
-          assert (int'(u_sequencer.u_stream_properties.since_end[t]) + 2 >= 9 * int'(issued));
+          assert (int'(u_sequencer.u_stream_properties.since_end[t]) + 2 >= SUBBLOCK_CYCLES * int'(issued));
           if (u_sequencer.u_stream_properties.open) begin
             assert (int'(u_sequencer.u_stream_properties.since_end[t])
-                    >= int'(u_sequencer.u_stream_properties.since_job) + 9 * int'(u_sequencer.u_stream_properties.next_index));
+                    >= int'(u_sequencer.u_stream_properties.since_job) + SUBBLOCK_CYCLES * int'(u_sequencer.u_stream_properties.next_index));
           end
-          if (!u_sequencer.u_stream_properties.open && !u_sequencer.job_valid && u_sequencer.u_stream_properties.since_end[t] <= 5'd15) begin
+          if (!u_sequencer.u_stream_properties.open && !u_sequencer.job_valid && int'(u_sequencer.u_stream_properties.since_end[t]) <= 15) begin
             assert (u_sequencer.u_stream_properties.since_job == 4'(u_sequencer.u_stream_properties.since_end[t]));
           end
         end

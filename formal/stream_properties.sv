@@ -1,7 +1,7 @@
 module stream_properties
   import ame_pkg::*;
 #(
-  parameter int DECISION_DELAY = 26 + (DEEP_PIPELINE ? 3 : 0)
+  parameter int DECISION_DELAY = ((COLUMNS == 4) ? 26 : 31) + (DEEP_PIPELINE ? 3 : 0)
 ) (
   input logic                     clk,
   input logic                     reset,
@@ -16,6 +16,10 @@ module stream_properties
 );
 
   localparam int TAGS = 1 << PASS_TAG_BITS;
+
+  // the count since a last job reaches 34 at three columns in the 1.5 GHz
+  // grade, so it is sized from the delay instead of 5 bits
+  localparam int END_BITS = $clog2(DECISION_DELAY + 1);
 
   logic checking = 1'b0;
 
@@ -33,7 +37,7 @@ module stream_properties
   logic [7:0]               last_index;
   logic [PASS_TAG_BITS-1:0] open_tag;
   logic [TAGS-1:0]          ended;
-  logic [4:0]               since_end [TAGS];
+  logic [END_BITS-1:0]      since_end [TAGS];
 
   always_ff @(posedge clk) begin
     previous_full <= vec_full;
@@ -56,11 +60,11 @@ module stream_properties
       for (int t = 0; t < TAGS; t++) begin
         if (job_valid && job_last && job_pass == PASS_TAG_BITS'(t)) begin
           ended[t] <= 1'b1;
-          since_end[t] <= 5'd0;
-        end else if (ended[t] && since_end[t] == 5'(DECISION_DELAY)) begin
+          since_end[t] <= '0;
+        end else if (ended[t] && since_end[t] == END_BITS'(DECISION_DELAY)) begin
           ended[t] <= 1'b0;
         end else begin
-          since_end[t] <= since_end[t] + 5'd1;
+          since_end[t] <= since_end[t] + 1'b1;
         end
       end
     end
