@@ -214,7 +214,7 @@ DEEP_GRADES := 1500
 GATE_DEF ?= $(firstword $(wildcard $(FINAL_DEF)) $(PLACED_DEF))
 check-gate-enables:
 	mkdir -p $(CHECKS)
-	GATE_DEF=$(GATE_DEF) GATE_SDC=$(SDC) openroad -no_init -no_splash -exit -threads 4 scripts/check_gate_enables.tcl \
+	GATE_DEF=$(GATE_DEF) GATE_SDC=$(SDC) openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_gate_enables.tcl \
 	  > $(CHECKS)/gate_enables.log 2>&1; status=$$?; grep "^check_gate_enables" $(CHECKS)/gate_enables.log; \
 	test $$status -eq 0 && grep -q "^check_gate_enables: PASS" $(CHECKS)/gate_enables.log
 
