@@ -72,5 +72,5 @@ endef
 # The kit's cell models run without their specify blocks, whose delays are all zero.
 SIM_TOOL := poppy
 define simulate
-$(SIM_TOOL) sim --threads 1 -nospecify --top $(1) $(addprefix -D ,$(4)) $(2) $(addprefix -v ,$(3))
+$(SIM_TOOL) sim --threads 1 --build-threads $(NUM_CORES) -nospecify --top $(1) $(addprefix -D ,$(4)) $(2) $(addprefix -v ,$(3))
 endef
