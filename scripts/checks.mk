@@ -72,14 +72,14 @@ FORMAL_DIR := $(CHECKS)/formal
 FORMAL_TASKS ?= prove_columns4 prove_columns3 deep_columns4 fill_columns4 word_last word_last_cover \
 	prove_deep_columns4 prove_deep_columns3 word_last_deep word_last_deep_columns3 word_last_cover_deep \
 	stream_deep cu_order_deep cu_compare_deep store_drain_deep store_memory_deep \
-	cu_order_columns3 cu_order_deep_columns3 cu_compare_deep_columns3
+	cu_order_columns3 cu_order_deep_columns3 cu_compare_deep_columns3 word_reads_deep word_reads_deep_columns3
 
 # the lemmas by which the stuck write enable of vector memory 1 changes no port,
 # and the job stream, datapath timing and compare at three columns, about 40
 # minutes, so they stay out of the list above
 FORMAL_STORE_CU_TASKS := $(addprefix store_cu_,live areas releases flight sizes target passes bounds queued)
 FORMAL_STORE_TASKS ?= stream cu_order timing timing_deep timing_deep_columns3 cu_compare store_drain $(FORMAL_STORE_CU_TASKS) store_memory \
-	stream_columns3 stream_deep_columns3 timing_columns3 cu_compare_columns3 \
+	stream_columns3 stream_deep_columns3 timing_columns3 cu_compare_columns3 word_miter_deep \
 	$(addsuffix _deep,$(FORMAL_STORE_CU_TASKS))
 
 define run_formal
