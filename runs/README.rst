@@ -55,6 +55,11 @@ run record                       commit    stage reached    timing from WNS     
 29c ``29-release.rst``           c0d222c   sign-off, pass   sign-off    +23.0 ps 0        +8.9 ps FF   10    0, 71%
 29f ``29-release.rst``           c0d222c   sign-off, pass   sign-off    +12.0 ps 0        +9.8 ps FF   8     0, 59%
 29r ``29-release.rst``           2919a34   release, pass    sign-off    as above 0        as above     n/a   0, 56-71%
+30  ``30-fill-sizes.rst``        388a6c6   bench            n/a         n/a      n/a      n/a          n/a   n/a
+31  ``31-mutant-105.rst``        175d9a4   sign-off, pass   sign-off    as 29    0        as 29        n/a   0, 56-71%
+32  ``32-formal-columns3.rst``   90d9b33   proofs           n/a         n/a      n/a      n/a          n/a   n/a
+33  ``33-ci-lanes.rst``          c7774f2   CI               n/a         n/a      n/a      n/a          n/a   n/a
+34  ``34-sdc-tt.rst``            dc205fc   views            sign-off    as 29    0        as 29        n/a   n/a
 === ============================ ========= ================ =========== ======== ======== ============ ===== ===========
 
 Run 03 stands for its three trials; the row gives the one with the lower
@@ -112,6 +117,12 @@ of which the first three rebuilt release 1.4's layouts and 29f run 28's, and
 29r the rebuilds of the release commit from nothing and the release runs on
 them. ``signoff.csv`` holds the main figures of runs 29 to 29f for the record
 check, and ``base_digest.csv`` the digests of their routed layouts.
+
+Run 31 stands for the sign-off runs of all four levels from ``175d9a4``, with
+the fills case, which rebuilt release 1.5's layouts with figures equal to
+``signoff.csv``, and for the proofs of mutant 105 that followed them. Run 33
+stands for three CI runs in lanes and the failing one, and run 31 gives the
+CI time on a fresh clone of ``e7bde27``.
 
 Pictures: ``ame-placed.png`` (detailed placement of run 12), ``ame-routed.png``
 and ``ame_1300-routed.png`` (the layouts of runs 22 and 22g, without the supply
