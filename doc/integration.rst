@@ -484,3 +484,18 @@ three levels (their digests are equal). For the chip this means:
 - ``ame_1500`` drops into the slot of the 1.188 GHz macro with the same
   abstract, and needs its own views and the ready rules above.
 
+
+Release 1.6
+-----------
+
+Release 1.6 keeps the layouts of release 1.5's four levels (their digests are
+equal), so every hand-off view is release 1.5's. For the chip this means:
+
+- no change to the GDS, netlists, parasitics, abstracts, slice tables,
+  timing views or delivered constraints of any level: release 1.5's scripts
+  write them from layouts equal to release 1.5's (``runs/35-release.rst``).
+- the interface description now states every size that each fill port
+  accepts and what each port does at the edges of that range in each grade,
+  the 1.5 GHz grade's one-word guess included (``doc/interface.rst``, "Fill
+  sizes"). The behaviour is release 1.5's; the bench now runs those edges on
+  every level (``runs/30-fill-sizes.rst``).

@@ -60,6 +60,8 @@ run record                       commit    stage reached    timing from WNS     
 32  ``32-formal-columns3.rst``   90d9b33   proofs           n/a         n/a      n/a      n/a          n/a   n/a
 33  ``33-ci-lanes.rst``          c7774f2   CI               n/a         n/a      n/a      n/a          n/a   n/a
 34  ``34-sdc-tt.rst``            dc205fc   views            sign-off    as 29    0        as 29        n/a   n/a
+35  ``35-release.rst``           81a23e4   sign-off, pass   sign-off    as 29    0        as 29        n/a   0, 56-71%
+35r ``35-release.rst``           81a23e4   release, pass    sign-off    as 29    0        as 29        n/a   0, 56-71%
 === ============================ ========= ================ =========== ======== ======== ============ ===== ===========
 
 Run 03 stands for its three trials; the row gives the one with the lower
@@ -123,6 +125,11 @@ the fills case, which rebuilt release 1.5's layouts with figures equal to
 ``signoff.csv``, and for the proofs of mutant 105 that followed them. Run 33
 stands for three CI runs in lanes and the failing one, and run 31 gives the
 CI time on a fresh clone of ``e7bde27``.
+
+Run 35 stands for the record runs of release 1.6's four levels from
+``81a23e4``, the release commit, which rebuilt release 1.5's layouts (equal
+digests) with figures equal to ``signoff.csv``, and 35r for the release runs
+on the same builds.
 
 Pictures: ``ame-placed.png`` (detailed placement of run 12), ``ame-routed.png``
 and ``ame_1300-routed.png`` (the layouts of runs 22 and 22g, without the supply
