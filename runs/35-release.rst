@@ -120,3 +120,35 @@ the four side by side (36 to 52 minutes each). Each ended:
 
 The lock check now has two items, where release 1.5's had three, because
 the bench has left the lock. No item stands in any pending list.
+
+Proofs
+------
+
+A fifth clean checkout of ``81a23e4`` ran ``make formal-queue`` and then
+``make formal-store``, while the release runs were running:
+
+::
+
+  formal-queue: 21 tasks, 20 DONE (PASS), fill_columns4 DONE (FAIL), 4 min 21 s
+  formal-store: 31 tasks, 31 DONE (PASS), 93 min 18 s
+  word_miter_deep: Elapsed clock time [H:MM:SS (secs)]: 0:52:35 (3155)
+
+``fill_columns4`` must fail: it finds a trace that fills all eight entries of
+the queue, and the target passes only when it does. The miter took 52.6 minutes against run 31's 33.5 on a machine shared with
+the four release runs. The decisions of mutants 14 and 105 in
+``tb/README.rst`` therefore hold on the release commit.
+
+CI
+--
+
+CI ran on a fresh clone of ``e063769``, the commit that adds this record,
+with an empty ``HOME`` (``HOME=/nonexistent``) and one proof of ``make
+formal-store`` running beside it on one core:
+
+::
+
+  PASS formal-queue (222 s, 1.3 cores busy, lane rtl with 2 threads)
+  32 passed, 0 failed
+
+  real	4m51.027s
+  user	33m56.403s

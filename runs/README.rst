@@ -129,7 +129,8 @@ CI time on a fresh clone of ``e7bde27``.
 Run 35 stands for the record runs of release 1.6's four levels from
 ``81a23e4``, the release commit, which rebuilt release 1.5's layouts (equal
 digests) with figures equal to ``signoff.csv``, and 35r for the release runs
-on the same builds.
+on the same builds, the proofs of ``make formal-queue`` and ``make
+formal-store`` on that commit, and CI on a fresh clone of ``e063769``.
 
 Pictures: ``ame-placed.png`` (detailed placement of run 12), ``ame-routed.png``
 and ``ame_1300-routed.png`` (the layouts of runs 22 and 22g, without the supply

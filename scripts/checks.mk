@@ -75,8 +75,8 @@ FORMAL_TASKS ?= prove_columns4 prove_columns3 deep_columns4 fill_columns4 word_l
 	cu_order_columns3 cu_order_deep_columns3 cu_compare_deep_columns3 word_reads_deep word_reads_deep_columns3
 
 # the lemmas by which the stuck write enable of vector memory 1 changes no port,
-# and the job stream, datapath timing and compare at three columns, about 40
-# minutes, so they stay out of the list above
+# the job stream, datapath timing and compare at three columns, and the miter of
+# the fill control mutant, about 1.5 hours, so they stay out of the list above
 FORMAL_STORE_CU_TASKS := $(addprefix store_cu_,live areas releases flight sizes target passes bounds queued)
 FORMAL_STORE_TASKS ?= stream cu_order timing timing_deep timing_deep_columns3 cu_compare store_drain $(FORMAL_STORE_CU_TASKS) store_memory \
 	stream_columns3 stream_deep_columns3 timing_columns3 cu_compare_columns3 word_miter_deep \
