@@ -407,7 +407,9 @@ module cost_compare
       end
       head <= head + 2'(transfer);
       credit_return <= transfer;
-      readout_release <= transfer && entry[head].last;
+      // the read-out starts as the last result of a cu is loaded into the port
+      // register, so that a consumer may hold that result until it has the vectors
+      readout_release <= beat_load && entry[source].last;
       pass_keep <= ranked_valid && cu_better;
       pass_drop <= ranked_valid && !cu_better;
       count_candidate <= candidate_done;
@@ -417,7 +419,7 @@ module cost_compare
 
   always_ff @(posedge clk) begin
     decided_tag <= ranked_tag;
-    readout_cu <= entry[head].cu_number;
+    readout_cu <= entry[source].cu_number;
   end
 
 endmodule

@@ -122,7 +122,9 @@ module vector_store
   logic        place;
   logic [1:0]  place_area;
   logic [AREAS-1:0] area_free;
+  logic [AREAS-1:0] area_open;
   logic [AREAS-1:0] area_taken;
+  logic        write_blocked;
   logic [1:0]  write_area;
   logic        write_big;
   logic [7:0]  write_address;
@@ -131,25 +133,39 @@ module vector_store
   assign head_big = head_entry.size == WHOLE_MEMORY;
   assign place_wanted = head_valid && head_entry.first && !placed;
 
+  // an area under read-out is open to a new pass, whose writes wait for the
+  // read-out to pass the words they replace
   for (genvar a = 0; a < AREAS; a++) begin : g_free
     assign area_free[a] = area_state[a] == AREA_FREE;
+    assign area_open[a] = area_state[a] == AREA_FREE || area_state[a] == AREA_READ;
   end
 
-  // a small pass takes a free half next to a busy one first, to keep whole memories for large cus
+  // a pass takes a free area before one under read-out, and a small pass takes a
+  // free half next to a busy one first, to keep whole memories for large cus
   always_comb begin
     place = 1'b0;
     place_area = 2'd0;
     if (head_big) begin
       for (int m = 1; m >= 0; m--) begin
-        if (area_free[2 * m] && area_free[2 * m + 1]) begin
+        if (area_open[2 * m] && area_open[2 * m + 1]) begin
           place = 1'b1;
+          place_area = 2'(2 * m);
+        end
+      end
+      for (int m = 1; m >= 0; m--) begin
+        if (area_free[2 * m] && area_free[2 * m + 1]) begin
           place_area = 2'(2 * m);
         end
       end
     end else begin
       for (int a = AREAS - 1; a >= 0; a--) begin
-        if (area_free[a]) begin
+        if (area_open[a]) begin
           place = 1'b1;
+          place_area = 2'(a);
+        end
+      end
+      for (int a = AREAS - 1; a >= 0; a--) begin
+        if (area_free[a]) begin
           place_area = 2'(a);
         end
       end
@@ -166,7 +182,7 @@ module vector_store
     assign area_taken[a] = place && (place_area == 2'(a) || (head_big && place_area[1] == 1'(a / 2)));
   end
 
-  assign write = head_valid && (!head_entry.first || placed);
+  assign write = head_valid && (!head_entry.first || placed) && !write_blocked;
   assign write_address = write_big ? head_entry.index : {write_area[0], head_entry.index[6:0]};
 
   always_ff @(posedge clk) begin
@@ -230,7 +246,7 @@ module vector_store
 
   assign vec_unplaced = unplaced_count != 4'd0;
 
-  // read-out of one cu after the other, each once its last result is out
+  // read-out of one cu after the other, each once its last result is presented
   logic [AREAS-1:0] release_cu;
   logic [1:0]       read_cu;
   logic             reading;
@@ -245,6 +261,7 @@ module vector_store
   logic             read_issue;
   logic             read_done;
   logic [7:0]       read_address;
+  logic [7:0]       read_last_address;
   logic             inflight;
   logic             inflight_memory;
   logic [7:0]       inflight_index;
@@ -268,6 +285,11 @@ module vector_store
   assign read_done = read_issue && read_index == read_end;
   assign read_address = read_big ? read_index : {read_area[0], read_index[6:0]};
 
+  // the words from the read address to the last one are still to be read, so a
+  // write of the pass behind the read-out to one of them waits
+  assign write_blocked = reading && write_area[1] == read_area[1]
+    && write_address >= read_address && write_address <= read_last_address;
+
   logic read_clk;
 
   clock_gate u_read_gate (
@@ -282,6 +304,8 @@ module vector_store
     read_big <= area[read_found_area].big;
     read_end <= area[read_found_area].last_index;
     read_tag <= area[read_found_area].cu_tag;
+    read_last_address <= area[read_found_area].big ? area[read_found_area].last_index
+      : {read_found_area[0], area[read_found_area].last_index[6:0]};
   end
 
   always_ff @(posedge clk) begin
