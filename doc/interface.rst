@@ -397,10 +397,11 @@ ring clear in the same cycle as a count event    counted as the first event afte
 core reset in the same cycle as a count event    the counts are zero after the reset
 ring read of a high half                         returns the value latched at the last read of the low half
 core reset, first cycle after it ends            the reset ends at the fourth rising edge of ``clk`` after ``rst_n`` rises; a beat can
-                                                 transfer from the fifth edge on; candidates are dropped until a header, fills until a matching marked beat
+                                                 transfer from the sixth edge on; candidates are dropped until a header, fills until a matching marked beat
 ring reset, first cycle after it ends            the reset ends at the fourth rising edge of ``ring_clk`` after ``ring_rst_n`` rises; the flit
                                                  present at the fifth edge is the first one taken, answered with registers at their defaults
-flit arriving during ring reset                  dropped (``ring_out_valid`` low)
+flit arriving during ring reset                  dropped (``ring_out_valid`` low), from the fifth rising edge of ``ring_clk`` after
+                                                 ``ring_rst_n`` falls
 ================================================ ===========================================================================
 
 Sustained rate
@@ -418,11 +419,14 @@ pass and limits nothing when it is offered as early as the port allows. An
 encoder that cannot order its CUs so must check the resulting rate against
 12.7 cycles a subblock, the rate that three precisions of 2160p60 need.
 
-Each reset passes a two-flop synchronizer, so it acts from the third rising
-edge of its clock after the reset port falls, and a reset port must stay low
-for at least two rising edges to be seen. A beat that transfers at one of the
-first three edges after ``rst_n`` falls is dropped with the rest of the work in
-flight.
+Each reset passes a two-flop synchronizer and two reset-tree stages, and a
+reset port must stay low for at least two rising edges to be seen. A candidate
+or fill beat that transfers at one of the first four rising edges of ``clk``
+after ``rst_n`` falls is dropped with the rest of the work in flight, and every
+``*_ready`` and ``*_valid`` of the core is low from the fifth edge after
+``rst_n`` falls through the fifth edge after it rises. A flit taken at one of
+the first four rising edges of ``ring_clk`` after ``ring_rst_n`` falls is
+forwarded or answered as usual.
 
 While a domain is in reset its ports take nothing: every ``*_ready`` and
 ``*_valid`` of the core is low, and the ring forwards nothing.
