@@ -91,6 +91,11 @@ bits        field   meaning
 
 A header is taken only when a reference window is free for its fill, so at most
 two CUs are in the unit: one whose passes run and one whose window fills.
+``cand_ready`` is high for a header no later than the rising edge after the
+last candidate of the CU before it is taken, or the first rising edge at which
+the last result of the CU two before it is valid, whichever is later, and it
+stays high until the header is taken. A candidate that follows the last
+candidate of a CU before a new header is dropped, as after a core reset.
 
 Reference fill port
 -------------------
@@ -109,7 +114,11 @@ bits        field   meaning
 
 ``ref_fill_ready`` is high only while a window is armed for a fill, which
 happens when the CU's header has been taken and the window is free. A window is
-free once the last row read of its previous CU has been made. An armed window
+free once the last row read of its previous CU has been made, and a header is
+taken only for a free window, so the arm waits only for the header and for the
+fill before it. The first beat of a fill can transfer from the later of the
+fourth rising edge after its header is taken and the sixth after the last word
+of the previous window fill (the seventh in the 1.5 GHz grade). An armed window
 takes beats and drops them until a marked first beat with its CU's tag, then
 writes the fill. The port never waits for the pass in progress, because the
 pass reads the other window.
@@ -130,7 +139,10 @@ other             \-      zero
 ================= ======= ===================================================================
 
 The original of a CU is taken once its header has been taken and the previous
-CU's last pass has started (or no CU is running). Each word is written behind
+CU's last pass has started (or no CU is running). Its first beat can transfer
+from the third rising edge after its header is taken at the earliest, and at
+the latest from that edge or from the first rising edge at which the last
+result of the CU before it is valid, whichever is later. Each word is written behind
 the reads of that last pass, in the idle cycles of its bank. Like a window fill,
 it drops beats until a marked first beat with its CU's tag.
 
@@ -351,7 +363,7 @@ Registers (16 bits each, counts 32 bits wide and wrapping):
 ======== ============ ====== ============================================================
 address  name         access meaning
 ======== ============ ====== ============================================================
-0        version      read   bits 15:8 = 0x01, bits 3:0 = COLUMNS
+0        version      read   bits 15:8 = 0x01, bits 7:4 = 0, bits 3:0 = COLUMNS
 1        candidates   read   results produced, bits 15:0
 2        candidates   read   bits 31:16, as latched by the last read of address 1
 3        subblocks    read   subblocks issued, bits 15:0
@@ -361,14 +373,22 @@ address  name         access meaning
 7        stalls       read   stall cycles, bits 15:0
 8        stalls       read   bits 31:16, latched by the last read of address 7
 9        command      write  bit 0 = 1 clears the four counts; reads 0
-10       status       read   bit 0 = clear pending
+10       status       read   bit 0 = clear pending, bits 15:1 = 0
 ======== ============ ====== ============================================================
 
 A stall cycle is a core cycle in which a pass is waiting to issue its next
 subblock but cannot, because a fill, the original, a vector area or the result
-port holds it. The counts read on the ring are the last snapshot that crossed,
-at most about 100 ns old. Writes to read-only addresses and reads of addresses
-11 to 15 are answered with data 0.
+port holds it. Writes to read-only addresses, and reads and writes of addresses
+11 to 15, are answered with data 0.
+
+The counts read on the ring are the last snapshot that crossed. A ring reset
+sets the counts, their latched high halves and the status to 0, and the counts
+read 0 until the first snapshot after the reset has crossed. Once the first
+snapshot after the last reset of either domain has crossed, and while both
+clocks run and no clear is pending, the counts read were latched at most
+100 ns before the read. A clear written while one is pending is carried out
+after it, or with it when that one has not yet been sent to the core, so once
+the status drops, the counts hold only events after the last write.
 
 Conflicts and order
 -------------------
@@ -380,8 +400,7 @@ fill offered for a window still being read       not taken: ``ref_fill_ready`` s
 original offered before the last pass starts     not taken: ``org_fill_ready`` stays low
 original word k while the last pass reads k      written in a later cycle of that bank, after the read
 next window armed as a fill's last word is taken cannot happen: a window is armed only after the last word of the fill before it has
-                                                 been written, so the next fill's first beat transfers at the sixth rising edge after that
-                                                 word at the earliest (the seventh in the 1.5 GHz grade), whatever the two sizes
+                                                 been written, whatever the two sizes (see Reference fill port)
 next original armed as its last beat is taken    cannot happen: the next original is armed once the last pass of the running CU starts,
                                                  and that pass starts only when the CU's own original is complete
 window beat and original beat in one cycle       both taken; the two fills are independent and their order is free
@@ -428,5 +447,4 @@ after ``rst_n`` falls is dropped with the rest of the work in flight, and every
 the first four rising edges of ``ring_clk`` after ``ring_rst_n`` falls is
 forwarded or answered as usual.
 
-While a domain is in reset its ports take nothing: every ``*_ready`` and
-``*_valid`` of the core is low, and the ring forwards nothing.
+So no port takes a beat or a flit while the logic behind it is in reset.

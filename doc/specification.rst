@@ -154,7 +154,9 @@ window position
    S[j][i] = window[clip3(0, R - 1, Y)][clip3(0, 12 G - 1, X)]
 
 where ``G`` is the window width in groups of 12 samples, ``R`` its height in
-rows, and ``(cu_x, cu_y)`` the CU's position inside the window. The subblock is
+rows, and ``(cu_x, cu_y)`` the CU's position in the window. ``cu_x`` and
+``cu_y`` may place the CU partly or wholly outside its window; every position
+is clipped as above. The subblock is
 clamped if any of its 81 positions lies outside the window, by position
 alone, including positions whose filter coefficient is zero. With
 ``xf = mvx & 15`` and ``yf = mvy & 15``, and the H.266 shifts for 10-bit video
@@ -260,8 +262,8 @@ cycle.
 
 Where the nine positions of a row reach past the window, the fetch unit reads
 the nine samples starting at ``a = clip3(0, 12 G - 9, X0)`` and replicates the
-edge sample, with ``X0`` the row's first position. The window covers the CU and
-the spread that the encoder allows. A CU of width ``w`` inside ``12 G`` samples
+edge sample, with ``X0`` the row's first position. The encoder sizes the window
+to cover the CU and the spread that it allows. A CU of width ``w`` inside ``12 G`` samples
 leaves ``12 G - w - 5`` samples for integer motion and vector spread. Typical
 shapes are 3 x 21 for an 8x8 CU with 4 samples of spread (63 words) and 7 x 73
 or 6 x 85 for a 64x64 CU.
@@ -303,6 +305,10 @@ crossings are the two reset synchronizers (each in its own domain) and the two
 four-phase handshakes of the ring node. Each crossing has a bounded
 ``set_max_delay`` and no hold check.
 
+The core does not depend on ``ring_clk`` and works with the ring clock
+stopped. With ``clk`` stopped the ring node still forwards and answers flits,
+with the last snapshot, and a clear stays pending until ``clk`` runs again.
+
 Each reset is asserted asynchronously from outside and passes through a
 two-flop synchronizer in its own domain (``sync_two_flop``). Every register then
 uses the synchronized reset synchronously, through a pipelined reset tree of two
@@ -323,8 +329,8 @@ handshake returns to idle as described below.
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
-``ring_rst_n`` alone returns the ring registers to their defaults and leaves the
-core running. The core keeps counting.
+``ring_rst_n`` alone returns the ring registers to their defaults (interface
+description, "Register ring") and leaves the core running. The core keeps counting.
 
 Handshakes
 ~~~~~~~~~~
