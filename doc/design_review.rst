@@ -78,8 +78,8 @@ each was settled in the specification and given a test.
    * - S3
      - A 64x64 CU's 256-beat vector read-out holds one vector memory while the next 8x8 CU needs both, so its third pass waits over 200 cycles.
      - medium
-     - Vector memories are allocated in areas of 128 words, so a CU of up to 128 subblocks keeps its test and best vectors in the other memory during a long read-out.
-     - bench run ``test=workload`` (a 64x64 CU followed by an 8x8 CU with three candidates)
+     - Vector memories are allocated in areas of 128 words. A read-out starts when the CU's last result is first presented, and an area under read-out is open to a pass that finds no free area (for a CU of 256 subblocks, a memory whose two areas are each free or under read-out), whose writes wait only for the words that the read-out has still to read.
+     - bench runs ``test=area_reuse`` (a 64x64 CU followed by an 8x8 and a 64x64 CU, and by two 8x8 CUs, with each result's spacing and the stall count checked), ``test=sizes +full_queue`` (a 64x8 CU's read-out held until the 64x64 CU behind it has filled the vector queue on the words not yet read) and ``test=result_hold`` (each CU's last result held until its vectors have arrived); the vector store's read-out proof
    * - S4
      - A core reset shorter than a ring cycle during a count snapshot: the ring never sees the request fall and captures a mixture of old and new bits.
      - medium
@@ -96,8 +96,8 @@ result beat; room for the bit-sliced register stacks; hold buffers in the pin
 channels; the memories' share of static drop.
 
 The review also accepted the plan's vector queue of about three entries. The
-design has eight. A pass's vectors wait in the queue until the previous pass
-has been compared and a free area is known, and job issue stalls while the
+design has eight. A pass's vectors wait in the queue until the pass has an
+area and its words may be written, and job issue stalls while the
 queue is full, so the depth sets how long that wait may last before a stall
 cycle. The queue fills to its eighth entry before it stalls job issue, and a
 proof over the pass sequencer and the vector store (``make formal-queue``)

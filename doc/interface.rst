@@ -338,6 +338,26 @@ bits        field     meaning
 63:49       \-        zero
 =========== ========= ==============================================
 
+The read-out does not wait for the last result to transfer, so a consumer may
+hold that result until it has the CU's vectors. The first vector beat of a CU
+is valid at the earliest in the fifth cycle after the one in which its last
+result is first valid. Read-outs follow CU order.
+
+While ``vector_ready`` is low, the read-out stops once four beats wait at the
+port (the one presented and three behind it). The vector areas that it reads
+stay taken, and so does the best area of each later CU (a whole memory at 256
+subblocks) until its own read-out. A pass that finds no free area takes an
+area under read-out and writes there only the words that the read-out has
+already read (specification, "Subblock vectors"). Vectors that wait are held
+in a queue of eight, and job issue stalls (stall cycles) once the queue is
+full, and before the last subblock of a pass while a pass in the queue has no
+area. So, with the port held low from the first beat of a CU's read-out, the
+CU right after it presents its last result if both have at most 128
+subblocks, waits if the held CU has 256 subblocks and it has 16 or more, and
+later CUs go on only while their passes find free areas or words already
+read. Once the port takes beats again, the read-out and every waiting pass go
+on.
+
 Register ring
 -------------
 
@@ -408,9 +428,11 @@ one-word fill after a core reset                 ``ref_fill_ready`` stays low un
                                                  armed; beats from before the reset are then dropped up to the marked beat with the new
                                                  CU's tag, each with the ready rule of a dropped beat (see Fill sizes)
 next CU's pass reaches subblock k not yet filled waits (a stall cycle)
-vector write against read-out of the same area   cannot happen: a pass writes only to a free area, and waits for one
+vector write against read-out of the same area   a pass writes only words that the read-out has read, and its write of any other word
+                                                 waits (see Vector port)
 result port held low                             results queue; once the queue is full, the next candidate waits
-vector port held low                             the read-out waits; the CU after next can then wait for a free area
+vector port held low                             the read-out stops four beats ahead of the port, and later CUs run only while their passes
+                                                 find areas (see Vector port)
 ring clear in the same cycle as a count event    counted as the first event after the clear (the count is 1); the base macros
                                                  of releases 1.0 to 1.2 lose the event
 core reset in the same cycle as a count event    the counts are zero after the reset

@@ -162,12 +162,39 @@ whether the pass is the CU's new best, tells ``vector_store`` (``pass_keep`` or
 a credit for each result queue entry and issues a candidate's first pass only
 with a free credit.
 
+``cost_compare`` pulses ``readout_release``, with the CU's number on
+``readout_cu``, in the first cycle in which a CU's last result beat is valid:
+the pulse is registered at the same edge as the beat is loaded into the result
+port register, and does not wait for the beat to transfer.
+
 ``vector_store`` takes ``vec_valid``, ``vec_index``, ``vec_mvx``, ``vec_mvy``
 and the pass tag with every job, queues them (eight entries), writes them to the
-pass's area, and reads out the best area after the CU's last result. It raises
-``vec_full`` once all eight entries hold a vector, which stalls job issue. No
-entry is kept for a job in flight, because jobs issue at least a subblock apart
-and each one reaches the queue in the cycle after its issue.
+pass's area, and reads out the best area of each released CU, one CU after the
+other. It raises ``vec_full`` once all eight entries hold a vector, which
+stalls job issue, and ``vec_unplaced`` while a pass in the queue has no area,
+which holds the last job of the running pass. No entry is kept for a job in
+flight, because jobs issue at least a subblock apart and each one reaches the
+queue in the cycle after its issue.
+
+Each of the four areas is free, pending (a pass not yet compared), best, or
+under read-out. A pass takes its area when its first vector reaches the head
+of the queue:
+
+- a pass of up to 128 subblocks takes a free area, a free half beside a taken
+  one first, so that whole memories stay free for large CUs, and otherwise an
+  area under read-out;
+- a pass of 256 subblocks takes a memory whose two areas are each free or under
+  read-out, a wholly free memory first.
+
+The read-out holds the address of its next read and of its last word. A write
+to the memory being read, at an address from the next read to the last word,
+waits, so a pass in an area under read-out writes only words already read. A
+read waits for a write to the same memory in the same cycle. The read-out
+issues a read while fewer than four beats are held or in flight (the beat
+register and three waiting entries), so it stops four beats ahead of a port
+that does not take them. A read-out frees its areas after its last read,
+unless a pass has taken them meanwhile, and the next released CU's read-out
+then starts.
 
 Candidate estimate
 ------------------

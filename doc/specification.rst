@@ -283,12 +283,21 @@ Subblock vectors
 
 Each vector memory is two areas of 128 words (one area per half). A CU of up to
 128 subblocks uses one area per pass, and a CU of 256 subblocks uses both areas
-of one memory. A pass writes its vectors to a free area, and when its cost makes
-it the CU's best, that area becomes the best area and the previous best area is
-freed. The best area is read out after the CU's last result, while the next CU
-runs. A short queue holds the vectors of the running pass until the previous
-pass has been compared and a free area is known. A pass whose vectors find no
-free area, because the read-out holds it, waits.
+of one memory. A pass writes its vectors to an area of its own, and when its
+cost makes it the CU's best, that area becomes the best area and the previous
+best area is freed. The best area is read out once the CU's last result is
+presented, without waiting for that result to transfer, while the next CU
+runs. An area is free again when the read-out has read its last word, unless
+a pass has taken it meanwhile.
+
+A queue of eight entries holds the vectors of the running passes until each
+pass has an area and its words may be written. A pass takes a free area. When
+none is free, it takes an area under read-out (for a CU of 256 subblocks, a
+memory whose two areas are each free or under read-out, a wholly free memory
+first), and each of its writes waits until the read-out has read the word that
+it replaces. A pass writes one vector a subblock and the read-out reads one
+word a cycle while the vector port takes its beats, so a pass behind such a
+read-out waits for no word. A pass that finds no area waits.
 
 Clocks and resets
 -----------------
