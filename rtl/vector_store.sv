@@ -123,6 +123,7 @@ module vector_store
   logic [1:0]  place_area;
   logic [AREAS-1:0] area_free;
   logic [AREAS-1:0] area_open;
+  logic        vector_moving;
   logic [AREAS-1:0] area_taken;
   logic        write_blocked;
   logic [1:0]  write_area;
@@ -133,11 +134,13 @@ module vector_store
   assign head_big = head_entry.size == WHOLE_MEMORY;
   assign place_wanted = head_valid && head_entry.first && !placed;
 
-  // an area under read-out is open to a new pass, whose writes wait for the
-  // read-out to pass the words they replace
+  // an area under read-out is open to a new pass while the vector port takes
+  // beats, so that no pass waits on a held read-out for an area that its own cu
+  // is about to free; the pass's writes wait for the read-out to pass the words
+  // they replace
   for (genvar a = 0; a < AREAS; a++) begin : g_free
     assign area_free[a] = area_state[a] == AREA_FREE;
-    assign area_open[a] = area_state[a] == AREA_FREE || area_state[a] == AREA_READ;
+    assign area_open[a] = area_free[a] || (area_state[a] == AREA_READ && vector_moving);
   end
 
   // a pass takes a free area before one under read-out, and a small pass takes a
@@ -477,6 +480,14 @@ module vector_store
         2'd1: beat <= waiting[1];
         default: beat <= waiting[2];
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      vector_moving <= 1'b0;
+    end else begin
+      vector_moving <= beat_valid && vector_ready;
     end
   end
 
