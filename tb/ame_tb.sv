@@ -1376,8 +1376,7 @@ module ame_tb;
     core_reset_pulse(20, 1'b1);
     vector_hold = 1'b0;
 
-    // the read-out of a 64x8 cu held while the 64x64 cu after it runs, whose second pass then finds no whole vector memory
-    // free and fills the vector queue
+    // the read-out of a 64x8 cu held while the 64x64 cu after it runs and writes into the vector memory under that read-out
     while (!(vector_fired_position == 0 && cu_width[vector_fired_cu % cus] == 64 && cu_height[vector_fired_cu % cus] == 8)) begin
       wait_for("start of a 64x8 vector read-out", 1);
     end
@@ -1419,9 +1418,12 @@ module ame_tb;
     $display("cycle %0d: case %s from its start", cycle, case_name);
   endtask
 
-  // The read-out of the 64x8 cu is held while the 64x64 cu after it runs. That cu's second pass then finds no whole vector
-  // memory and queues its first vectors up to the full mark, and it is the pass read out, so the eighth entry's load shows. The
-  // stall count read on the ring confirms that issue stopped for the queue while the read-out was held.
+  // The read-out of the 64x8 cu is held from its first beat while the 64x64 cu after it runs. That cu's second pass goes to
+  // the vector memory that holds the read-out, and from its 129th subblock its vectors replace words still to be read, so
+  // they wait in the queue up to the full mark and issue stops. That pass is the one read out, so the eighth entry's load
+  // shows, and a write that replaced a word before it was read shows in the 64x8 cu's vectors. The hold covers the first
+  // pass, the first 128 subblocks of the second and 112 subblock periods more, and the stall count read on the ring
+  // confirms that issue stopped for the queue.
   task automatic run_full_queue();
     int hold_cycles;
     logic [31:0] stalls_before;
@@ -1429,7 +1431,7 @@ module ame_tb;
     if (errors > 0) begin
       return;
     end
-    hold_cycles = (256 + 112) * SUBBLOCK_CYCLES;
+    hold_cycles = (256 + 128 + 112) * SUBBLOCK_CYCLES;
     next_case("queue");
     gap_percent = 0;
     free_run();
