@@ -58,9 +58,9 @@
       "+test=workload",
       "+test=latency",
       "+test=edges",
-      "+test=sizes +full_queue",
+      "+test=sizes +full_queue +area_reuse",
       "+test=lambda",
-      "+test=backpressure +fills",
+      "+test=backpressure +fills +result_hold",
       "+test=core_reset",
       "+test=ring",
       "+test=ring_reset",

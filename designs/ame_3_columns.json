@@ -58,9 +58,9 @@
       "+test=workload",
       "+test=latency",
       "+test=edges",
-      "+test=sizes",
+      "+test=sizes +area_reuse",
       "+test=lambda",
-      "+test=backpressure +fills",
+      "+test=backpressure +fills +result_hold",
       "+test=core_reset",
       "+test=ring",
       "+test=ring_reset",

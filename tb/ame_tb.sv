@@ -30,6 +30,9 @@ module ame_tb;
 
   localparam int SWEEP_RESETS = 16;
 
+  // a cu's read-out ends within its subblocks plus this many cycles of its last result being presented
+  localparam int READOUT_SLACK = 64;
+
   // ring registers
   localparam logic [3:0] REG_VERSION = 4'd0;
   localparam logic [3:0] REG_CANDIDATES = 4'd1;
@@ -180,6 +183,11 @@ module ame_tb;
   int result_stretch = 0;
   int vector_stretch = 0;
 
+  // a consumer that takes the last result of a cu only once it has all the cu's vectors
+  bit hold_last_result = 1'b0;
+  int hold_given_up_cu = -1;
+  int hold_longest = 0;
+
   // expected streams
   int result_next = 0;
   int vector_next = 0;
@@ -191,6 +199,11 @@ module ame_tb;
   int results_since_resume = 0;
   int results_checked = 0;
   int vectors_checked = 0;
+
+  // first cycle in which each result beat was valid
+  bit result_presented = 1'b0;
+  longint result_presented_cycle = 0;
+  longint result_valid_cycle [0:RESULT_DEPTH-1];
 
   // figures
   longint first_result_cycle = -1;
@@ -662,6 +675,17 @@ module ame_tb;
     end
   end
 
+  // the beat on the result port is a cu's last result and some of the cu's vectors have not been taken; decided from the
+  // outputs a quarter period after the edge, so that ready is low at the next edge
+  function automatic bit holding_last_result();
+    int u;
+    if (!hold_last_result || result_valid !== 1'b1 || result_data[RES_LAST] !== 1'b1 || resume_pending || result_next >= result_end) begin
+      return 1'b0;
+    end
+    u = cu_of_result(result_next);
+    return u != hold_given_up_cu && vector_next < vector_start(u + 1);
+  endfunction
+
   // output readies
   // draws and levels are kept in variables, never read back from a nonblocking update, so that both simulators make the same sequence
   initial begin : output_readies
@@ -696,7 +720,7 @@ module ame_tb;
           vector_ready <= 1'b0;
         end
       end else begin
-        result_ready <= !result_hold;
+        result_ready <= !result_hold && !holding_last_result();
         vector_ready <= !vector_hold;
       end
     end
@@ -804,6 +828,35 @@ module ame_tb;
     vectors_checked = vectors_checked + 1;
   endtask
 
+  // The vectors of a cu come only after its last result has been presented, and all of them within the bound of that
+  // result being presented, which a consumer that holds that result until it has the vectors needs.
+  task automatic check_hold();
+    int u;
+    int last;
+    longint waited;
+    if (resume_pending) begin
+      return;
+    end
+    if (vector_valid === 1'b1 && vector_next < vector_end) begin
+      u = cu_of_vector(vector_next);
+      last = result_start(u + 1) - 1;
+      if (result_next < last || (result_next == last && !(result_presented && result_presented_cycle < cycle))) begin
+        fail($sformatf("vector %0d of cu %0d offered before the cu's last result was presented", vector_next, u));
+      end
+    end
+    if (result_presented && result_next < result_end && result_beats[result_next % result_total][RES_LAST]) begin
+      u = cu_of_result(result_next);
+      waited = cycle - result_presented_cycle;
+      if (vector_next < vector_start(u + 1) && u != hold_given_up_cu && waited > cu_subblocks[u % cus] + READOUT_SLACK) begin
+        fail($sformatf("cu %0d: its last result presented for %0d cycles and %0d of its %0d vectors taken, so a consumer that holds the result for the vectors waits for ever", u, waited, (vector_next > vector_start(u)) ? vector_next - vector_start(u) : 0, cu_subblocks[u % cus]));
+        hold_given_up_cu = u;
+      end
+      if (vector_next == vector_start(u + 1) && waited > hold_longest) begin
+        hold_longest = int'(waited);
+      end
+    end
+  endtask
+
   always @(negedge clk) begin : core_monitor
     bit disturbed;
     int u;
@@ -896,9 +949,25 @@ module ame_tb;
         end
       end
 
+      // first valid cycle of the beat on the result port
+      if (disturbed || result_valid !== 1'b1) begin
+        result_presented = 1'b0;
+      end else if (!result_presented) begin
+        result_presented = 1'b1;
+        result_presented_cycle = cycle;
+      end
+
+      if (hold_last_result) begin
+        check_hold();
+      end
+
       // results and vectors
       if (result_valid === 1'b1 && result_ready === 1'b1) begin
+        if (result_next < result_end) begin
+          result_valid_cycle[result_next % RESULT_DEPTH] = result_presented_cycle;
+        end
         check_result();
+        result_presented = 1'b0;
       end
       if (vector_valid === 1'b1 && vector_ready === 1'b1) begin
         check_vector();
@@ -1450,6 +1519,85 @@ module ame_tb;
     wait_all();
   endtask
 
+  // every cu of the hold case to its end, with the last result of each cu held until all its vectors are taken
+  task automatic play_result_hold();
+    gap_percent = 0;
+    ready_stretches = 1'b0;
+    result_hold = 1'b0;
+    vector_hold = 1'b0;
+    hold_last_result = 1'b1;
+    free_run();
+    wait_all();
+    hold_last_result = 1'b0;
+    $display("cycle %0d: the longest hold of a last result for its cu's vectors was %0d cycles", cycle, hold_longest);
+  endtask
+
+  task automatic run_result_hold();
+    if (errors > 0) begin
+      return;
+    end
+    next_case("hold");
+    play_result_hold();
+  endtask
+
+  // Each part of the reuse case is a 64x64 cu and two cus behind it, one candidate each. The 64x64 cu's header and fills
+  // go first and its candidate once they are in; every later beat is offered as soon as the port takes the one before, and
+  // each window fits within the passes before it. Each result must then follow the one before by exactly its own passes,
+  // and the stall count must not grow.
+  task automatic play_area_reuse();
+    int first;
+    int u;
+    longint spacing;
+    longint passes;
+    logic [31:0] stalls_before;
+    logic [31:0] stalls_after;
+    gap_percent = 0;
+    ready_stretches = 1'b0;
+    result_hold = 1'b0;
+    vector_hold = 1'b0;
+    sources_enabled = 1'b1;
+    wait_ring_cycles(40);
+    read_count(REG_STALLS, stalls_before);
+    for (first = 0; first + 3 <= cus; first = first + 3) begin
+      cand_allow = cand_start(first) + 1;
+      ref_allow = ref_start(first + 1);
+      org_allow = org_start(first + 1);
+      while (cand_next < cand_allow || ref_next < ref_allow || org_next < org_allow) begin
+        step();
+      end
+      wait_core_cycles(32);
+      cand_allow = cand_start(first + 3);
+      ref_allow = ref_start(first + 3);
+      org_allow = org_start(first + 3);
+      wait_results(result_start(first + 3), vector_start(first + 3));
+      wait_ring_cycles(40);
+      read_count(REG_STALLS, stalls_after);
+
+      for (int r = result_start(first + 1); r < result_start(first + 3); r++) begin
+        u = cu_of_result(r);
+        spacing = result_valid_cycle[r % RESULT_DEPTH] - result_valid_cycle[(r - 1) % RESULT_DEPTH];
+        passes = 3 * cu_subblocks[u % cus] * SUBBLOCK_CYCLES;
+        $display("cycle %0d: result of cu %0d (%0dx%0d) %0d cycles after the one before, its passes take %0d", cycle, u, cu_width[u % cus], cu_height[u % cus], spacing, passes);
+        if (spacing != passes) begin
+          fail($sformatf("result of cu %0d came %0d cycles after the one before, where its passes take %0d", u, spacing, passes));
+        end
+      end
+      $display("cycle %0d: stall count %0d before cu %0d and %0d after cu %0d", cycle, stalls_before, first, stalls_after, first + 2);
+      if (stalls_after != stalls_before) begin
+        fail($sformatf("%0d stall cycles from cu %0d to cu %0d, with every fill in time and both readies high", stalls_after - stalls_before, first, first + 2));
+      end
+      stalls_before = stalls_after;
+    end
+  endtask
+
+  task automatic run_area_reuse();
+    if (errors > 0) begin
+      return;
+    end
+    next_case("reuse");
+    play_area_reuse();
+  endtask
+
   // window and original fills from one word and four subblocks to the largest, some after beats that the unit drops, with
   // gaps on every input and stretches of stall on both output readies
   task automatic run_fills();
@@ -1905,6 +2053,8 @@ module ame_tb;
       "lambda": case_name = "lambda";
       "readout_reset": case_name = "sizes";
       "reset_sweep": case_name = "resets";
+      "result_hold": case_name = "hold";
+      "area_reuse": case_name = "reuse";
       default: case_name = "stream";
     endcase
     case (test_name)
@@ -1920,6 +2070,8 @@ module ame_tb;
       "core_reset_handshake": watchdog_ns = 40000.0;
       "readout_reset": watchdog_ns = 60000.0;
       "reset_sweep": watchdog_ns = 30000.0;
+      "result_hold": watchdog_ns = 30000.0;
+      "area_reuse": watchdog_ns = 40000.0;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
@@ -1927,6 +2079,12 @@ module ame_tb;
     endcase
     if ($test$plusargs("fills")) begin
       watchdog_ns = watchdog_ns + 60000.0;
+    end
+    if ($test$plusargs("result_hold")) begin
+      watchdog_ns = watchdog_ns + 30000.0;
+    end
+    if ($test$plusargs("area_reuse")) begin
+      watchdog_ns = watchdog_ns + 40000.0;
     end
     load_case();
     index_case();
@@ -1965,6 +2123,8 @@ module ame_tb;
       "core_reset_handshake": run_core_reset_handshake();
       "readout_reset": run_readout_reset();
       "reset_sweep": run_reset_sweep();
+      "result_hold": play_result_hold();
+      "area_reuse": play_area_reuse();
       default: ;
     endcase
     if ($test$plusargs("clear_event")) begin
@@ -1972,6 +2132,12 @@ module ame_tb;
     end
     if ($test$plusargs("fills")) begin
       run_fills();
+    end
+    if ($test$plusargs("result_hold")) begin
+      run_result_hold();
+    end
+    if ($test$plusargs("area_reuse")) begin
+      run_area_reuse();
     end
     finish_run();
   end

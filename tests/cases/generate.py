@@ -391,6 +391,56 @@ def fills_case():
     return cus
 
 
+# a consumer that takes the last result of a cu only once it has the cu's vectors; every size from 8x8 to 64x64, one to
+# three candidates, and one-candidate 8x8 cus behind a 64x64 one, whose results wait while its read-out runs
+def hold_case():
+    rng = random.Random(2101)
+    plan = [(8, 8, 3), (64, 64, 1), (8, 8, 1), (8, 8, 1), (8, 8, 1), (16, 16, 2), (32, 32, 1), (64, 16, 1), (8, 8, 2), (8, 32, 1), (16, 8, 1)]
+    cus = []
+    for number, (width, height, count) in enumerate(plan):
+        models = [rng.random() < 0.5 for _ in range(count)]
+        cus.append(natural_cu(rng, number, width, height, 400 + 97 * number, models, identifier=16 * number))
+    return cus
+
+
+# a cu whose window of groups x rows words fills within the passes of a one-candidate 8x8 cu before it; reads beyond the
+# window are clamped
+def small_window_cu(rng, tag, width, height, groups, rows, lambda_, identifier):
+    header = make_header(width, height, groups, rows, 2, 2, lambda_, [[0, 0]] * 3, tag)
+    window = texture(rng, 12 * groups, rows)
+    six = rng.random() < 0.5
+    points = true_motion(rng, header, six, 1)
+    original = warped_original(rng, header, window, points, six, 3)
+    header.predictors = tuple(tuple(value + rng.randint(-24, 24) for value in point) for point in points)
+    candidate = candidate_from(rng, points, six, identifier, rng.choice((0, 2, 5, 12)), False)
+    return Cu(header, mark_last([candidate]), window, original)
+
+
+def best_at(make, best):
+    while True:
+        cu = make()
+        results, _ = model.evaluate_cu(cu.header, cu.candidates, cu.window, cu.original)
+        if results[-1].best == best:
+            return cu
+
+
+# two orders after a 64x64 cu whose read-out holds a whole vector memory, one candidate a cu: (a) 64x64, 8x8, 64x64,
+# whose first pass finds no free memory, and (b) 64x64, 8x8, 8x8, whose second pass finds no free area; that pass is the
+# one read out in each
+def reuse_case():
+    rng = random.Random(2202)
+    cus = []
+    for part, last_big in enumerate((True, False)):
+        tag = 3 * part
+        cus.append(natural_cu(rng, tag, 64, 64, 1100 + 200 * part, [rng.random() < 0.5], identifier=16 * tag))
+        cus.append(natural_cu(rng, tag + 1, 8, 8, 500 + 200 * part, [rng.random() < 0.5], identifier=16 * tag + 16))
+        if last_big:
+            cus.append(best_at(lambda: small_window_cu(rng, tag + 2, 64, 64, 3, 21, 1300, 16 * tag + 32), 0))
+        else:
+            cus.append(best_at(lambda: natural_cu(rng, tag + 2, 8, 8, 700, [rng.random() < 0.5], identifier=16 * tag + 32), 1))
+    return cus
+
+
 # files
 
 def write_hex(folder, name, beats, digits):
@@ -439,6 +489,13 @@ def check_fill_rate(name, cus):
             raise RuntimeError("%s: a window of %d words follows a cu of %d subblocks" % (name, after.header.words, before.header.subblocks))
 
 
+# each window at most 60% of the words that the passes of the cu before take, one word a cycle at 9 cycles a subblock
+def check_fill_share(name, cus):
+    for before, after in zip(cus, cus[1:]):
+        if 10 * after.header.words > 6 * 27 * before.header.subblocks * len(before.candidates):
+            raise RuntimeError("%s: a window of %d words follows a cu of %d subblocks" % (name, after.header.words, before.header.subblocks))
+
+
 def summary(name, cus, counts, results):
     candidates = sum(len(cu.candidates) for cu in cus)
     passes = sum(3 * cu.header.subblocks * len(cu.candidates) for cu in cus)
@@ -458,6 +515,8 @@ def main():
         ("resets", reset_case()),
         ("queue", queue_case()),
         ("fills", fills_case()),
+        ("hold", hold_case()),
+        ("reuse", reuse_case()),
     ]
     for name, cus in cases:
         for number, cu in enumerate(cus):
@@ -465,6 +524,8 @@ def main():
                 raise RuntimeError("%s: cu %d has tag %d" % (name, number, cu.header.tag))
         if name in ("workload", "stream", "fills"):
             check_fill_rate(name, cus)
+        if name == "reuse":
+            check_fill_share(name, cus)
         counts, results = write_case(name, cus)
         summary(name, cus, counts, results)
 
