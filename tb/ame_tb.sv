@@ -30,6 +30,9 @@ module ame_tb;
 
   localparam int SWEEP_RESETS = 16;
 
+  // the full-queue phase lets the read-out of its 64x8 cu take one beat in this many subblock periods
+  localparam int TRICKLE_PERIODS = 20;
+
   // a cu's read-out ends within its subblocks plus this many cycles of its last result being presented
   localparam int READOUT_SLACK = 64;
 
@@ -1445,7 +1448,8 @@ module ame_tb;
     core_reset_pulse(20, 1'b1);
     vector_hold = 1'b0;
 
-    // the read-out of a 64x8 cu held while the 64x64 cu after it runs and writes into the vector memory under that read-out
+    // the read-out of a 64x8 cu held while the 64x64 cu after it runs, whose second pass then finds no whole vector memory
+    // free and fills the vector queue
     while (!(vector_fired_position == 0 && cu_width[vector_fired_cu % cus] == 64 && cu_height[vector_fired_cu % cus] == 8)) begin
       wait_for("start of a 64x8 vector read-out", 1);
     end
@@ -1487,20 +1491,18 @@ module ame_tb;
     $display("cycle %0d: case %s from its start", cycle, case_name);
   endtask
 
-  // The read-out of the 64x8 cu is held from its first beat while the 64x64 cu after it runs. That cu's second pass goes to
-  // the vector memory that holds the read-out, and from its 129th subblock its vectors replace words still to be read, so
-  // they wait in the queue up to the full mark and issue stops. That pass is the one read out, so the eighth entry's load
-  // shows, and a write that replaced a word before it was read shows in the 64x8 cu's vectors. The hold covers the first
-  // pass, the first 128 subblocks of the second and 112 subblock periods more, and the stall count read on the ring
-  // confirms that issue stopped for the queue.
+  // The read-out of the 64x8 cu is slowed from its first beat to one beat in TRICKLE_PERIODS subblock periods while the 64x64
+  // cu after it runs, so that it lasts into the second pass of that cu. The second pass, the one read out, fills the vector
+  // queue, so the eighth entry's load shows, and once its writes reach the words of the slow read-out they must wait for
+  // each word to be read, so a write that replaces a word before it is read shows in the 64x8 cu's vectors. The stall count
+  // read on the ring confirms that issue stopped for the queue.
   task automatic run_full_queue();
-    int hold_cycles;
     logic [31:0] stalls_before;
     logic [31:0] stalls_held;
+    longint slow_start;
     if (errors > 0) begin
       return;
     end
-    hold_cycles = (256 + 128 + 112) * SUBBLOCK_CYCLES;
     next_case("queue");
     gap_percent = 0;
     free_run();
@@ -1508,13 +1510,19 @@ module ame_tb;
       wait_for("start of the 64x8 vector read-out", 1);
     end
     vector_hold = 1'b1;
+    slow_start = cycle;
     read_count(REG_STALLS, stalls_before);
-    wait_core_cycles(hold_cycles);
+    for (int beat = 1; beat < cu_subblocks[0]; beat++) begin
+      wait_core_cycles(TRICKLE_PERIODS * SUBBLOCK_CYCLES - 1);
+      vector_hold = 1'b0;
+      wait_core_cycles(1);
+      vector_hold = 1'b1;
+    end
     read_count(REG_STALLS, stalls_held);
     vector_hold = 1'b0;
-    $display("cycle %0d: %0d stall cycles in a vector read-out held for %0d cycles", cycle, stalls_held - stalls_before, hold_cycles);
+    $display("cycle %0d: %0d stall cycles in a vector read-out of one beat in %0d cycles, for %0d cycles", cycle, stalls_held - stalls_before, TRICKLE_PERIODS * SUBBLOCK_CYCLES, cycle - slow_start);
     if (stalls_held - stalls_before < 32'd500) begin
-      fail($sformatf("%0d stall cycles in the held read-out, so the 64x64 cu did not fill the vector queue", stalls_held - stalls_before));
+      fail($sformatf("%0d stall cycles in the slow read-out, so the 64x64 cu did not fill the vector queue", stalls_held - stalls_before));
     end
     wait_all();
   endtask
