@@ -62,6 +62,11 @@ run record                       commit    stage reached    timing from WNS     
 34  ``34-sdc-tt.rst``            dc205fc   views            sign-off    as 29    0        as 29        n/a   n/a
 35  ``35-release.rst``           81a23e4   sign-off, pass   sign-off    as 29    0        as 29        n/a   0, 56-71%
 35r ``35-release.rst``           81a23e4   release, pass    sign-off    as 29    0        as 29        n/a   0, 56-71%
+36a ``36-readout.rst``         4d948f7   sign-off (fail)  sign-off    +39.5 ps 0        +6.9 ps FF   n/a   0, 57%
+36  ``36-readout.rst``         f7a45d9   sign-off, pass   sign-off    +34.0 ps 0        +10.1 ps FF  n/a   0, 57%
+36g ``36-readout.rst``         f7a45d9   sign-off, pass   sign-off    +20.3 ps 0        +10.7 ps FF  n/a   0, 57%
+36c ``36-readout.rst``         f7a45d9   sign-off, pass   sign-off    +38.4 ps 0        +10.6 ps FF  n/a   0, 71%
+36f ``36-readout.rst``         f7a45d9   sign-off, pass   sign-off    +12.0 ps 0        +7.0 ps FF   n/a   0, 59%
 === ============================ ========= ================ =========== ======== ======== ============ ===== ===========
 
 Run 03 stands for its three trials; the row gives the one with the lower
@@ -132,13 +137,18 @@ digests) with figures equal to ``signoff.csv``, and 35r for the release runs
 on the same builds, the proofs of ``make formal-queue`` and ``make
 formal-store`` on that commit, and CI on a fresh clone of ``e063769``.
 
-Pictures: ``ame-placed.png`` (detailed placement of run 12), ``ame-routed.png``
-and ``ame_1300-routed.png`` (the layouts of runs 22 and 22g, without the supply
-grid and blockages), ``ame_eco-patch.png`` and ``ame_1300_eco-patch.png`` (the
-patch areas of runs 18 and 18g, with the changed nets and the spares used),
-``ame_compact-placed.png`` (detailed placement of run 25c, the released layout)
-and ``ame_compact-routed.png`` (run 24b), and ``ame_1500-placed.png`` and
-``ame_1500-routed.png`` (run 28).
+Run 36 stands for the layouts of the vector read-out's RTL change: 36a is the
+first trial at ``4d948f7`` (the 1.188 GHz macro's row; every level failed
+the bench on the held read-out), and 36, 36g, 36c and 36f are the record runs
+of ``ame``, ``ame_1300``, ``ame_compact`` and ``ame_1500`` at ``f7a45d9``, whose
+layouts equal the second trial's at ``259c4df``.
+
+Pictures: ``ame-placed.png``, ``ame-routed.png``, ``ame_1300-routed.png``,
+``ame_compact-placed.png``, ``ame_compact-routed.png``, ``ame_1500-placed.png``
+and ``ame_1500-routed.png`` are the layouts of run 36 (detailed placement and
+the routed layout, without the supply grid and blockages), and
+``ame_eco-patch.png`` and ``ame_1300_eco-patch.png`` the patch areas of runs 18
+and 18g, with the changed nets and the spares used.
 ``make picture`` draws both pictures of a level 520 pixels wide in the
 viewer's detailed view, because the viewer otherwise leaves out every cell
 less than a pixel tall. At that width this is every standard cell, so the
