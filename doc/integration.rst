@@ -499,3 +499,22 @@ equal), so every hand-off view is release 1.5's. For the chip this means:
   the 1.5 GHz grade's one-word guess included (``doc/interface.rst``, "Fill
   sizes"). The behaviour is release 1.5's; the bench now runs those edges on
   every level (``runs/30-fill-sizes.rst``).
+
+Layouts of run 36
+-----------------
+
+The RTL of every level changed in the vector read-out, so every level has a
+new layout (``runs/36-readout.rst``, commit ``f7a45d9``). For the chip this
+means:
+
+- new GDS, netlists, parasitics, timing views and delivered constraints for
+  every level, written by ``make views`` from the new layouts; the figures in
+  this document are theirs.
+- the outline, pins, supply straps, M7 reservation and slice rectangles are
+  release 1.6's (the layout digests of outline, pins and supply are equal, and
+  the grades' abstracts and slices equal ``ame``'s), so each macro drops into
+  the same slot and the chip's wiring to it is unchanged.
+- at the ports: a CU's vectors may now come while its last result is still
+  presented and held, so a consumer may take that result only once it has the
+  vectors; the result and vector beats, their order and the latency table are
+  unchanged (``doc/interface.rst``, "Vector port").
