@@ -515,6 +515,6 @@ means:
   the grades' abstracts and slices equal ``ame``'s), so each macro drops into
   the same slot and the chip's wiring to it is unchanged.
 - at the ports: a CU's vectors may now come while its last result is still
-  presented and held, so a consumer may take that result only once it has the
+  presented and held, so a consumer may hold that result until it has the
   vectors; the result and vector beats, their order and the latency table are
   unchanged (``doc/interface.rst``, "Vector port").
