@@ -344,19 +344,36 @@ is valid at the earliest in the fifth cycle after the one in which its last
 result is first valid. Read-outs follow CU order.
 
 While ``vector_ready`` is low, the read-out stops once four beats wait at the
-port (the one presented and three behind it). The vector areas that it reads
-stay taken, and so does the best area of each later CU (a whole memory at 256
-subblocks) until its own read-out. A pass that finds no free area takes an
-area under read-out and writes there only the words that the read-out has
-already read (specification, "Subblock vectors"). Vectors that wait are held
-in a queue of eight, and job issue stalls (stall cycles) once the queue is
-full, and before the last subblock of a pass while a pass in the queue has no
-area. So, with the port held low from the first beat of a CU's read-out, the
-CU right after it presents its last result if both have at most 128
-subblocks, waits if the held CU has 256 subblocks and it has 16 or more, and
-later CUs go on only while their passes find free areas or words already
-read. Once the port takes beats again, the read-out and every waiting pass go
-on.
+port (the one presented and three behind it), four words past the last beat
+taken. A read-out that has read its last word frees its areas, and the next
+CU's read-out starts once that CU's last result has been presented. The
+read-out that stops is therefore that of the first CU with words still to read.
+Its areas stay taken, and so does the best area of each later CU (a whole
+memory at 256 subblocks) until its own read-out. A port held from the first
+beat of an 8x8 CU's read-out leaves none of that CU's four words to read, so
+the read-out that stops is that of the next CU.
+
+A pass takes a free area. Only when none is free, and only in the cycle after a
+vector beat has transferred, does it take an area under read-out, where each of
+its writes waits until the read-out has read the word that it replaces
+(specification, "Subblock vectors"). A pass that finds no area waits. Vectors
+that wait are held in a queue of eight, and job issue stalls (stall cycles)
+once the queue is full, and before the last subblock of a pass while a pass in
+the queue has no area. A CU of up to 128 subblocks can finish its passes in two
+areas (its best and the pass under test), and a CU of 256 subblocks in two
+whole memories.
+
+So, with the port held low from the first beat of a read-out, the CU whose
+read-out stops presents its last result, and the CUs after it do so as follows.
+Each of the first two presents its last result if it has at most 128 subblocks
+(only the first one after a CU of 256 subblocks), and the first CU that does
+not waits, with every CU behind it. With the port held low after beats have
+transferred, at least those CUs present their last results, counted from the
+first CU with words still to read. More can, because a pass placed in an area
+under read-out while beats were transferring writes the words already read and
+waits only for the others. How many more depends on the cycle in which the port
+was held. Once the port takes beats again, the read-out and every waiting pass
+go on.
 
 Register ring
 -------------
@@ -428,11 +445,13 @@ one-word fill after a core reset                 ``ref_fill_ready`` stays low un
                                                  armed; beats from before the reset are then dropped up to the marked beat with the new
                                                  CU's tag, each with the ready rule of a dropped beat (see Fill sizes)
 next CU's pass reaches subblock k not yet filled waits (a stall cycle)
-vector write against read-out of the same area   a pass writes only words that the read-out has read, and its write of any other word
-                                                 waits (see Vector port)
+vector write against read-out of the same area   a pass takes an area under read-out only when no area is free and only in the cycle
+                                                 after a vector beat has transferred, and its write of a word that the read-out has not
+                                                 yet read waits (see Vector port)
 result port held low                             results queue; once the queue is full, the next candidate waits
-vector port held low                             the read-out stops four beats ahead of the port, and later CUs run only while their passes
-                                                 find areas (see Vector port)
+vector port held low                             the read-out stops four words past the last beat taken, and the CUs after the first CU
+                                                 with words still to read go on as far as Vector port states for a port held from the
+                                                 first beat (at least as far when beats have transferred)
 ring clear in the same cycle as a count event    counted as the first event after the clear (the count is 1); the base macros
                                                  of releases 1.0 to 1.2 lose the event
 core reset in the same cycle as a count event    the counts are zero after the reset

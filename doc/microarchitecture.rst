@@ -186,6 +186,12 @@ of the queue:
 - a pass of 256 subblocks takes a memory whose two areas are each free or under
   read-out, a wholly free memory first.
 
+An area under read-out is open to a pass only in the cycle after a vector beat
+has transferred (``vector_moving``, registered from ``vector_valid`` and
+``vector_ready``). This keeps passes away from a read-out that a held port has
+stopped, where a pass would wait even when a decision of its own CU is about to
+free an area.
+
 The read-out holds the address of its next read and of its last word. A write
 to the memory being read, at an address from the next read to the last word,
 waits, so a pass in an area under read-out writes only words already read. A

@@ -294,10 +294,13 @@ A queue of eight entries holds the vectors of the running passes until each
 pass has an area and its words may be written. A pass takes a free area. When
 none is free, it takes an area under read-out (for a CU of 256 subblocks, a
 memory whose two areas are each free or under read-out, a wholly free memory
-first), and each of its writes waits until the read-out has read the word that
-it replaces. A pass writes one vector a subblock and the read-out reads one
-word a cycle while the vector port takes its beats, so a pass behind such a
-read-out waits for no word. A pass that finds no area waits.
+first), but only in the cycle after a vector beat has transferred, so that no
+pass is placed behind a read-out that a held vector port has stopped. Each
+write of such a pass waits until the read-out has read the word that it
+replaces. A pass writes one vector a subblock and the read-out reads one word a
+cycle while the vector port takes its beats, so a pass behind such a read-out
+waits for no word unless the port is held after the pass has been placed. A
+pass that finds no area waits.
 
 Clocks and resets
 -----------------
