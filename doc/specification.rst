@@ -700,25 +700,23 @@ has no region of its own. Its place in each level is given below.
 Unit places
 ~~~~~~~~~~~
 
-A released layout keeps the places of its units until it is signed off
-again, so each level's places are those of its released routed layout
-(release 1.4 for ``ame``, ``ame_1300`` and ``ame_compact``, release 1.5 for
-``ame_1500``). The 1.3 and 1.5 GHz grades have the floorplan, die, pins and
-slice rectangles of the 1.188 GHz macro, and their units stand where the
-1.188 GHz macro's stand.
+A signed-off layout keeps the places of its units until its level is signed
+off again, so each level's places are those of its routed layout of run 36
+(``runs/36-readout.rst``). The 1.3 and 1.5 GHz grades have the floorplan,
+die, pins and slice rectangles of the 1.188 GHz macro, and their units stand
+where the 1.188 GHz macro's stand.
 
 A unit is the first level of the hierarchy, and the second inside the
 datapath. Synthesis keeps the hierarchical name only on registers, clock
 gates and tie cells, so every other cell is counted with the unit of the
-nearest named cell along signal nets of at most 24 pins. About 600 cells (2%
-of the cell area) reach no unit that way and are left out. Most are clock
-tree buffers, whose nets are not followed, and the rest are tie cells and
-buffers on larger nets. A unit's centre is the
-area-weighted centre of its cells, and its core box leaves out 2.5% of its
-area at each side, so it holds at least 90% of it. ``make unit-places``
-measures both on a routed layout (``scripts/unit_places.tcl``), and
-``runs/unit_places.csv`` holds them for the four released layouts, with
-each unit's bounding box.
+nearest named cell along signal nets of at most 24 pins. About 600 to 700
+cells (2% of the cell area) reach no unit that way and are left out. Most are
+clock tree buffers, whose nets are not followed, and the rest are tie cells
+and buffers on larger nets. A unit's centre is the area-weighted centre of its
+cells, and its core box leaves out 2.5% of its area at each side, so it holds
+at least 90% of it. ``make unit-places`` measures both on a routed layout
+(``scripts/unit_places.tcl``), and ``runs/unit_places.csv`` holds them for the
+four layouts of run 36, with each unit's bounding box.
 
 The channels lie below the memories' tops (y 86.16 um) and the band above
 them. Coordinates are in um from the die's south-west corner:
@@ -744,36 +742,39 @@ that of the 1.188 GHz macro:
 unit                        centre,      centre,      core box x    core box y   region
                             ``ame``      ``ame_1300``
 =========================== ============ ============ ============= ============ ==========================================
-``u_datapath.u_fetch``      32.2, 62.4   34.9, 64.1   4.0 to 88.0   10.1 to      reference channels A (48%) and B (6%),
-                                                                    116.5        and the band's foot above them
-``u_datapath.u_column[0]``  44.9, 131.6  46.3, 132.2  3.9 to 85.8   104.4 to     slice 0 and part of the slices below it,
+``u_datapath.u_fetch``      34.3, 58.4   34.7, 63.0   4.1 to 92.1   9.9 to 98.7  reference channels A (55%) and B (7%),
+                                                                                 and the band's foot above them
+``u_datapath.u_column[0]``  43.0, 131.0  44.3, 131.8  4.0 to 85.6   102.7 to     slice 0 and part of the slices below it,
                                                                     139.2        west of x 86
-``u_datapath.u_column[1]``  48.1, 123.0  47.7, 122.7  4.7 to 86.6   118.1 to     slice 1, west of x 87
-                                                                    128.7
-``u_datapath.u_column[2]``  48.4, 112.5  47.9, 112.7  4.7 to 86.6   108.1 to     slice 2, west of x 87
+``u_datapath.u_column[1]``  47.5, 122.7  47.0, 122.8  4.7 to 86.6   111.4 to     slice 1 and the top of slice 2, west of
+                                                                    128.7        x 87
+``u_datapath.u_column[2]``  48.0, 112.3  47.3, 112.8  4.7 to 86.6   107.9 to     slice 2, west of x 87
                                                                     117.9
-``u_datapath.u_column[3]``  49.6, 102.0  48.7, 102.1  4.7 to 89.0   97.6 to      slice 3, west of x 89
+``u_datapath.u_column[3]``  49.8, 101.8  48.8, 101.9  4.7 to 89.0   97.3 to      slice 3, west of x 89
                                                                     107.6
-``u_datapath.u_residual``   140.0, 115.6 140.5, 115.7 86.6 to 174.6 98.4 to      slices east of the columns, over the
-                                                                    135.9        original pair
-``u_datapath.u_original``   118.4, 82.6  136.4, 80.2  68.2 to 175.9 52.5 to 96.8 original channel (48%), and the band's
-                                                                                 foot over the pin gap and original pair
-``u_sequencer``             125.5, 108.8 125.2, 109.2 88.9 to 156.5 77.4 to      middle of the band, over the pin gap and
-                                                                    139.5        the original pair
-``u_estimator``             123.1, 125.4 123.0, 125.0 99.9 to 143.7 104.1 to     north of the band, over the pin gap and
-                                                                    138.6        the original pair
-``u_vectors``               115.6, 83.8  115.2, 82.9  103.1 to      64.1 to 99.5 pin gap (47%) and the band's foot above
-                                                      141.5                      it
-``u_compare``               188.5, 117.4 187.5, 117.1 159.8 to      96.5 to      east end of the band, beside the result
-                                                      207.8         135.1        pins
-``u_store``                 180.9, 77.2  177.2, 76.4  166.7 to      52.2 to 96.3 vector channel (74%) and the band's foot
-                                                      190.8                      above it
-``u_ring``                  87.2, 108.2  88.1, 108.1  72.8 to 106.7 3.4 to 130.3 band over reference B and the pin gap,
-                                                                                 8% in the pin gap
-``u_core_sync``             150.2, 101.3 154.8, 120.0 111.1 to      2.3 to 114.1 band over the original pair, both
-                                                      156.0                      flip-flops near x 153, y 105
-``u_ring_sync``             109.1, 3.7   109.7, 3.7   108.6 to      2.3 to 5.0   pin gap, beside ``ring_rst_n``
-                                                      109.9
+``u_datapath.u_residual``   140.5, 115.7 140.6, 115.8 86.6 to 175.2 98.1 to      slices east of the columns, over the
+                                                                    136.5        original pair
+``u_datapath.u_original``   119.2, 82.9  116.1, 87.1  65.7 to 178.4 53.6 to 96.0 original channel (42%) and vector channel
+                                                                                 (6%), and the band's foot over the pin
+                                                                                 gap and original pair
+``u_sequencer``             125.9, 107.9 127.2, 107.7 89.2 to 156.7 75.5 to      middle of the band, over the pin gap and
+                                                                    139.5        the original pair, 6% in the original
+                                                                                 channel
+``u_estimator``             122.4, 125.7 123.3, 125.2 99.7 to 144.8 104.4 to     north of the band, over the pin gap and
+                                                                    138.4        the original pair
+``u_vectors``               115.3, 84.7  114.2, 83.1  102.7 to      64.9 to      pin gap (45%) and the band's foot above
+                                                      140.0         101.1        it
+``u_compare``               187.3, 117.6 187.7, 116.6 161.4 to      93.0 to      east end of the band, beside the result
+                                                      207.5         133.8        pins
+``u_store``                 181.8, 74.6  175.6, 76.9  170.2 to      49.0 to 93.3 vector channel (79%) and the band's foot
+                                                      190.9                      above it
+``u_ring``                  82.3, 108.3  83.6, 108.1  61.2 to 106.6 3.4 to 130.8 band over reference B and the pin gap,
+                                                                                 7% in the pin gap
+``u_core_sync``             150.0, 116.9 149.4, 94.8  111.5 to      4.2 to 125.1 band over the original pair, 7% in the
+                                                      158.9                      pin gap, both flip-flops near x 154,
+                                                                                 y 124 (x 155, y 104 in ``ame_1300``)
+``u_ring_sync``             110.3, 3.2   108.9, 4.1   108.4 to      2.3 to 4.7   pin gap, beside ``ring_rst_n``
+                                                      110.9
 =========================== ============ ============ ============= ============ ==========================================
 
 In the compact derivative:
@@ -781,78 +782,81 @@ In the compact derivative:
 =========================== ============ ============= ============ ==========================================
 unit                        centre       core box x    core box y   region
 =========================== ============ ============= ============ ==========================================
-``u_datapath.u_fetch``      31.5, 56.0   3.5 to 79.2   9.6 to 107.9 reference channels A (52%) and B (17%),
+``u_datapath.u_fetch``      33.5, 56.8   4.0 to 82.2   8.2 to 108.7 reference channels A (52%) and B (19%),
                                                                     and the band's foot above them
-``u_datapath.u_column[0]``  42.4, 118.7  3.8 to 80.6   94.1 to      slice 0 and part of the slices below it,
-                                                       124.6        west of x 81
-``u_datapath.u_column[1]``  45.0, 112.5  3.8 to 82.2   108.7 to     slice 1, west of x 83
-                                                       116.5
-``u_datapath.u_column[2]``  44.3, 104.4  4.4 to 79.2   99.5 to      slice 2, west of x 83
+``u_datapath.u_column[0]``  42.0, 118.9  4.3 to 82.2   98.4 to      slice 0 and part of the slices below it,
+                                                       124.6        west of x 83
+``u_datapath.u_column[1]``  44.7, 112.2  3.9 to 80.7   107.1 to     slice 1, west of x 81
+                                                       116.8
+``u_datapath.u_column[2]``  44.1, 104.6  3.8 to 80.7   100.6 to     slice 2, west of x 81
                                                        108.4
-``u_datapath.u_column[3]``  46.4, 96.3   5.7 to 80.7   91.7 to      slice 3, west of x 83
-                                                       100.0
-``u_datapath.u_residual``   127.8, 105.8 82.2 to 164.2 73.3 to      band east of the columns, over the
-                                                       122.2        original pair
-``u_datapath.u_original``   111.8, 66.2  24.4 to 158.4 42.3 to 96.5 original channel (66%) and the band's
-                                                                    foot above it
-``u_sequencer``             121.2, 88.6  77.4 to 161.9 39.8 to      band's foot over reference B and the
-                                                       124.9        original pair, 27% in the original
-                                                                    channel and 11% in reference channel B
-``u_estimator``             142.3, 100.5 106.7 to      66.3 to      band over the original pair, 9% in the
-                                         160.1         123.0        original channel
-``u_vectors``               88.3, 90.2   72.9 to 122.9 56.6 to      reference channel B (29%) and the band's
-                                                       112.7        foot above it
-``u_compare``               173.1, 101.3 159.9 to      50.4 to      east end of the band, over the vector
-                                         185.8         121.1        memories, 10% in the pin and vector
+``u_datapath.u_column[3]``  46.3, 96.4   4.7 to 82.2   91.7 to      slice 3, west of x 83
+                                                       100.6
+``u_datapath.u_residual``   127.7, 106.5 82.2 to 164.1 91.7 to      band east of the columns, over the
+                                                       121.9        original pair
+``u_datapath.u_original``   110.6, 83.4  35.8 to 159.5 43.6 to 98.1 band's foot from reference B to the
+                                                                    original pair, 19% in the original
+                                                                    channel and 15% in the pin and vector
                                                                     channel
-``u_store``                 161.3, 45.4  153.8 to      22.0 to 69.5 pin and vector channel (99.5%)
-                                         168.9
-``u_ring``                  39.3, 75.5   23.8 to 156.7 3.1 to 104.6 reference channel A (52%), the band
-                                                                    (39%) and the pin and vector channel (6%)
-``u_core_sync``             161.9, 17.2  151.3 to      3.6 to 97.1  pin and vector channel, beside ``rst_n``
-                                         163.1
-``u_ring_sync``             159.6, 3.1   159.4 to      2.6 to 3.4   pin and vector channel, beside
-                                         159.8                      ``ring_rst_n``
+``u_sequencer``             115.9, 96.2  72.3 to 157.5 63.0 to      band over reference B and the original
+                                                       124.9        pair, 8% in reference channel B, 7% in
+                                                                    the original channel and 4% in the pin
+                                                                    and vector channel
+``u_estimator``             103.9, 109.9 77.3 to 135.3 89.5 to      band over reference B and the original
+                                                       124.1        pair, 1% in reference channel B
+``u_vectors``               126.4, 49.6  103.3 to      16.6 to 88.4 original channel (92%), 2% in the pin and
+                                         135.0                      vector channel
+``u_compare``               167.8, 107.4 100.1 to      83.0 to      east end of the band, over the pin and
+                                         185.8         123.5        vector channel and the vector memories,
+                                                                    3% in the pin and vector channel
+``u_store``                 161.9, 44.4  154.1 to      21.5 to 68.4 pin and vector channel (99.7%)
+                                         169.0
+``u_ring``                  80.0, 32.4   71.2 to 156.1 2.6 to 62.8  reference channel B (92%), 5% in the pin
+                                                                    and vector channel and 1% in the
+                                                                    original channel
+``u_core_sync``             155.7, 114.1 155.0 to      112.5 to     band above the pin and vector channel,
+                                         158.2         114.6        both flip-flops near x 156, y 114
+``u_ring_sync``             152.2, 3.0   81.7 to 161.1 2.3 to 3.6   pin and vector channel (87%), beside
+                                                                    ``ring_rst_n``, 9% in reference
+                                                                    channel B
 =========================== ============ ============= ============ ==========================================
 
 The ring node's 71 pins (``ring_*``) stand on the south edge, at x 103.8 to
 111.0 in the grades and x 153.6 to 160.8 in the compact derivative. The ring
 node has no region, and its paths run on the 10 ns ring clock with 5 ns port
 budgets, so timing-driven placement has no reason to draw it toward its pins.
-In the grades it stands in the band above the pin gap, 110 um from the pins'
-centre (108 um north, 20 um west). In the compact derivative the pins moved
-into the pin and vector channel, and global placement put the ring node in
-the first reference channel, 140 um from the pins' centre (118 um west, 76 um
-north). This lengthens its port nets from 2.3 to 3.0 mm
-(``runs/24-compact.rst``). The area budget above counted it in the pin and
-vector channel, where it does not stand.
+In the grades it stands in the band over reference B and the pin gap, 111 um
+from the pins' centre (108 um north, 24 to 25 um west). In the compact
+derivative the pins stand in the pin and vector channel, and global placement
+put the ring node in reference channel B, 84 um from the pins' centre (77 um
+west, 32 um north). The area budget above counted it in the pin and vector
+channel, where it does not stand.
 
-The compact derivative's ring node keeps this place in its released layout,
-which was signed off with it. Moving the ring node changes the placement and
-every mask, so it waits for the next full-layer revision of the derivative.
-That revision will give the ring node a placement region near its pins, in
-the pin and vector channel beside the vector store or in the band's foot
-above it (its 294 um2 of cells need about 500 um2 of rows at 60%), and the
-recorded places of the derivative will then be written again from its new
-layout.
+The floorplan gives the ring node no region, and the compact derivative's
+layout was signed off with its ring node in this place. Moving the ring node
+changes the placement and every mask, so it waits for the next full-layer
+revision of the derivative. That revision will give the ring node a placement
+region near its pins, in the pin and vector channel beside the vector store or
+in the band's foot above it (its 285 um2 of cells need about 500 um2 of rows
+at 60%), and the recorded places of the derivative will then be written again
+from its new layout.
 
 ``make check-places`` holds a routed layout to these places: every unit's
 centre must lie within 25 um of the recorded centre of its level. The
-tolerance is above the
-19.2 um by which the 1.3 GHz grade's core reset synchronizer (11 cells)
-stands from the 1.188 GHz macro's, and the 18.2 um of its original store,
-whose cells are spread over the band's foot. Every other unit of the two
-grades lies within 3.8 um of the other's.
+tolerance is above the 22.1 um by which the 1.3 GHz grade's core reset
+synchronizer (9 cells) stands from the 1.188 GHz macro's. Every other unit of
+the two grades lies within 6.6 um of the other's.
 
 The 1.5 GHz grade adds register stages (see Speed grades), and nothing in
 placement holds its ring node at the place above. Its first placed layout
 (``runs/27-grade-1500-start.rst``, the other grades' RTL at 666.6 ps) put the
-ring node at the east end of the band (centre 177.3, 89.8), 92.0 um from the
-1.188 GHz macro's place. In the grade's released layout
-(``runs/28-grade-1500.rst``) every unit stands within 9.5 um of the 1.188 GHz
-macro's centre, the ring node 9.2 um (88.5, 99.1) and 100.8 um from its pins,
-except the core reset synchronizer, whose six cells stand 29.1 um away
-(176.1, 114.6). The grade is therefore held to its own recorded places.
+ring node at the east end of the band (centre 177.3, 89.8), 96.8 um from the
+1.188 GHz macro's place. In the grade's layout of run 36 every unit but the
+core reset synchronizer stands within 12.7 um of the 1.188 GHz macro's centre,
+the ring node 12.2 um (86.3, 96.8) and 99.1 um from its pins. The core reset
+synchronizer's 16 cells stand 23.9 um away (154.2, 93.4), with both flip-flops
+near x 152, y 95. The grade is held to its own recorded places, which
+``runs/unit_places.csv`` holds with those of the other levels.
 
 Power and routing
 -----------------
