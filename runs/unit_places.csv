@@ -1,4 +1,4 @@
-# written by scripts/unit_places.tcl from each level's released routed layout
+# written by scripts/unit_places.tcl from each level's signed-off routed layout
 level,unit,cells,area_um2,x_min,y_min,x_max,y_max,core_x_min,core_y_min,core_x_max,core_y_max,centre_x,centre_y
 ame,u_compare,2905,538.1,81.3,51.6,209.0,137.7,161.4,93.0,207.5,133.8,187.3,117.6
 ame,u_core_sync,12,1.9,111.3,4.0,159.0,125.3,111.5,4.2,158.9,125.1,150.0,116.9
