@@ -115,10 +115,12 @@ module compare_helpers
         assert (!u_compare.beat_valid);
         assert (3'(u_cu_tracker.release_generation + 3'(readout_release)) == 3'(u_cu_tracker.generation + 3'(u_cu_tracker.final_issued)));
       end else begin
-        assert (3'(u_cu_tracker.release_generation + 3'(readout_release)) == u_cu_tracker.tag_generation[{u_compare.head, 2'd0}]);
+        assert (3'(u_cu_tracker.release_generation + 3'(readout_release))
+                == u_cu_tracker.tag_generation[{u_compare.head, 2'd0}] + 3'(u_compare.beat_valid && u_compare.entry[u_compare.head].last));
       end
+      // a cu is released as its last result is loaded into the port register
       if (readout_release) begin
-        assert (credit_return);
+        assert (u_compare.beat_valid && u_compare.entry[u_compare.head].last);
       end
       newest = 2'(next_slot - 2'd1);
       for (int e = 0; e < 4; e++) begin
