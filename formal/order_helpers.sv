@@ -102,6 +102,14 @@ module order_helpers
         end
       end
 
+      // the size of the current pass, its cu slot's and its cu's
+      if (started && (!job_ahead || !opens)) begin
+        assert (u_sequencer.u_order_properties.cu_size == u_sequencer.run.size);
+      end
+      if (started && u_sequencer.cu_active[u_sequencer.run.window]) begin
+        assert (u_sequencer.run.size == u_sequencer.cu[u_sequencer.run.window].size);
+      end
+
       // the candidate of the current pass
       if (held) begin
         assert (u_sequencer.count != 2'd0 && u_sequencer.run.entry == oldest);

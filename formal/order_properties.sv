@@ -11,6 +11,7 @@ module order_properties
   input logic                     pass_cu_first,
   input logic                     pass_cand_last,
   input logic [1:0]               pass_cu_number,
+  input logic [2:0]               pass_size,
   input logic                     credit_return
 );
 
@@ -46,6 +47,7 @@ module order_properties
   logic [2:0]               credits_left;
   logic                     returned;
   logic                     candidate_last;
+  logic [2:0]               cu_size;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -62,11 +64,14 @@ module order_properties
     if (job_valid && job_first && job_pass[1:0] == 2'd0) begin
       candidate_last <= pass_cand_last;
     end
+    if (job_valid && job_first && pass_cu_first && job_pass[1:0] == 2'd0) begin
+      cu_size <= pass_size;
+    end
   end
 
   // every pass opens a cu exactly after the last pass of the one before, with the
-  // next cu number, takes the next tag, starts a candidate only on a credit, and
-  // carries its candidate's last-in-cu flag
+  // next cu number, takes the next tag, starts a candidate only on a credit,
+  // carries its candidate's last-in-cu flag, and has the size of its cu
   always_comb begin
     if (checking && !reset && job_valid && job_first) begin
       assert (cu_first_ok);
@@ -75,6 +80,9 @@ module order_properties
         assert (credits_left != 3'd0);
       end else begin
         assert (pass_cand_last == candidate_last);
+      end
+      if (!(pass_cu_first && job_pass[1:0] == 2'd0)) begin
+        assert (pass_size == cu_size);
       end
     end
   end
