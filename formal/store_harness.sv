@@ -1,7 +1,8 @@
 module store_harness
   import ame_pkg::*;
 #(
-  parameter int SETTLE = 12
+  parameter int SETTLE = 12,
+  parameter int DECISION_DELAY = 26 + (DEEP_PIPELINE ? 3 : 0)
 ) (
   input  logic         clk,
   input  logic         reset,
@@ -53,8 +54,9 @@ module store_harness
   end
 
   // the vectors as the sequencer issues them: each pass from index 0 in order,
-  // one vector at most every other cycle, none into a full queue, and the last
-  // of a pass only while every first in the queue is placed
+  // a subblock period apart, none into a full queue, the last of a pass only
+  // while every first in the queue is placed, tags in issue order, and every
+  // pass with the size of its cu
   logic                     open;
   logic [7:0]               next_index;
   logic [7:0]               last_index;
@@ -63,16 +65,34 @@ module store_harness
   logic                     previous_valid;
   logic                     previous_full;
   logic                     previous_unplaced;
+  logic [3:0]               since_job;
+  logic [PASS_TAG_BITS-1:0] next_tag;
+  logic [2:0]               cu_size;
+  logic                     cu_opens;
 
+  assign cu_opens = pass_cu_first && vec_tag[1:0] == 2'd0;
   assign vec_last = vec_valid && !vec_first && vec_index == last_index;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       open <= 1'b0;
-    end else if (vec_valid && vec_first) begin
-      open <= 1'b1;
-    end else if (vec_last) begin
-      open <= 1'b0;
+      since_job <= 4'd15;
+      next_tag <= '0;
+    end else begin
+      if (vec_valid && vec_first) begin
+        open <= 1'b1;
+        next_tag <= (vec_tag[1:0] == 2'd2) ? {vec_tag[3:2] + 2'd1, 2'd0} : vec_tag + 4'd1;
+      end else if (vec_last) begin
+        open <= 1'b0;
+      end
+      if (vec_valid) begin
+        since_job <= 4'd0;
+      end else if (since_job != 4'd15) begin
+        since_job <= since_job + 4'd1;
+      end
+    end
+    if (vec_valid && vec_first && cu_opens) begin
+      cu_size <= vec_size;
     end
     if (vec_valid) begin
       next_index <= vec_index + 8'd1;
@@ -88,10 +108,14 @@ module store_harness
 
   always_comb begin
     if (reset_done && vec_valid) begin
-      assume (!previous_valid);
+      assume (since_job >= 4'(SUBBLOCK_CYCLES - 1));
       assume (!previous_full);
       if (vec_first) begin
         assume (!open && vec_index == 8'd0 && vec_size <= 3'd6);
+        assume (vec_tag == next_tag);
+        if (!cu_opens) begin
+          assume (vec_size == cu_size);
+        end
       end else begin
         assume (open && vec_index == next_index && vec_tag == open_tag);
       end
@@ -102,11 +126,13 @@ module store_harness
   end
 
   // per pass tag, whether its latest vector was the last of its pass, the cycles
-  // since, and whether the queue still holds a vector with that tag
+  // since, those of them in which the head of the queue did not wait for the
+  // read-out, and whether the queue still holds a vector with that tag
   localparam int TAGS = 1 << PASS_TAG_BITS;
 
   logic [TAGS-1:0] finished;
   logic [4:0]      since_last [TAGS];
+  logic [4:0]      drain_age [TAGS];
   logic [TAGS-1:0] queued;
 
   always_ff @(posedge clk) begin
@@ -114,11 +140,18 @@ module store_harness
       if (reset) begin
         finished[t] <= 1'b0;
         since_last[t] <= 5'd0;
+        drain_age[t] <= 5'd0;
       end else if (vec_valid && vec_tag == PASS_TAG_BITS'(t)) begin
         finished[t] <= vec_last;
         since_last[t] <= 5'd0;
-      end else if (since_last[t] != 5'd31) begin
-        since_last[t] <= since_last[t] + 5'd1;
+        drain_age[t] <= 5'd0;
+      end else begin
+        if (since_last[t] != 5'd31) begin
+          since_last[t] <= since_last[t] + 5'd1;
+        end
+        if (drain_age[t] != 5'd31 && !u_store.write_blocked) begin
+          drain_age[t] <= drain_age[t] + 5'd1;
+        end
       end
     end
   end
@@ -132,10 +165,10 @@ module store_harness
     end
   end
 
-  // no vector of a pass tag within 26 cycles of the last vector with that tag
+  // no vector of a pass tag within the decision delay of the last vector with that tag
   always_comb begin
     if (reset_done && vec_valid && finished[vec_tag]) begin
-      assume (since_last[vec_tag] >= 5'd27);
+      assume (since_last[vec_tag] >= 5'(DECISION_DELAY + 1));
     end
   end
 
@@ -155,21 +188,38 @@ module store_harness
   end
 
 `ifdef STORE_DRAIN
-  // the last vector of a pass leaves the queue within SETTLE cycles
+  // the last vector of a pass leaves the queue within SETTLE cycles in which the
+  // head of the queue does not wait for the read-out
   always_comb begin
     if (reset_done && !reset) begin
       for (int t = 0; t < TAGS; t++) begin
-        if (finished[t] && since_last[t] >= 5'(SETTLE)) begin
+        if (finished[t] && drain_age[t] >= 5'(SETTLE)) begin
           assert (!queued[t]);
         end
       end
     end
   end
 `else
-  // a pass is decided only once its last vector has left the queue
+  // a pass is decided exactly the decision delay after its last job, which
+  // reaches the vector store in the cycle of its issue
+  logic decision_due;
+
   always_comb begin
-    if (reset_done && !reset && (pass_keep || pass_drop)) begin
-      assume (finished[decided_tag] && !queued[decided_tag]);
+    decision_due = 1'b0;
+    for (int t = 0; t < TAGS; t++) begin
+      if (finished[t] && since_last[t] == 5'(DECISION_DELAY - 1)) begin
+        decision_due = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    if (reset_done && !reset) begin
+      assume (!(pass_keep && pass_drop));
+      assume ((pass_keep || pass_drop) == decision_due);
+      if (pass_keep || pass_drop) begin
+        assume (finished[decided_tag] && since_last[decided_tag] == 5'(DECISION_DELAY - 1));
+      end
     end
   end
 

@@ -5,7 +5,7 @@ module store_helpers
   input logic                            reset,
   input logic                            reset_done,
   input logic [(1 << PASS_TAG_BITS)-1:0] finished,
-  input logic [4:0]                      since_last [1 << PASS_TAG_BITS]
+  input logic [4:0]                      drain_age [1 << PASS_TAG_BITS]
 );
 
   localparam int TAGS = 1 << PASS_TAG_BITS;
@@ -33,6 +33,7 @@ module store_helpers
       end
 
       // the harness's registers of the cycle before, against the queue
+      assert (store_harness.previous_valid == (store_harness.since_job == 4'd0));
       if (u_store.count == 4'd8) begin
         assert (store_harness.previous_full || store_harness.previous_valid);
       end
@@ -40,11 +41,12 @@ module store_helpers
         assert (store_harness.previous_valid && u_store.unplaced_count == 4'd1 && u_store.entry[u_store.count - 4'd1].first);
       end
 
-      // the vectors of a finished pass move to the head a place a cycle, with no unplaced first ahead
+      // the vectors of a finished pass move to the head a place in every cycle in
+      // which the head does not wait for the read-out, with no unplaced first ahead
       for (int t = 0; t < TAGS; t++) begin
         for (int e = 0; e < 8; e++) begin
           if (finished[t] && 4'(e) < u_store.count && u_store.entry[e].tag == PASS_TAG_BITS'(t)) begin
-            assert (e + int'(since_last[t]) <= 7);
+            assert (e + int'(drain_age[t]) <= 7);
             for (int f = 0; f <= e; f++) begin
               assert (!u_store.entry[f].first || (f == 0 && u_store.placed));
             end

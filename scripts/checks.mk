@@ -77,8 +77,8 @@ FORMAL_TASKS ?= prove_columns4 prove_columns3 deep_columns4 fill_columns4 word_l
 # the lemmas by which the stuck write enable of vector memory 1 changes no port,
 # the job stream, datapath timing and compare at three columns, and the miter of
 # the fill control mutant, about 1.5 hours, so they stay out of the list above
-FORMAL_STORE_CU_TASKS := $(addprefix store_cu_,live areas releases flight sizes target passes bounds queued)
-FORMAL_STORE_TASKS ?= stream cu_order timing timing_deep timing_deep_columns3 cu_compare store_drain $(FORMAL_STORE_CU_TASKS) store_memory \
+FORMAL_STORE_CU_TASKS := $(addprefix store_cu_,live areas releases flight sizes target passes bounds queued timing readout written)
+FORMAL_STORE_TASKS ?= stream cu_order timing timing_deep timing_deep_columns3 cu_compare store_drain $(FORMAL_STORE_CU_TASKS) store_memory store_readout store_readout_deep \
 	stream_columns3 stream_deep_columns3 timing_columns3 cu_compare_columns3 word_miter_deep \
 	$(addsuffix _deep,$(FORMAL_STORE_CU_TASKS))
 
