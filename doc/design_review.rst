@@ -79,7 +79,7 @@ each was settled in the specification and given a test.
      - A 64x64 CU's 256-beat vector read-out holds one vector memory while the next 8x8 CU needs both, so its third pass waits over 200 cycles.
      - medium
      - Vector memories are allocated in areas of 128 words. A read-out starts when the CU's last result is first presented, and an area under read-out is open, in the cycle after a vector beat has transferred, to a pass that finds no free area (for a CU of 256 subblocks, a memory whose two areas are each free or under read-out), whose writes wait only for the words that the read-out has still to read.
-     - bench runs ``area_reuse`` (a 64x64 CU followed by an 8x8 and a 64x64 CU, and by two 8x8 CUs, with each result's spacing and the stall count checked; ``+area_reuse`` on ``sizes`` at four and three columns in every grade), ``+full_queue`` on ``sizes`` (a 64x8 CU's read-out slowed to one beat in 20 subblock periods, so that the 64x64 pass behind it is placed in its area and fills the vector queue on the words not yet read) and ``result_hold`` (each CU's last result held until its vectors have arrived; ``+result_hold`` on ``backpressure``); the vector store's read-out proof
+     - bench runs ``area_reuse`` (a 64x64 CU followed by an 8x8 and a 64x64 CU, and by two 8x8 CUs, with each result's spacing and the stall count checked; ``+area_reuse`` on ``sizes`` at four and three columns in every grade), ``+full_queue`` on ``sizes`` (a 64x8 CU's read-out slowed to one beat in 20 subblock periods, so that the 64x64 pass behind it is placed in its area and fills the vector queue on the words not yet read) and ``result_hold`` (each CU's last result held until its vectors have arrived; ``+result_hold`` on ``backpressure``), and the proofs ``store_readout`` and ``store_readout_deep`` (``make formal-store``): no write replaces a word the read-out has still to read, and every word read is the one its CU's best pass wrote
    * - S4
      - A core reset shorter than a ring cycle during a count snapshot: the ring never sees the request fall and captures a mixture of old and new bits.
      - medium

@@ -70,14 +70,14 @@ Four clean checkouts ran ``make signoff`` for each level (eight threads,
 layouts of each level met timing in the flow; the layout steps took about ten
 minutes and sign-off about 45 with the four side by side.
 
-============== ================================ ========================================
-level          ``4d948f7``, setup and hold       ``259c4df``, setup and hold (sign-off)
-============== ================================ ========================================
-``ame``        +39.5 ps, +6.9 ps                +34.0 ps, +10.1 ps
-``ame_1300``   +13.9 ps, +10.7 ps               +20.3 ps, +10.7 ps
-``ame_compact`` +30.7 ps, +10.6 ps              +38.4 ps, +10.6 ps
-``ame_1500``   +9.4 ps, +9.5 ps                 +12.0 ps, +7.0 ps
-============== ================================ ========================================
+=============== ================================ ========================================
+level           ``4d948f7``, setup and hold      ``259c4df``, setup and hold (sign-off)
+=============== ================================ ========================================
+``ame``         +39.5 ps, +6.9 ps                +34.0 ps, +10.1 ps
+``ame_1300``    +13.9 ps, +10.7 ps               +20.3 ps, +10.7 ps
+``ame_compact`` +30.7 ps, +10.6 ps               +38.4 ps, +10.6 ps
+``ame_1500``    +9.4 ps, +9.5 ps                 +12.0 ps, +7.0 ps
+=============== ================================ ========================================
 
 At ``4d948f7`` sign-off failed the bench, coverage, mutants and gate-level
 runs of every level on ``+full_queue``, whose held read-out no longer filled

@@ -62,11 +62,11 @@ run record                       commit    stage reached    timing from WNS     
 34  ``34-sdc-tt.rst``            dc205fc   views            sign-off    as 29    0        as 29        n/a   n/a
 35  ``35-release.rst``           81a23e4   sign-off, pass   sign-off    as 29    0        as 29        n/a   0, 56-71%
 35r ``35-release.rst``           81a23e4   release, pass    sign-off    as 29    0        as 29        n/a   0, 56-71%
-36a ``36-readout.rst``         4d948f7   sign-off (fail)  sign-off    +39.5 ps 0        +6.9 ps FF   n/a   0, 57%
-36  ``36-readout.rst``         f7a45d9   sign-off, pass   sign-off    +34.0 ps 0        +10.1 ps FF  n/a   0, 57%
-36g ``36-readout.rst``         f7a45d9   sign-off, pass   sign-off    +20.3 ps 0        +10.7 ps FF  n/a   0, 57%
-36c ``36-readout.rst``         f7a45d9   sign-off, pass   sign-off    +38.4 ps 0        +10.6 ps FF  n/a   0, 71%
-36f ``36-readout.rst``         f7a45d9   sign-off, pass   sign-off    +12.0 ps 0        +7.0 ps FF   n/a   0, 59%
+36a ``36-readout.rst``           4d948f7   sign-off (fail)  sign-off    +39.5 ps 0        +6.9 ps FF   n/a   0, 57%
+36  ``36-readout.rst``           f7a45d9   sign-off, pass   sign-off    +34.0 ps 0        +10.1 ps FF  n/a   0, 57%
+36g ``36-readout.rst``           f7a45d9   sign-off, pass   sign-off    +20.3 ps 0        +10.7 ps FF  n/a   0, 57%
+36c ``36-readout.rst``           f7a45d9   sign-off, pass   sign-off    +38.4 ps 0        +10.6 ps FF  n/a   0, 71%
+36f ``36-readout.rst``           f7a45d9   sign-off, pass   sign-off    +12.0 ps 0        +7.0 ps FF   n/a   0, 59%
 === ============================ ========= ================ =========== ======== ======== ============ ===== ===========
 
 Run 03 stands for its three trials; the row gives the one with the lower

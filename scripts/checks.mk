@@ -250,7 +250,7 @@ base-digest:
 	scripts/layout_digest $(FINAL_DEF) --name $(NAME) --write $(BASE_DIGEST)
 
 # each unit's place on the routed layout, and against the places recorded from
-# the released layouts; the 1.5 GHz grade has the 1.188 GHz macro's floorplan
+# the signed-off layouts; the 1.5 GHz grade has the 1.188 GHz macro's floorplan
 UNIT_PLACES := runs/unit_places.csv
 PLACES_LEVEL = $(NAME)
 PLACES_TOLERANCE_UM ?= 25
