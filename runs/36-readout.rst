@@ -156,6 +156,23 @@ optimistic) and the ``scan_en`` budget passed; the grades' abstract and slices
 are equal to ``ame``'s (``make compare-lef``), and in ``ame_1500`` none of 153
 clock-gate enables is reached from the 421 core input ports.
 
+Proofs and CI
+-------------
+
+``make formal-queue`` (21 tasks, the expected fill trace among them) and the
+39 tasks of ``make formal-store`` passed on the RTL of ``259c4df`` with the
+proofs of ``124be8e``, ``a2d11ef`` and ``65b6650``: the compare lemma releases a
+CU's read-out at the load of its last result, ``cu_order`` proves every pass
+of a CU with the CU's size, the drain lemma counts only cycles in which the
+queue's head does not wait for the read-out, the CU count allows the CU being
+read to have lost its area to a later pass, and ``store_readout`` (with
+``store_readout_deep``) proves that no write replaces a word the read-out has
+still to read and that every word read is the one its CU's best pass wrote.
+``store_readout`` fails in its induction step on a copy whose write guard is
+tied off. The drain lemma's depth went from 16 to 4, where k-induction still
+proves it. CI on a fresh clone of ``2e16d6d`` with an empty ``HOME`` passed 32
+steps and failed none in 5 min 38 s.
+
 What stays open
 ---------------
 
