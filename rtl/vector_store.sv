@@ -28,7 +28,9 @@ module vector_store
   output logic [63:0] vector_data
 );
 
-  localparam int ENTRIES = 8;
+  // a 64x64 cu's first pass can wait ten subblocks for a memory behind a 64x64
+  // read-out and the best areas of two 8x8 cus, and its vectors wait here
+  localparam int ENTRIES = 12;
   localparam int AREAS = 4;
   localparam int WAITING = 3;
   localparam int OUTPUT_DEPTH = WAITING + 1;
