@@ -424,21 +424,35 @@ def best_at(make, best):
             return cu
 
 
-# two orders after a 64x64 cu whose read-out holds a whole vector memory, one candidate a cu: (a) 64x64, 8x8, 64x64,
+# three orders after a 64x64 cu whose read-out holds a whole vector memory, one candidate a cu: (a) 64x64, 8x8, 64x64,
 # whose first pass finds no free memory, and (b) 64x64, 8x8, 8x8, whose second pass finds no free area; that pass is the
-# one read out in each
-def reuse_case():
+# one read out in each; and (c) 64x64, 8x8, 8x8, 64x64, 8x8, where the first 8x8 cu keeps its first pass and the second
+# its last, which lands in the area under read-out, so that each memory holds a kept area when the second 64x64 cu's first
+# pass needs a whole memory
+def reuse_parts():
     rng = random.Random(2202)
-    cus = []
+    parts = []
     for part, last_big in enumerate((True, False)):
         tag = 3 * part
+        cus = []
         cus.append(natural_cu(rng, tag, 64, 64, 1100 + 200 * part, [rng.random() < 0.5], identifier=16 * tag))
         cus.append(natural_cu(rng, tag + 1, 8, 8, 500 + 200 * part, [rng.random() < 0.5], identifier=16 * tag + 16))
         if last_big:
             cus.append(best_at(lambda: small_window_cu(rng, tag + 2, 64, 64, 3, 21, 1300, 16 * tag + 32), 0))
         else:
             cus.append(best_at(lambda: natural_cu(rng, tag + 2, 8, 8, 700, [rng.random() < 0.5], identifier=16 * tag + 32), 1))
-    return cus
+        parts.append(cus)
+
+    # its own generator, so that the first two parts stay as they were
+    rng = random.Random(2303)
+    cus = []
+    cus.append(natural_cu(rng, 6, 64, 64, 1500, [rng.random() < 0.5], identifier=96))
+    cus.append(best_at(lambda: natural_cu(rng, 7, 8, 8, 900, [rng.random() < 0.5], identifier=112), 0))
+    cus.append(best_at(lambda: natural_cu(rng, 8, 8, 8, 1100, [rng.random() < 0.5], identifier=128), 2))
+    cus.append(small_window_cu(rng, 9, 64, 64, 3, 21, 1300, 144))
+    cus.append(natural_cu(rng, 10, 8, 8, 700, [rng.random() < 0.5], identifier=160))
+    parts.append(cus)
+    return parts
 
 
 # files
@@ -489,7 +503,8 @@ def check_fill_rate(name, cus):
             raise RuntimeError("%s: a window of %d words follows a cu of %d subblocks" % (name, after.header.words, before.header.subblocks))
 
 
-# each window at most 60% of the words that the passes of the cu before take, one word a cycle at 9 cycles a subblock
+# each window at most 60% of the words that the passes of the cu before take, one word a cycle at 9 cycles a subblock;
+# the first cu of each part has its fills taken before its candidate, so the check stays within a part
 def check_fill_share(name, cus):
     for before, after in zip(cus, cus[1:]):
         if 10 * after.header.words > 6 * 27 * before.header.subblocks * len(before.candidates):
@@ -505,6 +520,7 @@ def summary(name, cus, counts, results):
 
 
 def main():
+    reuse = reuse_parts()
     cases = [
         ("workload", workload_case()),
         ("latency", latency_case()),
@@ -516,7 +532,7 @@ def main():
         ("queue", queue_case()),
         ("fills", fills_case()),
         ("hold", hold_case()),
-        ("reuse", reuse_case()),
+        ("reuse", [cu for part in reuse for cu in part]),
     ]
     for name, cus in cases:
         for number, cu in enumerate(cus):
@@ -525,7 +541,8 @@ def main():
         if name in ("workload", "stream", "fills"):
             check_fill_rate(name, cus)
         if name == "reuse":
-            check_fill_share(name, cus)
+            for part in reuse:
+                check_fill_share(name, part)
         counts, results = write_case(name, cus)
         summary(name, cus, counts, results)
 
