@@ -36,6 +36,10 @@ module ame_tb;
   // a cu's read-out ends within its subblocks plus this many cycles of its last result being presented
   localparam int READOUT_SLACK = 64;
 
+  // cus in each part of the reuse case
+  localparam int REUSE_PARTS = 3;
+  localparam int REUSE_PART_CUS [REUSE_PARTS] = '{3, 3, 5};
+
   // ring registers
   localparam logic [3:0] REG_VERSION = 4'd0;
   localparam logic [3:0] REG_CANDIDATES = 4'd1;
@@ -1548,17 +1552,27 @@ module ame_tb;
     play_result_hold();
   endtask
 
-  // Each part of the reuse case is a 64x64 cu and two cus behind it, one candidate each. The 64x64 cu's header and fills
+  // Each part of the reuse case is a 64x64 cu and the cus behind it, one candidate each. The 64x64 cu's header and fills
   // go first and its candidate once they are in; every later beat is offered as soon as the port takes the one before, and
   // each window fits within the passes before it. Each result must then follow the one before by exactly its own passes,
   // and the stall count must not grow.
   task automatic play_area_reuse();
     int first;
+    int next;
+    int part_total;
     int u;
     longint spacing;
     longint passes;
     logic [31:0] stalls_before;
     logic [31:0] stalls_after;
+    part_total = 0;
+    for (int part = 0; part < REUSE_PARTS; part++) begin
+      part_total = part_total + REUSE_PART_CUS[part];
+    end
+    if (part_total != cus) begin
+      fail($sformatf("the reuse parts hold %0d cus and the case %0d", part_total, cus));
+      return;
+    end
     gap_percent = 0;
     ready_stretches = 1'b0;
     result_hold = 1'b0;
@@ -1566,7 +1580,9 @@ module ame_tb;
     sources_enabled = 1'b1;
     wait_ring_cycles(40);
     read_count(REG_STALLS, stalls_before);
-    for (first = 0; first + 3 <= cus; first = first + 3) begin
+    first = 0;
+    for (int part = 0; part < REUSE_PARTS; part++) begin
+      next = first + REUSE_PART_CUS[part];
       cand_allow = cand_start(first) + 1;
       ref_allow = ref_start(first + 1);
       org_allow = org_start(first + 1);
@@ -1574,14 +1590,14 @@ module ame_tb;
         step();
       end
       wait_core_cycles(32);
-      cand_allow = cand_start(first + 3);
-      ref_allow = ref_start(first + 3);
-      org_allow = org_start(first + 3);
-      wait_results(result_start(first + 3), vector_start(first + 3));
+      cand_allow = cand_start(next);
+      ref_allow = ref_start(next);
+      org_allow = org_start(next);
+      wait_results(result_start(next), vector_start(next));
       wait_ring_cycles(40);
       read_count(REG_STALLS, stalls_after);
 
-      for (int r = result_start(first + 1); r < result_start(first + 3); r++) begin
+      for (int r = result_start(first + 1); r < result_start(next); r++) begin
         u = cu_of_result(r);
         spacing = result_valid_cycle[r % RESULT_DEPTH] - result_valid_cycle[(r - 1) % RESULT_DEPTH];
         passes = 3 * cu_subblocks[u % cus] * SUBBLOCK_CYCLES;
@@ -1590,11 +1606,12 @@ module ame_tb;
           fail($sformatf("result of cu %0d came %0d cycles after the one before, where its passes take %0d", u, spacing, passes));
         end
       end
-      $display("cycle %0d: stall count %0d before cu %0d and %0d after cu %0d", cycle, stalls_before, first, stalls_after, first + 2);
+      $display("cycle %0d: stall count %0d before cu %0d and %0d after cu %0d", cycle, stalls_before, first, stalls_after, next - 1);
       if (stalls_after != stalls_before) begin
-        fail($sformatf("%0d stall cycles from cu %0d to cu %0d, with every fill in time and both readies high", stalls_after - stalls_before, first, first + 2));
+        fail($sformatf("%0d stall cycles from cu %0d to cu %0d, with every fill in time and both readies high", stalls_after - stalls_before, first, next - 1));
       end
       stalls_before = stalls_after;
+      first = next;
     end
   endtask
 
@@ -2079,7 +2096,7 @@ module ame_tb;
       "readout_reset": watchdog_ns = 60000.0;
       "reset_sweep": watchdog_ns = 30000.0;
       "result_hold": watchdog_ns = 30000.0;
-      "area_reuse": watchdog_ns = 40000.0;
+      "area_reuse": watchdog_ns = 60000.0;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
@@ -2092,7 +2109,7 @@ module ame_tb;
       watchdog_ns = watchdog_ns + 30000.0;
     end
     if ($test$plusargs("area_reuse")) begin
-      watchdog_ns = watchdog_ns + 40000.0;
+      watchdog_ns = watchdog_ns + 60000.0;
     end
     load_case();
     index_case();
