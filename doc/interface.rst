@@ -357,7 +357,7 @@ A pass takes a free area. Only when none is free, and only in the cycle after a
 vector beat has transferred, does it take an area under read-out, where each of
 its writes waits until the read-out has read the word that it replaces
 (specification, "Subblock vectors"). A pass that finds no area waits. Vectors
-that wait are held in a queue of eight, and job issue stalls (stall cycles)
+that wait are held in a queue of twelve, and job issue stalls (stall cycles)
 once the queue is full, and before the last subblock of a pass while a pass in
 the queue has no area. A CU of up to 128 subblocks can finish its passes in two
 areas (its best and the pass under test), and a CU of 256 subblocks in two

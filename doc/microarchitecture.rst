@@ -168,9 +168,9 @@ the pulse is registered at the same edge as the beat is loaded into the result
 port register, and does not wait for the beat to transfer.
 
 ``vector_store`` takes ``vec_valid``, ``vec_index``, ``vec_mvx``, ``vec_mvy``
-and the pass tag with every job, queues them (eight entries), writes them to the
+and the pass tag with every job, queues them (twelve entries), writes them to the
 pass's area, and reads out the best area of each released CU, one CU after the
-other. It raises ``vec_full`` once all eight entries hold a vector, which
+other. It raises ``vec_full`` once all twelve entries hold a vector, which
 stalls job issue, and ``vec_unplaced`` while a pass in the queue has no area,
 which holds the last job of the running pass. No entry is kept for a job in
 flight, because jobs issue at least a subblock apart and each one reaches the

@@ -290,7 +290,7 @@ presented, without waiting for that result to transfer, while the next CU
 runs. An area is free again when the read-out has read its last word, unless
 a pass has taken it meanwhile.
 
-A queue of eight entries holds the vectors of the running passes until each
+A queue of twelve entries holds the vectors of the running passes until each
 pass has an area and its words may be written. A pass takes a free area. When
 none is free, it takes an area under read-out (for a CU of 256 subblocks, a
 memory whose two areas are each free or under read-out, a wholly free memory
@@ -301,6 +301,19 @@ replaces. A pass writes one vector a subblock and the read-out reads one word a
 cycle while the vector port takes its beats, so a pass behind such a read-out
 waits for no word unless the port is held after the pass has been placed. A
 pass that finds no area waits.
+
+The queue's depth covers the longest wait for an area with every port ready
+and every fill in time. It occurs for a 64x64 CU that follows two
+one-candidate 8x8 CUs behind a 64x64 CU. The 8x8 CUs' best areas can lie in
+different memories, so the 64x64 CU's first pass is placed only once the 64x64
+read-out has read its last word and the next read-out has started. Counted from
+the first 8x8 CU's first subblock, that read-out starts after 20 cycles (23 in
+the 1.5 GHz grade) and reads its 256 words one a cycle, except that each write
+to the same memory takes a read cycle. The 8x8 passes write 24 vectors, so the
+pass is placed within 305 cycles, while its vectors begin to arrive after the
+216 cycles of the 8x8 passes, one a subblock. The wait is therefore at most 89
+cycles, ten subblocks at four columns, and the queue holds twelve. At three
+columns the 8x8 passes take 288 cycles, and the wait is shorter.
 
 Clocks and resets
 -----------------
