@@ -131,6 +131,9 @@ module vector_store
   logic [1:0]  write_area;
   logic        write_big;
   logic [7:0]  write_address;
+  logic [7:0]  write_last_index;
+  logic        write_done;
+  logic [AREAS-1:0] area_written;
 
   assign head_valid = count != 4'd0;
   assign head_big = head_entry.size == WHOLE_MEMORY;
@@ -194,6 +197,21 @@ module vector_store
     if (place) begin
       write_area <= place_area;
       write_big <= head_big;
+      write_last_index <= 8'((9'd4 << head_entry.size) - 9'd1);
+    end
+  end
+
+  // a pass can be decided while its last vectors wait behind a held read-out,
+  // so a read-out starts only once the pass it reads has written its last one
+  assign write_done = write && head_entry.index == write_last_index;
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < AREAS; a++) begin
+      if (reset || area_taken[a]) begin
+        area_written[a] <= 1'b0;
+      end else if (write_done && (write_big ? write_area[1] == 1'(a / 2) : write_area == 2'(a))) begin
+        area_written[a] <= 1'b1;
+      end
     end
   end
 
@@ -278,7 +296,7 @@ module vector_store
     read_found = 1'b0;
     read_found_area = 2'd0;
     for (int a = AREAS - 1; a >= 0; a--) begin
-      if (area_state[a] == AREA_BEST && area[a].cu == read_cu) begin
+      if (area_state[a] == AREA_BEST && area[a].cu == read_cu && area_written[a]) begin
         read_found = 1'b1;
         read_found_area = 2'(a);
       end
