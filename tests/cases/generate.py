@@ -455,6 +455,26 @@ def reuse_parts():
     return parts
 
 
+def keeps_first_and_last(make):
+    while True:
+        cu = make()
+        results, _ = model.evaluate_cu(cu.header, cu.candidates, cu.window, cu.original)
+        costs = results[0].costs
+        if results[0].best == 2 and costs[1] >= costs[0]:
+            return cu
+
+
+# a 16x8 cu whose read-out is held, an 8x8 cu and a 16x16 cu, one candidate each; the first and last keep their first and
+# third passes and drop the second, so that with no area free the last cu's third pass is placed in the area under read-out
+def late_case():
+    rng = random.Random(2505)
+    cus = []
+    cus.append(keeps_first_and_last(lambda: natural_cu(rng, 0, 16, 8, 800, [rng.random() < 0.5], identifier=0)))
+    cus.append(best_at(lambda: natural_cu(rng, 1, 8, 8, 600, [rng.random() < 0.5], identifier=16), 0))
+    cus.append(keeps_first_and_last(lambda: small_window_cu(rng, 2, 16, 16, 2, 23, 1000, 32)))
+    return cus
+
+
 # files
 
 def write_hex(folder, name, beats, digits):
@@ -533,6 +553,7 @@ def main():
         ("fills", fills_case()),
         ("hold", hold_case()),
         ("reuse", [cu for part in reuse for cu in part]),
+        ("late", late_case()),
     ]
     for name, cus in cases:
         for number, cu in enumerate(cus):
@@ -543,6 +564,8 @@ def main():
         if name == "reuse":
             for part in reuse:
                 check_fill_share(name, part)
+        if name == "late":
+            check_fill_share(name, cus)
         counts, results = write_case(name, cus)
         summary(name, cus, counts, results)
 
