@@ -65,7 +65,7 @@
       "+test=ring",
       "+test=ring_reset",
       "+test=core_reset_handshake +clear_event",
-      "+test=readout_reset",
+      "+test=readout_reset +late_vectors",
       "+test=reset_sweep"
     ]
   },

@@ -36,6 +36,13 @@ module ame_tb;
   // a cu's read-out ends within its subblocks plus this many cycles of its last result being presented
   localparam int READOUT_SLACK = 64;
 
+  // The late-vectors phase opens the held vector port for two beats this many cycles before two passes of its 16x16 cu
+  // have followed the 8x8 cu's result, which is a cycle after the second pass is decided. The third pass waits for an
+  // area in the 16 cycles before that decision at four columns, and in up to 21 at three columns and in the 1.5 GHz grade.
+  localparam int LATE_OPEN_BEATS = 2;
+  localparam int LATE_OPEN_LEAD = 11;
+  localparam int LATE_RESULT_CYCLES = 8;
+
   // cus in each part of the reuse case
   localparam int REUSE_PARTS = 3;
   localparam int REUSE_PART_CUS [REUSE_PARTS] = '{3, 3, 5};
@@ -1623,6 +1630,68 @@ module ame_tb;
     play_area_reuse();
   endtask
 
+  // The late case's 16x8 cu is read out first, with the port held from its first beat. Two beats taken while the 16x16 cu's
+  // third pass waits for an area let that pass into the area under read-out, where its writes wait behind the held read.
+  // The port opens again only once the 16x16 cu's result has been presented, so its read-out follows the 8x8 cu's short one
+  // while the pass's last vectors may still wait in the vector queue.
+  task automatic play_late_vectors();
+    longint small_result;
+    longint open_cycle;
+    int taken;
+    if (cus != 3 || cu_subblocks[0] != 8 || cu_subblocks[1] != 4 || cu_subblocks[2] != 16) begin
+      fail($sformatf("the late case holds %0d cus, where it should hold three of 8, 4 and 16 subblocks", cus));
+      return;
+    end
+    gap_percent = 0;
+    ready_stretches = 1'b0;
+    result_hold = 1'b0;
+    vector_hold = 1'b1;
+    sources_enabled = 1'b1;
+
+    // first cu's header and fills, then every beat as the ports take them
+    cand_allow = cand_start(0) + 1;
+    ref_allow = ref_start(1);
+    org_allow = org_start(1);
+    while (cand_next < cand_allow || ref_next < ref_allow || org_next < org_allow) begin
+      step();
+    end
+    wait_core_cycles(32);
+    free_run();
+
+    // two beats of the held read-out
+    wait_results(result_start(2), 0);
+    small_result = result_valid_cycle[(result_start(2) - 1) % RESULT_DEPTH];
+    open_cycle = small_result + 2 * cu_subblocks[2] * SUBBLOCK_CYCLES - LATE_OPEN_LEAD;
+    while (cycle < open_cycle) begin
+      step();
+    end
+    taken = vectors_checked;
+    vector_hold = 1'b0;
+    wait_core_cycles(LATE_OPEN_BEATS);
+    vector_hold = 1'b1;
+    step();
+    taken = vectors_checked - taken;
+    $display("cycle %0d: %0d beats of cu 0 taken %0d cycles after the result of cu 1", cycle, taken, open_cycle - small_result);
+    if (taken != LATE_OPEN_BEATS || vector_next != vector_start(0) + LATE_OPEN_BEATS) begin
+      fail($sformatf("%0d vector beats taken in %0d cycles of vector_ready, where the 16x8 cu's read-out should give %0d", taken, LATE_OPEN_BEATS, LATE_OPEN_BEATS));
+    end
+
+    // the port held until the 16x16 cu's result has been presented
+    wait_results(result_end, 0);
+    wait_core_cycles(LATE_RESULT_CYCLES);
+    $display("cycle %0d: vector port opened with %0d of %0d vectors taken", cycle, vector_next, vector_end);
+    vector_hold = 1'b0;
+    wait_all();
+  endtask
+
+  task automatic run_late_vectors();
+    if (errors > 0) begin
+      return;
+    end
+    next_case("late");
+    play_late_vectors();
+  endtask
+
   // window and original fills from one word and four subblocks to the largest, some after beats that the unit drops, with
   // gaps on every input and stretches of stall on both output readies
   task automatic run_fills();
@@ -2080,6 +2149,7 @@ module ame_tb;
       "reset_sweep": case_name = "resets";
       "result_hold": case_name = "hold";
       "area_reuse": case_name = "reuse";
+      "late_vectors": case_name = "late";
       default: case_name = "stream";
     endcase
     case (test_name)
@@ -2097,6 +2167,7 @@ module ame_tb;
       "reset_sweep": watchdog_ns = 30000.0;
       "result_hold": watchdog_ns = 30000.0;
       "area_reuse": watchdog_ns = 60000.0;
+      "late_vectors": watchdog_ns = 10000.0;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
@@ -2150,6 +2221,7 @@ module ame_tb;
       "reset_sweep": run_reset_sweep();
       "result_hold": play_result_hold();
       "area_reuse": play_area_reuse();
+      "late_vectors": play_late_vectors();
       default: ;
     endcase
     if ($test$plusargs("clear_event")) begin
@@ -2163,6 +2235,9 @@ module ame_tb;
     end
     if ($test$plusargs("area_reuse")) begin
       run_area_reuse();
+    end
+    if ($test$plusargs("late_vectors")) begin
+      run_late_vectors();
     end
     finish_run();
   end
