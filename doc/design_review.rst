@@ -78,8 +78,8 @@ each was settled in the specification and given a test.
    * - S3
      - A 64x64 CU's 256-beat vector read-out holds one vector memory while the next 8x8 CU needs both, so its third pass waits over 200 cycles.
      - medium
-     - Vector memories are allocated in areas of 128 words. A read-out starts when the CU's last result is first presented, and an area under read-out is open, in the cycle after a vector beat has transferred, to a pass that finds no free area (for a CU of 256 subblocks, a memory whose two areas are each free or under read-out), whose writes wait only for the words that the read-out has still to read. The vector queue holds twelve entries, enough for a 64x64 CU's first pass that waits for a memory until the read-out ends, because two 8x8 CUs behind it hold best areas in both memories.
-     - bench runs ``area_reuse`` (a 64x64 CU followed by an 8x8 and a 64x64 CU, by two 8x8 CUs, and by two 8x8 CUs, a 64x64 and an 8x8 CU, with each result's spacing and the stall count checked; ``+area_reuse`` on ``sizes`` at four and three columns in every grade), ``+full_queue`` on ``sizes`` (a 64x8 CU's read-out slowed to one beat in 20 subblock periods, so that the 64x64 pass behind it is placed in its area and fills the vector queue on the words not yet read) and ``result_hold`` (each CU's last result held until its vectors have arrived; ``+result_hold`` on ``backpressure``), and the proofs ``store_readout`` and ``store_readout_deep`` (``make formal-store``): no write replaces a word the read-out has still to read, and every word read is the one its CU's best pass wrote
+     - Vector memories are allocated in areas of 128 words. A read-out starts when the CU's last result is first presented, and an area under read-out is open, in the cycle after a vector beat has transferred, to a pass that finds no free area (for a CU of 256 subblocks, a memory whose two areas are each free or under read-out), whose writes wait only for the words that the read-out has still to read. The vector queue holds twelve entries, enough for a 64x64 CU's first pass that waits for a memory until the read-out ends, because two 8x8 CUs behind it hold best areas in both memories. A read-out starts only once the pass that it reads has written its last vector.
+     - bench runs ``area_reuse`` (a 64x64 CU followed by an 8x8 and a 64x64 CU, by two 8x8 CUs, and by two 8x8 CUs, a 64x64 and an 8x8 CU, with each result's spacing and the stall count checked; ``+area_reuse`` on ``sizes`` at four and three columns in every grade), ``+full_queue`` on ``sizes`` (a 64x8 CU's read-out slowed to one beat in 20 subblock periods, so that the 64x64 pass behind it is placed in its area and fills the vector queue on the words not yet read) and ``result_hold`` (each CU's last result held until its vectors have arrived; ``+result_hold`` on ``backpressure``), ``+late_vectors`` on ``readout_reset`` (a pass placed behind a held read-out, decided with vectors still queued, so that its CU's read-out must wait for its last write), and the proofs ``store_readout`` and ``store_readout_deep`` (``make formal-store``): no write replaces a word the read-out has still to read, and every word read is the one its CU's best pass wrote
    * - S4
      - A core reset shorter than a ring cycle during a count snapshot: the ring never sees the request fall and captures a mixture of old and new bits.
      - medium

@@ -346,8 +346,8 @@ result is first valid. Read-outs follow CU order.
 While ``vector_ready`` is low, the read-out stops once four beats wait at the
 port (the one presented and three behind it), four words past the last beat
 taken. A read-out that has read its last word frees its areas, and the next
-CU's read-out starts once that CU's last result has been presented. The
-read-out that stops is therefore that of the first CU with words still to read.
+CU's read-out starts once that CU's last result has been presented and its
+best pass has written its last vector. The read-out that stops is therefore that of the first CU with words still to read.
 Its areas stay taken, and so does the best area of each later CU (a whole
 memory at 256 subblocks) until its own read-out. A port held from the first
 beat of an 8x8 CU's read-out leaves none of that CU's four words to read, so

@@ -287,7 +287,9 @@ of one memory. A pass writes its vectors to an area of its own, and when its
 cost makes it the CU's best, that area becomes the best area and the previous
 best area is freed. The best area is read out once the CU's last result is
 presented, without waiting for that result to transfer, while the next CU
-runs. An area is free again when the read-out has read its last word, unless
+runs. Its read-out also waits until the best pass has written its last
+vector, which takes longer than the result only while the vector port is
+held. An area is free again when the read-out has read its last word, unless
 a pass has taken it meanwhile.
 
 A queue of twelve entries holds the vectors of the running passes until each
