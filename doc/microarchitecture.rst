@@ -168,8 +168,8 @@ the pulse is registered at the same edge as the beat is loaded into the result
 port register, and does not wait for the beat to transfer.
 
 ``vector_store`` takes ``vec_valid``, ``vec_index``, ``vec_mvx``, ``vec_mvy``
-and the pass tag with every job, queues them (twelve entries), writes them to the
-pass's area, and reads out the best area of each released CU, one CU after the
+and the pass tag with every job, queues them (twelve entries), writes them to
+the pass's area, and reads out the best area of each released CU, one CU after the
 other. It raises ``vec_full`` once all twelve entries hold a vector, which
 stalls job issue, and ``vec_unplaced`` while a pass in the queue has no area,
 which holds the last job of the running pass. No entry is kept for a job in
@@ -201,6 +201,13 @@ register and three waiting entries), so it stops four beats ahead of a port
 that does not take them. A read-out frees its areas after its last read,
 unless a pass has taken them meanwhile, and the next released CU's read-out
 then starts.
+
+A pass can be decided while its last vectors still wait in the queue behind a
+held read-out. Each area therefore has a written flag (``area_written``),
+cleared when a pass takes the area and set at that pass's last write, whose
+index is loaded at placement (``write_last_index``). The read-out starts only
+on a best area whose flag is set, because a write of that pass would
+otherwise wait behind the read-out that should return it.
 
 Candidate estimate
 ------------------
