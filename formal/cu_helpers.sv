@@ -25,6 +25,7 @@ module cu_helpers
 );
 
   localparam int TAGS = 1 << PASS_TAG_BITS;
+  localparam int ENTRIES = u_store.ENTRIES;
   localparam int DECISION_DELAY = 26 + (DEEP_PIPELINE ? 3 : 0);
   localparam logic [1:0] PENDING = 2'd1;
   localparam logic [1:0] BEST = 2'd2;
@@ -70,41 +71,17 @@ module cu_helpers
     end
   end
 
-  // the pass being written, at the head of the queue or open once placed, its
-  // vectors in the queue, and whether they have been held there by the read-out
+  // the pass being written, at the head of the queue or open once placed
   logic                     target;
   logic [PASS_TAG_BITS-1:0] target_tag;
-  logic [3:0]               target_count;
-  logic                     late;
   logic [2:0]               target_generation;
-  logic [8:0]               target_end;
   logic                     overlap;
-  logic [8:0]               read_left;
 
   assign target = (u_store.count != 4'd0 && (!u_store.head_entry.first || u_store.placed)) || (u_store.count == 4'd0 && open);
   assign target_tag = u_store.count != 4'd0 ? u_store.head_entry.tag : open_tag;
   assign target_generation = area_generation[u_store.write_area];
-  assign target_end = u_store.write_big ? 9'd255 : 9'({u_store.write_area[0], u_store.area[u_store.write_area].last_index[6:0]});
   assign overlap = u_store.reading && u_store.write_area[1] == u_store.read_area[1]
                    && (u_store.write_big || u_store.read_big || u_store.write_area[0] == u_store.read_area[0]);
-  assign read_left = 9'(u_store.read_end) - 9'(u_store.read_index) + 9'd1;
-
-  always_comb begin
-    logic stop;
-    stop = 1'b0;
-    target_count = 4'd0;
-    for (int e = 0; e < 8; e++) begin
-      if (e != 0 && u_store.entry[e].first) begin
-        stop = 1'b1;
-      end
-      if (4'(e) < u_store.count && !stop) begin
-        target_count = target_count + 4'd1;
-      end
-    end
-  end
-
-  assign late = target && u_store.count != 4'd0 && finished[target_tag]
-                && int'(target_count) - 1 + int'(since_last[target_tag]) > 7;
 
   logic [2:0] generation;
   logic [2:0] released;
@@ -194,7 +171,7 @@ module cu_helpers
                 `CU_CHECK(2, b == (a ^ 1) && u_store.area[a].big && u_store.area[b].big);
               end
             end
-            for (int e = 0; e < 8; e++) begin
+            for (int e = 0; e < ENTRIES; e++) begin
               if (4'(e) < u_store.count && u_store.entry[e].first && !(e == 0 && u_store.placed)) begin
                 `CU_CHECK(2, u_store.entry[e].tag != u_store.area[a].tag);
               end
@@ -245,7 +222,7 @@ module cu_helpers
         `CU_CHECK(5, pass_end(u_store.area[u_store.write_area].last_index)
                      && u_store.area[u_store.write_area].big == (u_store.area[u_store.write_area].last_index == 8'd255));
       end
-      for (int e = 0; e < 8; e++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
         if (4'(e) < u_store.count && u_store.entry[e].first) begin
           `CU_CHECK(5, u_store.entry[e].size <= 3'd6);
           if (open && u_store.entry[e].tag == open_tag) begin
@@ -288,7 +265,7 @@ module cu_helpers
       end else if (u_store.count != 4'd0) begin
         `CU_CHECK(7, next_tag == following(u_store.entry[u_store.count - 4'd1].tag));
       end
-      for (int e = 0; e < 8; e++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
         if (4'(e) < u_store.count) begin
           if (u_store.entry[e].first) begin
             `CU_CHECK(7, u_store.entry[e].index == 8'd0);
@@ -315,7 +292,7 @@ module cu_helpers
       if (open) begin
         `CU_CHECK(8, next_index <= last_index && !finished[open_tag]);
       end
-      for (int e = 0; e < 8; e++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
         if (4'(e) < u_store.count) begin
           pass_last = 8'd0;
           if (target && u_store.entry[e].tag == target_tag) begin
@@ -327,12 +304,12 @@ module cu_helpers
             end
           end
           `CU_CHECK(8, u_store.entry[e].index <= pass_last);
-          `CU_CHECK(8, ((e < 7 && 4'(e + 1) < u_store.count) ? u_store.entry[e + 1].first : !open) == (u_store.entry[e].index == pass_last));
+          `CU_CHECK(8, ((e < ENTRIES - 1 && 4'(e + 1) < u_store.count) ? u_store.entry[e + 1].first : !open) == (u_store.entry[e].index == pass_last));
         end
       end
 
       // every queued vector is of a pass in flight, and an unplaced first is of the latest cu
-      for (int e = 0; e < 8; e++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
         if (4'(e) < u_store.count) begin
           `CU_CHECK(9, u_cu_tracker.pending[u_store.entry[e].tag] || (target && u_store.entry[e].tag == target_tag && finished[target_tag]));
           if (u_store.entry[e].first) begin
@@ -378,7 +355,7 @@ module cu_helpers
       if (open) begin
         `CU_CHECK(10, last_index == pass_last_of(cu_size) && u_cu_tracker.tag_generation[open_tag] == generation);
       end
-      for (int e = 0; e < 8; e++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
         if (4'(e) < u_store.count && u_store.entry[e].first && !(e == 0 && u_store.placed)) begin
           `CU_CHECK(10, u_store.entry[e].size == cu_size);
         end
@@ -428,19 +405,16 @@ module cu_helpers
         `CU_CHECK(11, any_free);
       end
 
-      // a pass held in the queue by the read-out ends within its range, or
-      // within four words of it for a pass of a later cu; once out of its
-      // range, it is written before the read-out of its cu can start
-      if (u_store.reading && target) begin
-        `CU_CHECK(11, target_generation != oldest);
+      // the areas of the pass being written are marked written only at its last
+      // vector, so no read-out starts on them while the queue still holds any
+      if (target) begin
+        `CU_CHECK(11, u_store.write_last_index == u_store.area[u_store.write_area].last_index);
       end
-      if (late) begin
-        if (u_store.reading && overlap) begin
-          `CU_CHECK(11, target_end <= 9'(u_store.read_last_address) + ((target_generation == read_generation) ? 9'd0 : 9'd4));
-        end else if (u_store.reading) begin
-          `CU_CHECK(11, 9'(target_count) <= ((target_generation == read_generation) ? read_left : 9'd5));
-        end else begin
-          `CU_CHECK(11, target_count <= ((target_generation == read_generation) ? 4'd1 : 4'd5));
+      for (int a = 0; a < 4; a++) begin
+        if (target && written(2'(a))) begin
+          `CU_CHECK(11, !u_store.area_written[a]);
+        end else if (u_store.area_state[a] != 2'd0) begin
+          `CU_CHECK(11, u_store.area_written[a]);
         end
       end
 

@@ -1,3 +1,4 @@
+--allow-hierarchical-const
 ame_pkg.sv
 clock_gate.sv
 icg_model.sv

@@ -1,5 +1,5 @@
 module queue_properties #(
-  parameter int ENTRIES = 8
+  parameter int ENTRIES
 ) (
   input logic               clk,
   input logic               reset,

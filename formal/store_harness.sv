@@ -1,7 +1,6 @@
 module store_harness
   import ame_pkg::*;
 #(
-  parameter int SETTLE = 12,
   parameter int DECISION_DELAY = 26 + (DEEP_PIPELINE ? 3 : 0)
 ) (
   input  logic         clk,
@@ -158,7 +157,7 @@ module store_harness
 
   always_comb begin
     queued = '0;
-    for (int e = 0; e < 8; e++) begin
+    for (int e = 0; e < u_store.ENTRIES; e++) begin
       if (4'(e) < u_store.count) begin
         queued[u_store.entry[e].tag] = 1'b1;
       end
@@ -188,8 +187,10 @@ module store_harness
   end
 
 `ifdef STORE_DRAIN
-  // the last vector of a pass leaves the queue within SETTLE cycles in which the
-  // head of the queue does not wait for the read-out
+  // the last vector of a pass leaves the queue within ENTRIES cycles in which
+  // the head of the queue does not wait for the read-out
+  localparam int SETTLE = u_store.ENTRIES;
+
   always_comb begin
     if (reset_done && !reset) begin
       for (int t = 0; t < TAGS; t++) begin

@@ -9,12 +9,13 @@ module store_helpers
 );
 
   localparam int TAGS = 1 << PASS_TAG_BITS;
+  localparam int ENTRIES = u_store.ENTRIES;
 
   int firsts;
 
   always_comb begin
     firsts = 0;
-    for (int e = 0; e < 8; e++) begin
+    for (int e = 0; e < ENTRIES; e++) begin
       if (4'(e) < u_store.count && u_store.entry[e].first) begin
         firsts = firsts + 1;
       end
@@ -24,9 +25,9 @@ module store_helpers
   always_comb begin
     if (reset_done && !reset) begin
       // occupancy and placement
-      assert (u_store.count <= 4'd8);
-      assert (u_store.tail_at == 9'(9'd1 << u_store.count));
-      assert (u_store.vec_full == (u_store.count == 4'd8));
+      assert (u_store.count <= 4'(ENTRIES));
+      assert (u_store.tail_at == (ENTRIES + 1)'(1) << u_store.count);
+      assert (u_store.vec_full == (u_store.count == 4'(ENTRIES)));
       assert (int'(u_store.unplaced_count) == firsts - int'(u_store.placed));
       if (u_store.placed) begin
         assert (u_store.count != 4'd0 && u_store.entry[0].first);
@@ -34,7 +35,7 @@ module store_helpers
 
       // the harness's registers of the cycle before, against the queue
       assert (store_harness.previous_valid == (store_harness.since_job == 4'd0));
-      if (u_store.count == 4'd8) begin
+      if (u_store.count == 4'(ENTRIES)) begin
         assert (store_harness.previous_full || store_harness.previous_valid);
       end
       if (u_store.unplaced_count != 4'd0 && !store_harness.previous_unplaced) begin
@@ -44,9 +45,9 @@ module store_helpers
       // the vectors of a finished pass move to the head a place in every cycle in
       // which the head does not wait for the read-out, with no unplaced first ahead
       for (int t = 0; t < TAGS; t++) begin
-        for (int e = 0; e < 8; e++) begin
+        for (int e = 0; e < ENTRIES; e++) begin
           if (finished[t] && 4'(e) < u_store.count && u_store.entry[e].tag == PASS_TAG_BITS'(t)) begin
-            assert (e + int'(drain_age[t]) <= 7);
+            assert (e + int'(drain_age[t]) <= ENTRIES - 1);
             for (int f = 0; f <= e; f++) begin
               assert (!u_store.entry[f].first || (f == 0 && u_store.placed));
             end
