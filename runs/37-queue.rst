@@ -93,3 +93,135 @@ vectors taken by the end of the hold were counted. In 480 trials (160 orders)
 on ``b412942`` and 240 trials on ``e554a7e``, at four columns and in the grade,
 the counts equalled those of ``147eb68`` in every trial, and every beat that
 arrived was right. These runs are scratch work and not part of the bench.
+
+Record runs
+-----------
+
+Four clean checkouts of ``e0c2531`` beside the lock (the RTL of ``e554a7e``
+with the third ``area_reuse`` part, the ``late`` case and ``+late_vectors`` in
+the bench) ran ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=2`` for
+``ame``, ``GRADE=1300``, ``GRADE=compact`` and ``GRADE=1500``, side by side at
+the Makefile's eight threads. Each rebuilt its level from nothing, signed it
+off and ran every project check on the same layout, in 52 to 65 minutes:
+
+::
+
+  SIGNOFF PASS ame: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS ame_1300: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS ame_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS ame_1500: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  project checks and sign-off: passed    (each of the four)
+
+Every routed DEF differs from its level's layout of run 36, as the RTL
+changed. Their digests keep the outline, pins, supply wiring and other lines
+of run 36, and so of release 1.6, and their cells and nets are new. The
+1.188 GHz macro that the 1.3 and 1.5 GHz runs built for ``make compare-lef``
+equals ``ame``'s record layout byte for byte. ``runs/signoff.csv`` holds the
+rows that the record runs wrote, ``runs/base_digest.csv`` the digests of the
+four routed layouts, and the pictures in ``runs/`` are those of these
+layouts.
+
+=============== ========== ========= ========= ========== ======== ========= ===================
+level           setup, SS  hold      power     drop, VDD  SLVT     spares    ``scan_en`` (clk)
+=============== ========== ========= ========= ========== ======== ========= ===================
+``ame``         +22.0 ps   +11.0 ps  41.71 mW  1.40%      3.76%    25.2 um   880.0 ps, 56.0 ps
+``ame_1300``    +18.0 ps   +10.9 ps  45.32 mW  1.46%      5.85%    25.2 um   955.9 ps, 53.9 ps
+``ame_compact`` +29.6 ps   +6.8 ps   41.40 mW  1.41%      4.30%    21.1 um   824.8 ps, 54.0 ps
+``ame_1500``    +0.2 ps    +9.2 ps   53.96 mW  1.88%      12.77%   26.2 um   832.1 ps, 62.0 ps
+=============== ========== ========= ========= ========== ======== ========= ===================
+
+Setup and hold are sign-off's worst, hold at FF; the power goals are 51.1,
+55.9, 42.1 and 55.6 mW. The ``scan_en`` column gives how long before a
+capture edge ``scan_en`` must have settled at SS and how late after the last
+old edge it may change at FF (``make scan-enable-budget``). Utilization after
+routing is 57.2%, 57.6%, 71.5% and 59.7%, and wire length 304.3, 308.6, 308.8
+and 323.0 mm.
+
+The 1.5 GHz grade's worst setup path runs from ``scan_in[3]`` to the scan
+input of ``u_datapath.u_fetch.select_window`` (+0.233 ps in ``func`` at SS),
+and the derivative's worst hold path from ``scan_in[16]`` to the first
+flip-flop of the ring chain, ``u_ring.copy[3][18]`` (+6.841 ps at FF). Against
+run 36:
+
+=============== ==================== ==================== ================== ================
+level           synthesized cells    placed cells         setup, SS          hold, FF
+=============== ==================== ==================== ================== ================
+``ame``         32,408 to 33,228     38,982 to 39,967     +34.0 to +22.0 ps  +10.1 to +11.0 ps
+``ame_1300``    33,230 to 34,079     39,843 to 40,995     +20.3 to +18.0 ps  +10.7 to +10.9 ps
+``ame_compact`` 32,408 to 33,228     39,576 to 39,937     +38.4 to +29.6 ps  +10.6 to +6.8 ps
+``ame_1500``    37,066 to 38,243     44,274 to 44,833     +12.0 to +0.2 ps   +7.0 to +9.2 ps
+=============== ==================== ==================== ================== ================
+
+The synthesized counts are sign-off's ``size`` figure and the placed counts
+its ``placement`` figure on the routed layout, with scan, the clock tree,
+repair and the spares. The registers went from 7,984 to 8,232 (8,661 to
+8,909 in the 1.5 GHz grade), all 248 in the vector store: 232 in the four
+added queue entries, the four written flags and 12 others.
+
+Bench, coverage and mutants
+---------------------------
+
+The sign-off bench passed its twelve runs at each grade's period, the third
+``area_reuse`` part and ``readout_reset +late_vectors`` among them (16 of 16
+items in all four), and so did the gate-level runs. Coverage is 100% of lines
+and branches in every level (1,151 lines and 400 branches, 1,208 and 425 in
+``ame_1500``). Mutants: 96.7% of all and 95.0% of control mutants in every
+level.
+
+=============== ================================= =====================================
+level           survivors                         set aside or proved by sign-off
+=============== ================================= =====================================
+``ame``         14 (all), 110 (control)           105 (control), proved equivalent
+``ame_1300``    14 (all), 110 (control)           105 (control), proved equivalent
+``ame_compact`` 14 (all), 110 (control)           105 (control), proved equivalent
+``ame_1500``    14 (all), 106 (control)           3 (all), set aside by its rule
+=============== ================================= =====================================
+
+The draw differs from run 36's, whose survivors were 14 in every level and
+105 (control) in ``ame_1500``. Mutant 105 of the three levels and 106 of
+``ame_1500`` are both ``fill_arm`` stuck at 1 in ``reference_fetch``, the
+mutant that run 36's draw numbered 104 and 105 and that the proofs of
+``runs/31-mutant-105.rst`` cover. Mutant 110 is a new survivor:
+
+::
+
+  survivor 110 (control): rtl/vector_store.sv:371: core_reset_stage[1] stuck at 0 as the condition of 'area_state[a] <= AREA_FREE;', in the logic of u_store.area_state
+
+With it a core reset no longer frees the vector areas. Run 36's draw held the
+same change as mutant 109 (at line 351), and ``reset_sweep`` caught it in
+``ame``, ``ame_1300`` and ``ame_compact``. In these runs no bench run caught
+it, and no proof covers it. Why the bench no longer sees it was not
+examined here, so it stays a listed survivor that needs a bench case.
+
+``make bench-columns3`` ran the bench at three columns on the placed layouts
+of the ``ame`` and ``ame_1500`` record runs, from a checkout whose RTL, bench,
+design files and sign-off configurations equal those of ``e0c2531``. Each
+passed its twelve runs: 12.000 cycles a subblock, and 171 and 174 cycles of
+latency for an 8x8 candidate.
+
+::
+
+  PASS  bench        16 of 16 items passed, 44 s
+  figures: bench_columns=3 bench_subblock_cycles=12 bench_latency_8x8_cycles=171 ...
+  figures: bench_columns=3 bench_subblock_cycles=12 bench_latency_8x8_cycles=174 ...
+
+Project checks
+--------------
+
+In all four: the layout check, the floorplan check of the routed layout (10
+of 10), the spare check (40 clusters, 41 in the derivative, none in use), the
+unit places against ``runs/unit_places.csv``, the scan shift through 17
+chains, the four-state run, the delivered constraints at SS, TT and FF and the
+check's failing case without drive lines, the timing views (no arc more than
+1.0 ps optimistic) and the ``scan_en`` budget passed; the grades' abstract and
+slices are equal to ``ame``'s (``make compare-lef``), and in ``ame_1500``
+none of 157 clock-gate enables is reached from the 421 core input ports.
+
+Every unit stands within 25 um of its recorded place, so
+``runs/unit_places.csv`` stays as run 36 wrote it. The farthest are the core
+reset synchronizer at 12.7 um (``ame``), 20.5 um (``ame_1300``) and 21.4 um
+(``ame_1500``), and the ring node at 8.4 um in the derivative, whose centre
+now stands 89.6 um from its pins. In ``ame``, ``ame_1300``, ``ame_compact``
+and ``ame_1500`` the timing views are up to 8.3, 11.7, 4.9 and 7.7 ps
+pessimistic at SS, and global route ended with 9, 6, 6 and 3 gcell edges over
+the derated capacity, each with free tracks.

@@ -67,6 +67,10 @@ run record                       commit    stage reached    timing from WNS     
 36g ``36-readout.rst``           f7a45d9   sign-off, pass   sign-off    +20.3 ps 0        +10.7 ps FF  n/a   0, 57%
 36c ``36-readout.rst``           f7a45d9   sign-off, pass   sign-off    +38.4 ps 0        +10.6 ps FF  n/a   0, 71%
 36f ``36-readout.rst``           f7a45d9   sign-off, pass   sign-off    +12.0 ps 0        +7.0 ps FF   n/a   0, 59%
+37  ``37-queue.rst``             e0c2531   sign-off, pass   sign-off    +22.0 ps 0        +11.0 ps FF  9     0, 57%
+37g ``37-queue.rst``             e0c2531   sign-off, pass   sign-off    +18.0 ps 0        +10.9 ps FF  6     0, 58%
+37c ``37-queue.rst``             e0c2531   sign-off, pass   sign-off    +29.6 ps 0        +6.8 ps FF   6     0, 71%
+37f ``37-queue.rst``             e0c2531   sign-off, pass   sign-off    +0.2 ps  0        +9.2 ps FF   3     0, 60%
 === ============================ ========= ================ =========== ======== ======== ============ ===== ===========
 
 Run 03 stands for its three trials; the row gives the one with the lower
@@ -143,9 +147,16 @@ the bench on the held read-out), and 36, 36g, 36c and 36f are the record runs
 of ``ame``, ``ame_1300``, ``ame_compact`` and ``ame_1500`` at ``f7a45d9``, whose
 layouts equal the second trial's at ``259c4df``.
 
+Run 37 stands for the layouts of the vector queue of twelve entries and the
+written flag of each vector area: 37, 37g, 37c and 37f are the record runs of
+``ame``, ``ame_1300``, ``ame_compact`` and ``ame_1500`` at ``e0c2531``, which
+rebuilt every level with a new layout (outline, pins and supply equal to run
+36's). ``signoff.csv`` holds their figures for the record check, and
+``base_digest.csv`` the digests of their routed layouts.
+
 Pictures: ``ame-placed.png``, ``ame-routed.png``, ``ame_1300-routed.png``,
 ``ame_compact-placed.png``, ``ame_compact-routed.png``, ``ame_1500-placed.png``
-and ``ame_1500-routed.png`` are the layouts of run 36 (detailed placement and
+and ``ame_1500-routed.png`` are the layouts of run 37 (detailed placement and
 the routed layout, without the supply grid and blockages), and
 ``ame_eco-patch.png`` and ``ame_1300_eco-patch.png`` the patch areas of runs 18
 and 18g, with the changed nets and the spares used.
