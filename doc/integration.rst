@@ -11,8 +11,8 @@ a smaller slot. ``make views`` writes the 1.188 GHz macro's hand-off views to
 checkout together with the sign-off run that judges them. The two grades have
 the same outline, pins, supply straps, M7 reservation and bit slices, and the
 cell in each view is ``ame``, so either fills the same instance. Figures below
-come from the layouts of the record runs of run 36 (``runs/36-readout.rst``,
-commit ``f7a45d9``) and are the 1.188 GHz macro's unless another level is
+come from the layouts of the record runs of run 37 (``runs/37-queue.rst``,
+commit ``e0c2531``) and are the 1.188 GHz macro's unless another level is
 named. The last sections give what differs in the grade and in the
 derivative, and what each release changes for the chip.
 
@@ -102,10 +102,10 @@ from, midway between its early and late arrival, is:
 ===================== ========= ========= =========
 clock                 SS        TT        FF
 ===================== ========= ========= =========
-``clk``, 1.188 GHz    258.3 ps  192.8 ps  155.6 ps
-``ring``, 1.188 GHz   163.4 ps  120.0 ps  95.9 ps
-``clk``, 1.3 GHz      266.2 ps  199.7 ps  161.8 ps
-``ring``, 1.3 GHz     168.0 ps  123.5 ps  99.5 ps
+``clk``, 1.188 GHz    256.7 ps  191.1 ps  153.8 ps
+``ring``, 1.188 GHz   160.7 ps  118.1 ps  94.6 ps
+``clk``, 1.3 GHz      265.5 ps  199.2 ps  161.5 ps
+``ring``, 1.3 GHz     164.8 ps  120.8 ps  96.3 ps
 ===================== ========= ========= =========
 
 Each memory takes its clock through a clock gate of its own, which passes an
@@ -145,11 +145,11 @@ with that corner's timing view, as sign-off times each corner in a session of
 its own.
 
 The figures of the delivered files here and in section "Scan" come from those
-that ``make views`` wrote from the layouts of run 36.
+that ``make views`` wrote from the layouts of run 37.
 ``scripts/check_sdc`` reads the SS, TT and FF files in a timing session of
 the delivered netlist and parasitics with nothing else loaded. At each of the
 three corners the worst setup and hold slack, and the slack at each of the
-25,804 ports and register data pins (25,807 in the compact derivative, 27,835
+26,548 ports and register data pins (26,551 in the compact derivative, 28,579
 in the 1.5 GHz grade), equal those of the project's own constraints within
 0.01 ps (0.001 ps at most on these layouts), in every level. Sign-off times
 only SS and FF, so at TT the project's constraints are read in the check's
@@ -170,21 +170,21 @@ between two outputs of a cell (the full adder's ``CON`` to ``SN``), which on
 one working layout made an input's setup 12 ps optimistic, so every arc of
 every view is then compared with the block's own timing in the same timer and
 raised wherever the view reads the block faster (``scripts/align_liberty``).
-In run 36 that moved 72 arcs of the 1.188 GHz SS view and 80 of the grade's,
-by 0.44 ps at most. ``scripts/compare_liberty`` then compares each
+In run 37 that moved 122 arcs of the 1.188 GHz SS view and 101 of the grade's,
+by 0.63 ps at most. ``scripts/compare_liberty`` then compares each
 view's setup and hold at sample inputs of every interface and its
 clock-to-output at the result and vector ports with the block's own timing in
-OpenSTA. No arc is more than 1 ps optimistic. In the 1.188 GHz macro no arc is
-more than 1 ps pessimistic either (0.8 ps at most, at SS). In the grade some
-setup and hold arcs of the input interfaces are up to 6.3 ps pessimistic at SS
-(4.1 ps at TT, 3.6 ps at FF), where the layout tool's timer reads some cells
-slower than OpenSTA. No sampled path starts or ends at a memory.
+OpenSTA. No arc is more than 1 ps optimistic. Some setup and hold arcs of the
+input interfaces are pessimistic, up to 8.3 ps at SS in the 1.188 GHz macro
+(3.4 ps at TT, 2.1 ps at FF) and 11.7 ps at SS in the grade (7.7 ps at TT,
+6.0 ps at FF), where the layout tool's timer reads some cells slower than
+OpenSTA. No sampled path starts or ends at a memory.
 
 Scan
 ----
 
 The block has seventeen scan chains: ``scan_in[15:0]`` to ``scan_out[15:0]``
-on ``clk``, 483 to 486 flip-flops each in both grades, and
+on ``clk``, 499 to 501 flip-flops each in both grades, and
 ``scan_in[16]`` to ``scan_out[16]`` on ``ring_clk``, 239 flip-flops. The 40
 spare flip-flops stand off the chains. The scan flip-flop of the kit has only an
 inverted output, so a chain inverts at every stage. The flow writes each
@@ -206,15 +206,15 @@ needs nothing more. Both times count from the clock at the reference register
 of each clock, as the port budgets do. The layout flow builds the ``scan_en``
 tree to this budget with 20 ps to spare, and ``scripts/scan_enable_budget``
 measures it on the routed layout and fails a layout outside it
-(``make scan-enable-budget``). The tree reaches 7,881 flip-flop and clock-gate
-enables in the core domain and 242 in the ring domain. On the layouts of run 36
+(``make scan-enable-budget``). The tree reaches 8,133 flip-flop and clock-gate
+enables in the core domain and 242 in the ring domain. On the layouts of run 37
 ``scan_en`` must settle for:
 
 =================== ============== ============== ====================================
 clock               1.188 GHz      1.3 GHz        may change before the last old edge
 =================== ============== ============== ====================================
-``clk``             738.4 ps       870.3 ps       55.5 and 57.0 ps
-``ring_clk``        919.7 ps       1,019.9 ps     72.7 and 111.7 ps
+``clk``             880.0 ps       955.9 ps       56.0 and 53.9 ps
+``ring_clk``        998.4 ps       949.6 ps       71.9 and 70.2 ps
 =================== ============== ============== ====================================
 
 Release 1.2 needed 1,857.7 ps at 1.188 GHz with 2.9 ps to spare at FF, because
@@ -231,16 +231,16 @@ and the delivered SDC of the corner) reads what sign-off reads, to 0.001 ps:
 ================================== ====================== ======================
 figure, ``func`` and ``shift``     1.188 GHz              1.3 GHz
 ================================== ====================== ======================
-hold at FF from ``scan_in[16]``    +34.1 ps               +21.6 ps
-worst hold at FF                   +10.1 ps               +10.7 ps
-worst hold at SS                   +29.6 ps               +29.3 ps
-worst setup at SS, ``func``        +34.0 ps               +20.3 ps
-worst setup at SS, ``shift``       +623.5 ps              +567.3 ps
-worst setup at FF, ``func``        +207.0 ps              +155.2 ps
+hold at FF from ``scan_in[16]``    +20.8 ps               +30.4 ps
+worst hold at FF                   +11.0 ps               +10.9 ps
+worst hold at SS                   +31.3 ps               +30.4 ps
+worst setup at SS, ``func``        +22.0 ps               +18.0 ps
+worst setup at SS, ``shift``       +691.3 ps              +565.1 ps
+worst setup at FF, ``func``        +205.4 ps              +161.0 ps
 ================================== ====================== ======================
 
 The path from ``scan_in[16]`` ends at the first flip-flop of the ring chain
-(``u_ring.copy[1][24]`` at 1.188 GHz, ``u_ring.copy[2][6]`` in the grade), so
+(``u_ring.copy[3][25]`` at 1.188 GHz, ``u_ring.copy[2][30]`` in the grade), so
 the chip needs no hold on ``scan_in[16]`` beyond its 0 ps budget. In ``shift``
 the session must hold the test enables of the clock gates (pin ``SE`` of every
 ``ICG`` cell) at 0, as ``scripts/check_sdc`` does, because OpenSTA passes no
@@ -251,16 +251,16 @@ Power and drop
 --------------
 
 At the workload of the testbench (``test=workload``), sign-off reports
-41.4 mW for the block at TT, of which 30.3 mW are the memories, with 3 mW for
+41.7 mW for the block at TT, of which 30.3 mW are the memories, with 3 mW for
 each 256x128 memory and 2 mW for each 256x64 memory added to what their views
-give, and 11.1 mW the standard cells (``runs/20-power.rst`` gives release
+give, and 11.4 mW the standard cells (``runs/20-power.rst`` gives release
 1.2's split by group and unit). Each memory's clock runs only in the cycles
 that read or write it, so the memories' power follows their activity, and a
 workload that uses them more draws more. The block's static drop at that power, with every
-M9 strap fed from above, is 9.6 mV (1.37% of 0.7 V) on ``VDD`` and 5.7 mV
-(0.82%) on ``VSS``. The specification allows 3% on each rail for the block and
-the chip together, so the chip grid down to the M9 straps has 1.63% of the
-supply (11.4 mV) left on ``VDD`` and 2.18% (15.3 mV) on ``VSS``.
+M9 strap fed from above, is 9.8 mV (1.40% of 0.7 V) on ``VDD`` and 6.8 mV
+(0.98%) on ``VSS``. The specification allows 3% on each rail for the block and
+the chip together, so the chip grid down to the M9 straps has 1.60% of the
+supply (11.2 mV) left on ``VDD`` and 2.02% (14.2 mV) on ``VSS``.
 
 Bit slices
 ----------
@@ -287,29 +287,29 @@ The grade is the same RTL, floorplan and flow closed with ``clk`` at 769.2 ps.
 Its constraints differ from the 1.188 GHz ones only in that period, and the
 port budgets are the same absolute times, so the block's part of each
 interface path is 72.5 ps shorter. Everything above holds for it, with these
-differences, all from the record runs of run 36:
+differences, all from the record runs of run 37:
 
 ================================== ====================== ======================
 figure                             1.188 GHz              1.3 GHz
 ================================== ====================== ======================
 views                              ``ame_*``              ``ame_1300_*``
-setup slack, SS, at its period     +34.0 ps               +20.3 ps
-clock insertion, ``clk``, SS       258.3 ps               266.2 ps
-reference arrival, SS late         277.9 ps               286.8 ps
-reference arrival, FF early        144.3 ps               150.1 ps
-power at the workload, TT          41.4 mW                45.7 mW
+setup slack, SS, at its period     +22.0 ps               +18.0 ps
+clock insertion, ``clk``, SS       256.7 ps               265.5 ps
+reference arrival, SS late         276.9 ps               285.6 ps
+reference arrival, FF early        142.7 ps               149.8 ps
+power at the workload, TT          41.7 mW                45.3 mW
 memories' power, specification     22.0 mW                24.2 mW
-static drop, ``VDD`` and ``VSS``   1.37%, 0.82%           1.46%, 0.93%
-chip's share of 3%                 1.63%, 2.18%           1.54%, 2.07%
-SLVT share                         4.9%                   19.6%
-``scan_en`` before capture         738.4 ps               870.3 ps
+static drop, ``VDD`` and ``VSS``   1.40%, 0.98%           1.46%, 0.90%
+chip's share of 3%                 1.60%, 2.02%           1.54%, 2.10%
+SLVT share                         3.8%                   5.8%
+``scan_en`` before capture         880.0 ps               955.9 ps
 ================================== ====================== ======================
 
 The reference arrivals are those that the delivered SS and FF files write
 into their port budgets. The grade's timing views hold the grade's own arcs;
 those of the two grades differ by a few picoseconds at each port, since each
-comes from its own layout. The grade drops 0.1 points more on ``VDD``, which
-leaves the chip grid 10.7 mV where the 1.188 GHz macro leaves it 11.4 mV.
+comes from its own layout. The grade drops 0.07 points more on ``VDD``, which
+leaves the chip grid 10.8 mV where the 1.188 GHz macro leaves it 11.2 mV.
 
 The compact derivative
 ----------------------
@@ -321,7 +321,7 @@ chains and supply scheme, in a 3:2 die of 189.945 x 126.630 um (24,053 um2,
 its views to ``build/ame_compact/views/`` under the names ``ame_compact_*``,
 and the cell in each is ``ame``. It is no drop-in for the other two: its
 abstract, pin places and slice table are its own. Figures below are from its
-layout of run 36.
+layout of run 37.
 
 Every pin keeps its edge, layer and order along the edge, so the chip's
 wiring to one outline keeps its order in the other. The positions move:
@@ -347,29 +347,29 @@ figure                             1.188 GHz macro        compact derivative
 ================================== ====================== ======================
 views                              ``ame_*``              ``ame_compact_*``
 die                                211.815 x 141.210 um   189.945 x 126.630 um
-setup slack, SS                    +34.0 ps               +38.4 ps
-hold slack, FF                     +10.1 ps               +10.6 ps
-clock insertion, ``clk``, SS       258.3 ps               269.5 ps
-reference arrival, ``clk``, SS     277.9 ps               290.2 ps
-reference arrival, ``clk``, FF     144.3 ps               156.2 ps
-reference arrival, ``ring_clk``,   176.1 ps               161.3 ps
+setup slack, SS                    +22.0 ps               +29.6 ps
+hold slack, FF                     +11.0 ps               +6.8 ps
+clock insertion, ``clk``, SS       256.7 ps               280.2 ps
+reference arrival, ``clk``, SS     276.9 ps               301.5 ps
+reference arrival, ``clk``, FF     142.7 ps               158.3 ps
+reference arrival, ``ring_clk``,   173.3 ps               190.1 ps
 SS
-power at the workload, TT          41.4 mW                41.1 mW
-static drop, ``VDD`` and ``VSS``   1.37%, 0.82%           1.79%, 1.26%
-chip's share of 3%                 1.63%, 2.18%           1.21%, 1.74%
-SLVT share                         4.9%                   7.3%
-``scan_en`` before capture,        738.4 ps               839.5 ps
+power at the workload, TT          41.7 mW                41.4 mW
+static drop, ``VDD`` and ``VSS``   1.40%, 0.98%           1.41%, 0.91%
+chip's share of 3%                 1.60%, 2.02%           1.59%, 2.09%
+SLVT share                         3.8%                   4.3%
+``scan_en`` before capture,        880.0 ps               824.8 ps
 ``clk``
-``scan_en`` before capture,        919.7 ps               1,076.6 ps
+``scan_en`` before capture,        998.4 ps               1,017.9 ps
 ``ring_clk``
 spare clusters                     40                     41
 ================================== ====================== ======================
 
 The reference arrivals are those written into the delivered SS and FF files.
-The ring node's centre stands 83.7 um from the centre of its pins, against
-111.1 um in the 1.188 GHz macro, and ``ring_clk`` reaches its reference
-register 14.8 ps earlier than there, well inside the ring's 5 ns budgets.
-``scan_en`` may change up to 54.9 ps (``clk``) and 111.6 ps (``ring_clk``)
+The ring node's centre stands 89.6 um from the centre of its pins, against
+110.8 um in the 1.188 GHz macro, and ``ring_clk`` reaches its reference
+register 16.9 ps later than there, well inside the ring's 5 ns budgets.
+``scan_en`` may change up to 54.0 ps (``clk``) and 80.6 ps (``ring_clk``)
 before the last edge that must see its old value, at FF.
 
 The 1.5 GHz grade
@@ -391,34 +391,34 @@ Its constraints differ from the 1.188 GHz ones only in the period, and the
 port budgets are the same absolute times, so the block's part of each
 interface path is 175.1 ps shorter: 246.6 ps of the period after the
 reference fill's 420 ps, 326.6 ps after the candidates' and results' 340 ps,
-before the 25 ps uncertainty. From the record runs of run 36:
+before the 25 ps uncertainty. From the record runs of run 37:
 
 ================================== ====================== ======================
 figure                             1.188 GHz              1.5 GHz
 ================================== ====================== ======================
 views                              ``ame_*``              ``ame_1500_*``
-setup slack, SS, at its period     +34.0 ps               +12.0 ps
-hold slack, FF                     +10.1 ps               +7.0 ps
-clock insertion, ``clk``, SS       258.3 ps               266.0 ps
-reference arrival, SS late         277.9 ps               287.3 ps
-reference arrival, FF early        144.3 ps               150.1 ps
+setup slack, SS, at its period     +22.0 ps               +0.2 ps
+hold slack, FF                     +11.0 ps               +9.2 ps
+clock insertion, ``clk``, SS       256.7 ps               265.1 ps
+reference arrival, SS late         276.9 ps               287.3 ps
+reference arrival, FF early        142.7 ps               147.7 ps
 latency, 8x8 candidate             133 cycles             136 cycles
-power at the workload, TT          41.4 mW                53.9 mW
+power at the workload, TT          41.7 mW                54.0 mW
 memories' power, specification     22.0 mW                27.8 mW
-static drop, ``VDD`` and ``VSS``   1.37%, 0.82%           1.77%, 1.25%
-chip's share of 3%                 1.63%, 2.18%           1.23%, 1.75%
-SLVT share                         4.9%                   8.1%
-``scan_en`` before capture         738.4 ps               765.5 ps
+static drop, ``VDD`` and ``VSS``   1.40%, 0.98%           1.88%, 1.29%
+chip's share of 3%                 1.60%, 2.02%           1.12%, 1.71%
+SLVT share                         3.8%                   12.8%
+``scan_en`` before capture         880.0 ps               832.1 ps
 ================================== ====================== ======================
 
-The grade drops 0.40 points more on ``VDD`` than the 1.188 GHz macro, which
-leaves the chip grid 8.6 mV where the 1.188 GHz macro leaves it 11.4 mV. Its
+The grade drops 0.48 points more on ``VDD`` than the 1.188 GHz macro, which
+leaves the chip grid 7.9 mV where the 1.188 GHz macro leaves it 11.2 mV. Its
 power includes the memories at the specification's figures scaled to
 1.5 GHz (3.79 mW for each 256x128 and 2.53 mW for each 256x64 memory), so it
 is an estimate like every figure that rests on the memories' typical views.
 ``scan_en`` must settle two core cycles (1,333.2 ps) before a capture edge,
-as in the other grades, and the layout needs 765.5 ps on ``clk`` and
-853.2 ps on ``ring_clk``.
+as in the other grades, and the layout needs 832.1 ps on ``clk`` and
+1,016.3 ps on ``ring_clk``.
 
 Release 1.3
 -----------
@@ -508,8 +508,7 @@ new layout (``runs/36-readout.rst``, commit ``f7a45d9``). For the chip this
 means:
 
 - new GDS, netlists, parasitics, timing views and delivered constraints for
-  every level, written by ``make views`` from the new layouts; the figures in
-  this document are theirs.
+  every level, written by ``make views`` from the new layouts.
 - the outline, pins, supply straps, M7 reservation and slice rectangles are
   release 1.6's (the layout digests of outline, pins and supply are equal, and
   the grades' abstracts and slices equal ``ame``'s), so each macro drops into
@@ -518,3 +517,24 @@ means:
   presented and held, so a consumer may hold that result until it has the
   vectors; the result and vector beats, their order and the latency table are
   unchanged (``doc/interface.rst``, "Vector port").
+
+Layouts of run 37
+-----------------
+
+The RTL of every level changed in the vector store, with a queue of twelve
+vectors and a written flag for each vector area, so every level has a new
+layout again (``runs/37-queue.rst``, commit ``e0c2531``). For the chip this
+means:
+
+- new GDS, netlists, parasitics, timing views and delivered constraints for
+  every level, written by ``make views`` from the new layouts; the figures in
+  this document are theirs.
+- the outline, pins, supply straps, M7 reservation and slice rectangles are
+  those of run 36 and of release 1.6 (the layout digests of outline, pins and
+  supply are equal, and the grades' abstracts and slices equal ``ame``'s), so
+  each macro drops into the same slot and the chip's wiring to it is
+  unchanged.
+- at the ports: a CU's read-out starts only once its best pass has written its
+  last vector, which comes later than the CU's last result only while the
+  vector port is held (``doc/interface.rst``, "Vector port"). The result and
+  vector beats, their order and the latency table are unchanged.
