@@ -225,3 +225,50 @@ now stands 89.6 um from its pins. In ``ame``, ``ame_1300``, ``ame_compact``
 and ``ame_1500`` the timing views are up to 8.3, 11.7, 4.9 and 7.7 ps
 pessimistic at SS, and global route ended with 9, 6, 6 and 3 gcell edges over
 the derated capacity, each with free tracks.
+
+Proofs and CI
+-------------
+
+``make formal-queue`` (21 tasks, the expected fill trace among them, now
+loading the twelfth entry at step 231) and the 39 tasks of ``make
+formal-store`` passed on the RTL of ``e554a7e`` with the proofs of ``b517db3``
+and ``d1710e0``. The store harness, the queue invariants and the CU lemmas
+take the queue's depth from the RTL, and the drain bound is twelve cycles. The
+old bound on how far a pass held behind a read-out reaches gave way to the
+written flag: while a pass is written, its areas have the flag low and every
+other area in use has it high, so no read-out starts on an area still being
+written. Every vector store task proves at depth 2 (the drain and memory tasks
+were at 4 and 8) and fails its induction step at depth 1.
+
+On bad copies of the RTL, ``store_cu_target`` fails its induction step when
+the read-out ignores the written flag, ``store_readout`` fails when the write
+guard is tied off, and ``store_drain`` fails when the queue's head can stall,
+where a search from reset also breaks the drain lemma at step 81. The scratch
+simulation of the store harness that found the fault on ``b412942`` passes on
+``e554a7e``. ``make formal-queue`` took 279 s, and ``make formal-store`` about
+125 minutes of task time (58 for the miter of the ``fill_arm`` mutant), six
+tasks at a time on a loaded machine.
+
+CI on a fresh clone of ``5315349`` (the record's sources with the new proofs)
+with an empty ``HOME`` passed 32 steps and failed none in 5 min 37 s.
+
+What stays open
+---------------
+
+- That no CU order with every port ready waits longer for an area than twelve
+  entries hold rests on the specification's derivation and on the scratch
+  runs above, not on a proof. The held-port statements of the interface were
+  measured again, not proven.
+- ``+late_vectors`` times its two-beat opening from the ports: it lands 8
+  cycles inside a window of 16 at four columns, and the ports cannot show where
+  a pass was placed, so a change of the pass timing by more than that would let
+  the run pass without placing the pass behind the held read-out.
+- The generator's fill-share check now runs within each part of the ``reuse``
+  case, because a part's first CU has its fills taken before its candidate.
+- The 1.5 GHz grade meets setup by +0.2 ps, on a path from ``scan_in[3]`` to a
+  scan input in the functional mode; no ECO was run to widen it.
+- The three-column design files still run ``+area_reuse`` and
+  ``+late_vectors`` but not ``+full_queue``, and the vector store's proofs run
+  at four columns only.
+- No ECO or metal-only script or patch served run 36's layouts, so none was
+  retired. No release has been cut from these layouts.
