@@ -66,7 +66,7 @@
       "+test=ring_reset",
       "+test=core_reset_handshake +clear_event",
       "+test=readout_reset +late_vectors",
-      "+test=reset_sweep"
+      "+test=reset_sweep +reset_areas"
     ]
   },
   "spec": "doc/specification.rst",

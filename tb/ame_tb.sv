@@ -43,6 +43,11 @@ module ame_tb;
   localparam int LATE_OPEN_LEAD = 11;
   localparam int LATE_RESULT_CYCLES = 8;
 
+  // The reset-areas phase cuts the queue case's 64x8 cu with a one-cycle core reset 0 to 7 cycles after an idle unit takes
+  // its candidate, and gives the 64x64 cu after it this many cycles beyond its passes from its candidate to its result.
+  localparam int AREA_SWEEP_RESETS = 8;
+  localparam int AREA_RESULT_SLACK = 64;
+
   // cus in each part of the reuse case
   localparam int REUSE_PARTS = 3;
   localparam int REUSE_PART_CUS [REUSE_PARTS] = '{3, 3, 5};
@@ -1692,6 +1697,64 @@ module ame_tb;
     play_late_vectors();
   endtask
 
+  // Each one-cycle reset of the sweep cuts the 64x8 cu at another step of its first pass's start, one of them in the cycle
+  // in which that pass takes a vector area. The reset frees every area, so the 64x64 cu after it has both vector memories,
+  // one for its best pass and one for the pass under test, and its result must follow its candidate by its passes alone.
+  task automatic play_reset_areas();
+    int u;
+    int resumes_before;
+    longint taken;
+    longint passes;
+    longint deadline;
+    longint latency;
+    if (cus != 2 || cu_subblocks[0] > 128 || cu_subblocks[1] != 256 || cu_candidates[1] != 1) begin
+      fail($sformatf("the queue case holds %0d cus, where it should hold a cu of at most 128 subblocks and a one-candidate 64x64 cu", cus));
+      return;
+    end
+    gap_percent = 0;
+    ready_stretches = 1'b0;
+    result_hold = 1'b0;
+    vector_hold = 1'b0;
+    repeat_case(AREA_SWEEP_RESETS);
+    resume_cu = -1;
+    resumes_before = resumes;
+    passes = 3 * cu_subblocks[1] * SUBBLOCK_CYCLES;
+    sources_enabled = 1'b1;
+    u = 0;
+    for (int offset = 0; offset < AREA_SWEEP_RESETS; offset++) begin
+      short_reset();
+      offer_cu(u);
+      wait_core_cycles(offset);
+      short_reset();
+      offer_cu(u + 1);
+      taken = cycle;
+      deadline = taken + passes + AREA_RESULT_SLACK;
+      while (result_next <= result_start(u + 1) && cycle < deadline) begin
+        step();
+      end
+      if (result_next <= result_start(u + 1)) begin
+        fail($sformatf("no result of cu %0d (64x64) within %0d cycles of its candidate after a core reset %0d cycles into cu %0d, where its passes take %0d", u + 1, passes + AREA_RESULT_SLACK, offset, u, passes));
+        finish_run();
+        return;
+      end
+      latency = result_valid_cycle[result_start(u + 1) % RESULT_DEPTH] - taken;
+      $display("cycle %0d: result of cu %0d (64x64) %0d cycles after its candidate, after a core reset %0d cycles into cu %0d", cycle, u + 1, latency, offset, u);
+      wait_results(result_start(u + 2), vector_start(u + 2));
+      u = u + 2;
+    end
+    if (resumes - resumes_before != 2 * AREA_SWEEP_RESETS) begin
+      fail($sformatf("%0d resumes after %0d core resets", resumes - resumes_before, 2 * AREA_SWEEP_RESETS));
+    end
+  endtask
+
+  task automatic run_reset_areas();
+    if (errors > 0) begin
+      return;
+    end
+    next_case("queue");
+    play_reset_areas();
+  endtask
+
   // window and original fills from one word and four subblocks to the largest, some after beats that the unit drops, with
   // gaps on every input and stretches of stall on both output readies
   task automatic run_fills();
@@ -2150,6 +2213,7 @@ module ame_tb;
       "result_hold": case_name = "hold";
       "area_reuse": case_name = "reuse";
       "late_vectors": case_name = "late";
+      "reset_areas": case_name = "queue";
       default: case_name = "stream";
     endcase
     case (test_name)
@@ -2168,6 +2232,7 @@ module ame_tb;
       "result_hold": watchdog_ns = 30000.0;
       "area_reuse": watchdog_ns = 60000.0;
       "late_vectors": watchdog_ns = 10000.0;
+      "reset_areas": watchdog_ns = 100000.0;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
@@ -2181,6 +2246,9 @@ module ame_tb;
     end
     if ($test$plusargs("area_reuse")) begin
       watchdog_ns = watchdog_ns + 60000.0;
+    end
+    if ($test$plusargs("reset_areas")) begin
+      watchdog_ns = watchdog_ns + 100000.0;
     end
     load_case();
     index_case();
@@ -2222,6 +2290,7 @@ module ame_tb;
       "result_hold": play_result_hold();
       "area_reuse": play_area_reuse();
       "late_vectors": play_late_vectors();
+      "reset_areas": play_reset_areas();
       default: ;
     endcase
     if ($test$plusargs("clear_event")) begin
@@ -2238,6 +2307,9 @@ module ame_tb;
     end
     if ($test$plusargs("late_vectors")) begin
       run_late_vectors();
+    end
+    if ($test$plusargs("reset_areas")) begin
+      run_reset_areas();
     end
     finish_run();
   end
