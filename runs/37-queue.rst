@@ -187,11 +187,32 @@ mutant that run 36's draw numbered 104 and 105 and that the proofs of
 
   survivor 110 (control): rtl/vector_store.sv:371: core_reset_stage[1] stuck at 0 as the condition of 'area_state[a] <= AREA_FREE;', in the logic of u_store.area_state
 
-With it a core reset no longer frees the vector areas. Run 36's draw held the
-same change as mutant 109 (at line 351), and ``reset_sweep`` caught it in
-``ame``, ``ame_1300`` and ``ame_compact``. In these runs no bench run caught
-it, and no proof covers it. Why the bench no longer sees it was not
-examined here, so it stays a listed survivor that needs a bench case.
+In the mutated netlist the change lets only area 0's take win during a core
+reset, so a pass that takes area 0 in the first cycle of a reset keeps it,
+pending with its old tag and CU number. Run 36's draw held the same change as
+mutant 109 (at line 351), and ``reset_sweep`` caught it in ``ame``,
+``ame_1300`` and ``ame_compact``, because the read-out then picked the stale
+area and gave wrong vectors. With the written flag the stale area is never
+read out, and smaller CUs get by with the other three areas. It shows at the
+ports only when a 64x64 CU follows such a reset: that CU's second pass never
+finds a whole memory, the queue fills and the unit stops for good. Only
+``reset_sweep`` resets in that cycle (three cycles after a candidate is taken,
+in every configuration), and its next CU is an 8x8 CU.
+
+The bench therefore gained ``+reset_areas`` (on ``reset_sweep``, commit
+``629fcbd``): eight pairs of one-cycle resets, the second 0 to 7 cycles into
+the ``queue`` case's 64x8 CU, each followed by the case's 64x64 CU, whose
+result must come within its passes and 64 cycles of its candidate being
+taken (6,936 cycles at four columns and 9,242 at three on the RTL,
+6,939 and 9,245 in the grade). A copy of the RTL with the mutant's change
+fails it at four and three columns and in the grade at both (``no result of
+cu 7 (64x64) within 6976 cycles of its candidate after a core reset 3 cycles
+into cu 6``). ``make mutants`` on ``2b79d7f`` reports the mutant caught
+(3 min 23 s):
+
+::
+
+  110,control,caught,"test=reset_sweep,reset_areas","rtl/vector_store.sv:371: core_reset_stage[1] stuck at 0 as the condition of 'area_state[a] <= AREA_FREE;', in the logic of u_store.area_state"
 
 ``make bench-columns3`` ran the bench at three columns on the placed layouts
 of the ``ame`` and ``ame_1500`` record runs, from a checkout whose RTL, bench,
