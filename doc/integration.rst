@@ -12,7 +12,7 @@ checkout together with the sign-off run that judges them. The two grades have
 the same outline, pins, supply straps, M7 reservation and bit slices, and the
 cell in each view is ``ame``, so either fills the same instance. Figures below
 come from the layouts of the record runs of run 37 (``runs/37-queue.rst``,
-commit ``e0c2531``) and are the 1.188 GHz macro's unless another level is
+commit ``765d3b0``) and are the 1.188 GHz macro's unless another level is
 named. The last sections give what differs in the grade and in the
 derivative, and what each release changes for the chip.
 
@@ -523,7 +523,7 @@ Layouts of run 37
 
 The RTL of every level changed in the vector store, with a queue of twelve
 vectors and a written flag for each vector area, so every level has a new
-layout again (``runs/37-queue.rst``, commit ``e0c2531``). For the chip this
+layout again (``runs/37-queue.rst``, commit ``765d3b0``). For the chip this
 means:
 
 - new GDS, netlists, parasitics, timing views and delivered constraints for

@@ -247,6 +247,30 @@ and ``ame_1500`` the timing views are up to 8.3, 11.7, 4.9 and 7.7 ps
 pessimistic at SS, and global route ended with 9, 6, 6 and 3 gcell edges over
 the derated capacity, each with free tracks.
 
+Record runs with ``+reset_areas``
+---------------------------------
+
+Four clean checkouts of ``765d3b0`` (the sources of ``e0c2531`` with
+``+reset_areas`` on ``reset_sweep`` in every design file, the proofs and the
+documents) ran ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=2`` again
+for the four levels, side by side at eight threads, in about 50 minutes each:
+
+::
+
+  SIGNOFF PASS ame: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS ame_1300: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS ame_1500: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS ame_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  project checks and sign-off: passed    (each of the four)
+
+Each routed DEF equals the one of ``e0c2531`` byte for byte, and the rows the
+runs wrote equal those in ``runs/signoff.csv``, so every layout figure above
+holds for them. Mutant 110 is caught (``test=reset_sweep,reset_areas``) in
+``ame``, ``ame_1300`` and ``ame_compact``, so their control score is 100%
+(20 of 20); ``ame_1500`` keeps 95.0% with survivor 106, the ``fill_arm``
+mutant. All mutants stay at 96.7% with survivor 14. These are the record runs
+that the README names.
+
 Proofs and CI
 -------------
 

@@ -67,10 +67,10 @@ run record                       commit    stage reached    timing from WNS     
 36g ``36-readout.rst``           f7a45d9   sign-off, pass   sign-off    +20.3 ps 0        +10.7 ps FF  n/a   0, 57%
 36c ``36-readout.rst``           f7a45d9   sign-off, pass   sign-off    +38.4 ps 0        +10.6 ps FF  n/a   0, 71%
 36f ``36-readout.rst``           f7a45d9   sign-off, pass   sign-off    +12.0 ps 0        +7.0 ps FF   n/a   0, 59%
-37  ``37-queue.rst``             e0c2531   sign-off, pass   sign-off    +22.0 ps 0        +11.0 ps FF  9     0, 57%
-37g ``37-queue.rst``             e0c2531   sign-off, pass   sign-off    +18.0 ps 0        +10.9 ps FF  6     0, 58%
-37c ``37-queue.rst``             e0c2531   sign-off, pass   sign-off    +29.6 ps 0        +6.8 ps FF   6     0, 71%
-37f ``37-queue.rst``             e0c2531   sign-off, pass   sign-off    +0.2 ps  0        +9.2 ps FF   3     0, 60%
+37  ``37-queue.rst``             765d3b0   sign-off, pass   sign-off    +22.0 ps 0        +11.0 ps FF  9     0, 57%
+37g ``37-queue.rst``             765d3b0   sign-off, pass   sign-off    +18.0 ps 0        +10.9 ps FF  6     0, 58%
+37c ``37-queue.rst``             765d3b0   sign-off, pass   sign-off    +29.6 ps 0        +6.8 ps FF   6     0, 71%
+37f ``37-queue.rst``             765d3b0   sign-off, pass   sign-off    +0.2 ps  0        +9.2 ps FF   3     0, 60%
 === ============================ ========= ================ =========== ======== ======== ============ ===== ===========
 
 Run 03 stands for its three trials; the row gives the one with the lower
@@ -149,9 +149,11 @@ layouts equal the second trial's at ``259c4df``.
 
 Run 37 stands for the layouts of the vector queue of twelve entries and the
 written flag of each vector area: 37, 37g, 37c and 37f are the record runs of
-``ame``, ``ame_1300``, ``ame_compact`` and ``ame_1500`` at ``e0c2531``, which
+``ame``, ``ame_1300``, ``ame_compact`` and ``ame_1500`` at ``765d3b0``, which
 rebuilt every level with a new layout (outline, pins and supply equal to run
-36's). ``signoff.csv`` holds their figures for the record check, and
+36's). The first record runs, at ``e0c2531``, gave the same layouts byte for
+byte and the same figures, but their bench lacked ``+reset_areas`` and mutant
+110 survived in three levels. ``signoff.csv`` holds their figures for the record check, and
 ``base_digest.csv`` the digests of their routed layouts.
 
 Pictures: ``ame-placed.png``, ``ame-routed.png``, ``ame_1300-routed.png``,
