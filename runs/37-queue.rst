@@ -295,7 +295,9 @@ simulation of the store harness that found the fault on ``b412942`` passes on
 tasks at a time on a loaded machine.
 
 CI on a fresh clone of ``5315349`` (the record's sources with the new proofs)
-with an empty ``HOME`` passed 32 steps and failed none in 5 min 37 s.
+with an empty ``HOME`` passed 32 steps and failed none in 5 min 37 s. On a fresh clone of
+``a2be0fd``, with ``+reset_areas`` and the second record, it passed 32 steps
+in 5 min 8 s.
 
 What stays open
 ---------------
